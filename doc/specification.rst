@@ -316,7 +316,94 @@ for bit.
 6.5 Solver arithmetic
 ---------------------
 
-Defined with the reference model (model/dpd_model.py, function ``solve``).
+The solver works on integers only, and the reference model
+(model/dpd_model.py, function ``solve``) follows this section bit for bit.
+Every vector of ``n`` complex values carries one shared exponent, so that its
+parts fit the 32-bit operands of a single real multiplier. Products and sums
+of products are exact. Rounding happens only where a rule below says so.
+
+The following operators are used.
+
+* ``rsh(v, s)`` is ``v * 2^s`` for ``s >= 0`` and ``(v + 2^(-s-1)) >> -s``
+  for ``s < 0``, which rounds half up.
+* ``clamp(s)`` limits a shift to the range -63 to 16.
+* ``sat32(v)`` clips v to 32 signed bits.
+* ``dot(a, b)`` is ``Re(a^H b) = sum (a_re*b_re + a_im*b_im)``, exact.
+* ``norm(v)`` takes ``L``, the bit length of the largest part magnitude of the
+  vector v (0 for a zero vector), sets ``e = L - 30`` and returns the parts
+  ``rsh(v, -e)`` with the exponent ``e``. Every part of the result lies in
+  [-2^30, 2^30], and a nonzero vector has a part of at least 2^29.
+
+**Start.** The stored parts of the lane's sums (``R[i][j]`` for ``i <= j``
+and ``b[i]``) are normalised together by ``norm`` into ``Rn`` and ``bn``. A
+term ``Rn[j][i]`` with ``j > i`` is the conjugate of the normalised
+``Rn[i][j]``. The active set is widened to ``C = c * 2^14`` (LSB 2^-28,
+32 bits a part). The first residual is::
+
+    w[i]    = bn[i] * 2^28 - sum over j of Rn[i][j] * C[j]
+    (r, er) = norm(w)
+
+so that the residual in normalised Gram LSBs is ``r * 2^(er - 28)``.
+
+**Iteration.** Iteration ``k`` (from 0 to ``SOLVE.ITERATIONS - 1``) runs the
+steps below. The solver leaves the loop at the first stop, and an update is
+one pass through step 4.
+
+1. ``rho = dot(r, r)``. Stop when ``rho * 2^(2*er) < RES_FLOOR * 2^56``,
+   compared exactly, that is when the residual energy in normalised Gram LSBs
+   squared is below ``RES_FLOOR``.
+2. For ``k = 0``, ``w = r * 2^30``. Otherwise, with ``q`` and ``kappa`` from
+   the previous iteration, ``(beta, eb) = div(-dot(q, r), kappa)`` and
+   ``w[i] = r[i] * 2^30 + rsh(beta * d[i], clamp(eb + 30))``. The direction
+   is ``d = norm(w)``, whose exponent is dropped.
+3. ``(q, eq) = norm(Rn d)`` and ``kappa = dot(d, q)``. Stop when
+   ``kappa <= 0`` or ``kappa * 2^eq < CURV_FLOOR * 2^60``, compared exactly.
+4. ``(alpha, ea) = div(dot(d, r), kappa)`` and
+   ``C[i] = sat32(C[i] + rsh(alpha * d[i], clamp(ea + er - eq)))``.
+5. ``w[i] = r[i] * 2^30 - rsh(alpha * q[i], clamp(ea + 30))``, then
+   ``(r, e) = norm(w)`` and ``er = er + e - 30``.
+
+The direction update in step 2 makes ``d`` conjugate to the previous one
+through ``q``, so the scale of ``d`` never enters the result, and step 5
+carries the residual forward instead of forming it again from ``C``. Because
+``kappa`` is positive before any division, the solver never divides by zero.
+Since ``|d|`` is near 2^30, ``CURV_FLOOR`` is roughly the curvature of the
+direction in normalised Gram LSBs. For a single tone the remaining directions
+have a curvature near the rounding noise of the basis, and a ``CURV_FLOOR`` of
+2^12 stops the solver there.
+
+**Divider.** ``div(a, d)`` with ``d > 0`` gives a signed quotient ``Q`` and
+an exponent ``E`` with ``a / d`` close to ``Q * 2^E``. For ``a = 0`` it gives
+``(0, 0)``. Otherwise ``|a|`` and ``d`` are reduced to 32-bit mantissas
+``m = x * 2^(32 - L)``, truncated when their bit length ``L`` exceeds 32.
+Thirty-one restoring steps, one quotient bit each, give
+``Q = floor(m_a * 2^30 / m_d)``, which lies in [2^29, 2^31). The sign of
+``a`` is then applied, and ``E = L_a - L_d - 30``.
+
+**Result.** The new set is ``sat16(round14(C))`` per part. Its step is the
+largest ``|c_new - c|`` over all parts, in Q2.14 LSBs. A step above
+``STEP_BOUND`` sets ``STATUS.SKIP_STEP``, and nothing is written. Otherwise
+the new set is written into history entry ``solve_new_entry``. A stop in step
+1 or 3 sets ``STATUS.EARLY_STOP``, and the new set is still written.
+``SOLVE_INFO.ITERATIONS`` gives the number of updates.
+
+The word widths that follow from these rules are given below. The parts of
+``Rn``, ``bn``, ``C``, ``r``, ``d`` and ``q`` all fit 32 signed bits.
+
+======================================  ===========  ========================
+Quantity                                Bits         Bound
+======================================  ===========  ========================
+``w`` of the first residual             67 signed    below 2^66
+``Rn d``, ``dot`` of two vectors        66 signed    at most 12 * 2^60
+``w`` of steps 2 and 5                  80 signed    below 2^78
+Product of ``alpha`` or ``beta``        62 signed    below 2^61
+Exponents ``er``, ``eq``, ``E``         12 signed    -2048 to 2047
+======================================  ===========  ========================
+
+With ``n`` complex unknowns, exact arithmetic would end in ``n`` updates. On
+the known-coefficient case of the model's tests (``n = 4``, a Gram condition
+number near 8,000) the 30-bit vectors need five updates to reach the exact
+set, and four leave errors of a few hundred LSBs in the weakest direction.
 
 6.6 SRAM ownership
 ------------------

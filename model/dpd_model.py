@@ -321,7 +321,7 @@ def real_dot(a, b):
 
 def solve(R, b, active, iterations, res_floor, curv_floor, step_bound,
           trace=None):
-    """Fixed-point conjugate gradient of the specification, section 6.5.
+    """Fixed-point conjugate gradient on R c = b.
 
     active is the lane's set (n, 2) in Q2.14. Returns the new set, the
     statuses and the number of updates.
