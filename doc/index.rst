@@ -1,0 +1,17 @@
+=====================================
+Rishiri-DPD documents
+=====================================
+
+The engine specification, the interface description and the implementation
+plan together form the specification of the design. The integration notes are
+written for the chip team that places the engine. The documents are listed
+below.
+
+===================================  ======================  ==================================================
+Document                             File                    Content
+===================================  ======================  ==================================================
+Rishiri-DPD engine specification     specification.rst       function, number formats, clocks, resets, scan
+Rishiri-DPD interface description    interface.rst           ports, AHB-Lite slave, registers, memory windows
+Rishiri-DPD implementation plan      plan.rst                sizes, floorplan, clocking, budgets, SRAMs, risks
+Rishiri-DPD integration notes        integration.rst         hand-off views and requirements at the boundary
+===================================  ======================  ==================================================
