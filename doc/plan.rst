@@ -96,7 +96,9 @@ The die height is therefore::
     H = 4 x 34 + 3 x c    = 148 um   (c = 4 um)
                           = 172 um   (c = 12 um)
 
-At ``c = 4 um`` the die is about 296 x 148 um (43,800 um2). The top region east
+The die is larger than the column by the core margin on each side, a few
+microns for the pins, which the figures here leave out. At ``c = 4 um`` the die
+is about 296 x 148 um (43,800 um2). The top region east
 of the column is then 136 um wide, which the south edge needs for the root
 channel (12 um), the capture block (80 um), the observation pins (24 um) and
 the keep-out (20 um).
