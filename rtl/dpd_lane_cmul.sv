@@ -1,0 +1,119 @@
+// ----------------------------------------------------------------------------
+// dpd_lane_cmul.sv : complex sample by coefficient, two stages
+// ----------------------------------------------------------------------------
+// The first stage forms the rows of both real products of a part and reduces
+// them to carry-save form, the second stage adds. SHIFT > 0 adds 2^(SHIFT-1)
+// before the result is taken from bit SHIFT up (round half up).
+module dpd_lane_cmul #(
+  parameter int SHIFT     = 0,
+  parameter int OUT_WIDTH = 33
+) (
+  input  logic                   clk,
+  input  logic [31:0]            sample,
+  input  logic [31:0]            coefficient,
+  output logic [OUT_WIDTH-1:0]   product_re,
+  output logic [OUT_WIDTH-1:0]   product_im
+);
+
+  localparam int WIDTH = 33;
+  localparam int ROWS  = 33;
+  localparam logic [WIDTH-1:0] ROUND = (SHIFT > 0) ? (WIDTH'(1) << (SHIFT - 1)) : '0;
+
+  logic [15:0] sample_re;
+  logic [15:0] sample_im;
+  logic [15:0] coef_re;
+  logic [15:0] coef_im;
+
+  assign sample_re = sample[31:16];
+  assign sample_im = sample[15:0];
+  assign coef_re   = coefficient[31:16];
+  assign coef_im   = coefficient[15:0];
+
+  // ==========================================================================
+  // Stage A: rows and carry-save tree
+  // ==========================================================================
+  // re = sr*cr - si*ci, im = sr*ci + si*cr
+  logic [1:0][15:0] first_sample;
+  logic [1:0][15:0] first_coef;
+  logic [1:0][15:0] second_sample;
+  logic [1:0][15:0] second_coef;
+
+  assign first_sample  = {sample_re, sample_re};
+  assign first_coef    = {coef_im,   coef_re};
+  assign second_sample = {sample_im, sample_im};
+  assign second_coef   = {coef_re,   coef_im};
+
+  logic [1:0][WIDTH-1:0] sum_stage;
+  logic [1:0][WIDTH-1:0] carry_stage;
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [15:0][WIDTH-1:0] first_rows;
+    logic [15:0][WIDTH-1:0] second_rows;
+    logic [WIDTH-1:0]       first_correction;
+    logic [WIDTH-1:0]       second_correction;
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [1:0][WIDTH-1:0]  tree;
+
+    dpd_lane_rows #(
+      .MULTIPLICAND_WIDTH (16),
+      .MULTIPLIER_WIDTH   (16),
+      .MULTIPLIER_SIGNED  (1'b1),
+      .NEGATE             (1'b0),
+      .WIDTH              (WIDTH)
+    ) u_first (
+      .multiplicand (first_sample[part]),
+      .multiplier   (first_coef[part]),
+      .rows         (first_rows),
+      .correction   (first_correction)
+    );
+
+    dpd_lane_rows #(
+      .MULTIPLICAND_WIDTH (16),
+      .MULTIPLIER_WIDTH   (16),
+      .MULTIPLIER_SIGNED  (1'b1),
+      .NEGATE             (part == 0),
+      .WIDTH              (WIDTH)
+    ) u_second (
+      .multiplicand (second_sample[part]),
+      .multiplier   (second_coef[part]),
+      .rows         (second_rows),
+      .correction   (second_correction)
+    );
+
+    assign rows = {first_correction + second_correction + ROUND, second_rows, first_rows};
+
+    dpd_lane_csa #(
+      .ROWS  (ROWS),
+      .WIDTH (WIDTH),
+      .KEEP  (2)
+    ) u_tree (
+      .rows    (rows),
+      .reduced (tree)
+    );
+
+    always_ff @(posedge clk) begin
+      sum_stage[part]   <= tree[0];
+      carry_stage[part] <= tree[1];
+    end
+  end
+
+  // ==========================================================================
+  // Stage B: final adders
+  // ==========================================================================
+  logic [WIDTH-1:0] total_re;
+  logic [WIDTH-1:0] total_im;
+
+  assign total_re = sum_stage[0] + carry_stage[0];
+  assign total_im = sum_stage[1] + carry_stage[1];
+
+  always_ff @(posedge clk) begin
+    product_re <= total_re[SHIFT+OUT_WIDTH-1:SHIFT];
+    product_im <= total_im[SHIFT+OUT_WIDTH-1:SHIFT];
+  end
+
+  if (SHIFT > 0) begin : g_dropped
+    logic unused_low;
+    assign unused_low = ^{total_re[SHIFT-1:0], total_im[SHIFT-1:0]};
+  end
+
+endmodule
