@@ -22,8 +22,9 @@ if {$lane_area < 100.0} {
   puts "the netlist holds no logic to size from, so the plan's estimate is used"
   set lane_area $plan(lane_cell_area_estimate)
 }
-set sram_area [master_area [[ord::get_db] findMaster $sram_master]]
-lassign [plan_lane_die $lane_area [plan_area top] $sram_area] width height
+set sram_cell [[ord::get_db] findMaster $sram_master]
+lassign [plan_lane_die $lane_area [plan_area top] \
+  [microns [$sram_cell getWidth]] [microns [$sram_cell getHeight]]] width height
 puts [format "lane die %.3f x %.3f um from %.1f um2 of logic" $width $height $lane_area]
 
 set inset_x $plan(lane_inset_x)

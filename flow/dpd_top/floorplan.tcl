@@ -47,7 +47,8 @@ foreach sram $srams {
 # Die
 # ============================================================================
 # The lane column sets the height, so the channel between lanes is the one
-# free size. The step that brings the top nearest its utilization is taken.
+# free size. The narrowest channel that brings the top nearest its
+# utilization, and leaves the south edge its room, is taken.
 set top_area $plan(top_cell_area)
 if {$top_area eq ""} {
   set top_area [logic_area]
@@ -57,20 +58,23 @@ if {$top_area < 100.0} {
   puts "the netlist holds no logic to size from, so the plan's estimate is used"
   set top_area $plan(top_cell_area_estimate)
 }
-set used [expr {$top_area + $plan(sram_count) * [master_area $sram_cell]}]
 set best {}
-foreach step $channel_steps {
-  lassign [plan_top_die $lane_width $lane_height $step] width height
-  set share [expr {$used / [plan_top_free_area $width $height $lane_width $lane_height]}]
-  puts [format "channel %5.2f um: die %7.2f x %6.2f um, top utilization %4.1f %%" \
-    $step $width $height [expr {100 * $share}]]
+for {set channel $plan(channel)} {$channel <= $plan(channel_max)} {set channel [expr {$channel + 1.08}]} {
+  lassign [plan_top_die $lane_width $lane_height $channel] width height
+  set share [plan_top_utilization $top_area [master_area $sram_cell] $lane_width $lane_height $channel]
+  set room  [plan_south_room $width $lane_width $sram_width]
+  puts [format "channel %5.2f um: die %7.2f x %6.2f um, top utilization %4.1f %%, south room %5.1f um" \
+    $channel $width $height [expr {100 * $share}] $room]
   set miss [expr {abs($share - $utilization)}]
-  if {$best eq "" || $miss < [lindex $best 0] - 0.005} {
-    set best [list $miss $step]
+  if {$room >= $plan(pin_gap) && ($best eq "" || $miss < [lindex $best 0] - 0.005)} {
+    set best [list $miss $channel]
   }
 }
+if {$best eq ""} {
+  error "no channel leaves the south edge room for the observation pins"
+}
 set channel [lindex $best 1]
-lassign [plan_top_die $lane_width $lane_height $channel] width height
+lassign [plan_top_die $lane_width $lane_height $channel] width height lane_y
 puts [format "top die %.3f x %.3f um, lane channel %.2f um" $width $height $channel]
 
 initialize_floorplan -site $site_name \
@@ -84,44 +88,48 @@ set_routing_layers -signal [join $signal_layers -]
 # ============================================================================
 # Lane 0 is to the north. All four keep R0, so their clocks and timing stay
 # alike.
-set lane_y {}
-for {set index 0} {$index < $plan(lane_count)} {incr index} {
-  set y [expr {$height - $margin - ($index + 1) * $lane_height - $index * $channel}]
-  place_block [lindex $lanes $index] $margin $y R0
-  lappend lane_y $y
+foreach lane $lanes y $lane_y {
+  place_block $lane $margin $y R0
 }
 set lane_east [expr {$margin + $lane_width}]
 
 # ============================================================================
 # SRAMs
 # ============================================================================
-# Capture SRAMs: observation row to the south, lane row above it, each row
-# two pairs with pins facing a shared channel (MY to the west, R0 east).
-set capture_x [snap_up [expr {$lane_east + $interface_channel}] $plan(x_grid)]
-set pair_step [expr {2 * $sram_width + $pair_channel}]
+# Capture SRAMs east of the root channel: observation row to the south, lane
+# row above it, each row two pairs whose pins face a shared channel (MY to
+# the west, R0 to the east).
+set capture_x   [snap_up [expr {$lane_east + $plan(root_channel)}] $plan(x_grid)]
+set pair_width  [expr {2 * $sram_width + $plan(pair_channel)}]
+set pair_step   [expr {$pair_width + $plan(pair_gap)}]
+set row_step    [expr {$sram_height + $plan(row_gap)}]
 foreach {stream row} {obs 0 lane 1} {
-  set y [expr {$margin + $row * $sram_height}]
+  set y [expr {$margin + $row * $row_step}]
   for {set index 0} {$index < 4} {incr index} {
-    set pair [expr {$index / 2}]
-    set x    [expr {$capture_x + $pair * $pair_step}]
+    set x [expr {$capture_x + ($index / 2) * $pair_step}]
     if {$index % 2} {
-      place_block $capture($stream,$index) [expr {$x + $sram_width + $pair_channel}] $y R0
+      place_block $capture($stream,$index) [expr {$x + $sram_width + $plan(pair_channel)}] $y R0
     } else {
       place_block $capture($stream,$index) $x $y MY
     }
   }
 }
-set capture_east [expr {$capture_x + 2 * $pair_step}]
-set capture_top  [expr {$margin + 2 * $sram_height}]
+set capture_east [expr {$capture_x + [plan_capture_width $sram_width]}]
+set capture_top  [expr {$margin + $row_step + $sram_height}]
 
-# Gram SRAM in the middle of the band above the capture rows, history SRAM
-# in the north-east corner under the bus pins. Both face west.
-set region_x  [expr {($capture_x + $width - $margin) / 2.0}]
-set band_y    [expr {($capture_top + $height - $margin - $sram_height) / 2.0}]
-place_block $gram_sram [snap_down [expr {$region_x - $sram_width / 2.0}] $plan(x_grid)] \
-  [snap_down $band_y $plan(row_height)] R0
-set history_x [expr {$width - $margin - $sram_width}]
-set history_y [expr {$height - $margin - $sram_height}]
+# The gap between the pairs is too narrow for useful rows.
+create_blockage -region [list [expr {$capture_x + $pair_width}] $margin \
+  [expr {$capture_x + $pair_step}] $capture_top]
+
+# Gram SRAM east of the capture block at the middle of the die, above the
+# keep-out. History SRAM in the north band over the capture block, under the
+# bus pins. Both face west.
+set east_strip [expr {$width - $margin - $capture_east}]
+set gram_x     [snap_down [expr {$capture_east + ($east_strip - $sram_width) / 2.0}] $plan(x_grid)]
+set gram_y     [snap_down [expr {($height - $sram_height) / 2.0}] $plan(row_height)]
+place_block $gram_sram $gram_x $gram_y R0
+set history_x  [snap_down [expr {($capture_x + $capture_east - $sram_width) / 2.0}] $plan(x_grid)]
+set history_y  [expr {$height - $margin - $sram_height}]
 place_block $history_sram $history_x $history_y R0
 
 # ============================================================================
@@ -141,11 +149,10 @@ proc lane_pin_offset {lane_cell pin} {
   return [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-for {set index 0} {$index < $plan(lane_count)} {incr index} {
-  set y [lindex $lane_y $index]
-  set lift 0.0
+foreach y $lane_y index {0 1 2 3} {
+  set lift   0.0
   set lowest [expr {$y + [lane_pin_offset $lane_cell {tx_out_iq[0]}]}]
-  set floor  [expr {$keepout + $keepout_clearance}]
+  set floor  [expr {$keepout + $pin_lift}]
   if {$lowest < $floor} {
     set lift [expr {$floor - $lowest}]
   }
@@ -157,25 +164,27 @@ for {set index 0} {$index < $plan(lane_count)} {incr index} {
   }
 }
 
-# frame strobe and sync in the middle channel of the column
-set middle_channel [expr {[lindex $lane_y 1] - $channel / 2.0}]
+# frame strobe and sync in the channel between lanes 1 and 2
+set middle_channel [expr {([lindex $lane_y 1] + [lindex $lane_y 2] + $lane_height) / 2.0}]
 place_pin_group $sample_side west $west_layer $middle_channel [expr {2 * $pin_pitch}]
 
-# observation input in the mouths of the capture channels
-set channel_a [expr {$capture_x + $sram_width + $pair_channel / 2.0}]
-set channel_b [expr {$channel_a + $pair_step}]
-set observation [port_bits obs_iq]
-place_pin_group [lrange $observation 0 15] south $edge_layer $channel_a $pin_pitch
-place_pin_group [concat [lrange $observation 16 31] [port_bits fbsw_sel]] south $edge_layer \
-  $channel_b $pin_pitch
+# observation input and switch select between the capture block and the keep-out
+set south_centre [expr {($capture_east + $width - $keepout) / 2.0}]
+place_pin_group [expand_ports {obs_iq fbsw_sel}] south $edge_layer $south_centre $pin_pitch
 
-# clocks over the interface channel, scan to their west, bus over the history SRAM
+# clocks over the root channel, then resets and scan, and the bus over the
+# history SRAM
 set clock_x [expr {($lane_east + $capture_x) / 2.0}]
-place_pin_group $clock_pins north $edge_layer $clock_x [expr {4 * $pin_pitch}]
-place_pin_run [lreverse [expand_ports $scan_pins]] north $edge_layer \
-  [expr {$clock_x - 4 * $pin_pitch * 3}] $pin_pitch -1
-place_pin_group [expand_ports $ahb_pins] north $edge_layer \
-  [expr {$history_x + $sram_width / 2.0}] $pin_pitch
+set next_x  [place_pin_group $clock_pins north $edge_layer $clock_x [expr {4 * $pin_pitch}]]
+set next_x  [place_pin_run $reset_pins north $edge_layer $next_x [expr {2 * $pin_pitch}]]
+set scan_end [place_pin_run [expand_ports $scan_pins] north $edge_layer \
+  [expr {$next_x + 2 * $pin_pitch}] $pin_pitch]
+set ahb_bits [expand_ports $ahb_pins]
+set ahb_start [expr {$history_x + $sram_width / 2.0 - ([llength $ahb_bits] - 1) * $pin_pitch / 2.0}]
+if {$ahb_start < $scan_end} {
+  error "bus pins at $ahb_start um would overlap the scan pins ending at $scan_end um"
+}
+place_pin_run $ahb_bits north $edge_layer $ahb_start $pin_pitch
 check_pins_placed
 
 # ============================================================================

@@ -22,14 +22,10 @@ set lane_lef      [env_or LANE_LEF $lane_views/dpd_lane.lef]
 set lane_lib      $lane_views/dpd_lane.$corner.lib
 
 # ============================================================================
-# Macro placement
+# Row halos
 # ============================================================================
-#   setting            um     use
-set lane_halo          1.08  ;# rows kept off the lane edges
-set sram_halo          1.00  ;# rows kept off the SRAM edges
-set interface_channel 12.96  ;# lane pins, reset stages and clock root
-set pair_channel       6.48  ;# logic between the pins of a facing pair
-set channel_steps     {4.32 6.48 8.64 10.80}
+set lane_halo    1.08
+set sram_halo    1.00
 
 # ============================================================================
 # Pins
@@ -38,9 +34,10 @@ set west_layer   M4
 set east_layer   M6
 set edge_layer   M5
 set pin_pitch    0.144
-set keepout_clearance 2.0
+set pin_lift     2.0
 set sample_side  {tx_in_frame tx_in_sync}
-set clock_pins   {clk_lane hclk scan_clk rst_n hresetn}
+set clock_pins   {clk_lane hclk scan_clk}
+set reset_pins   {rst_n hresetn}
 set scan_pins    {scan_mode scan_en scan_in scan_out}
 set ahb_pins     {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot
                   ahb_hwdata ahb_hready ahb_hrdata ahb_hreadyout ahb_hresp ahb_irq}

@@ -26,17 +26,27 @@ set plan(lane_cell_area_estimate) 3155.0
 set plan(top_cell_area_estimate)  2500.0
 
 # ============================================================================
-# Grids
+# Grids and block geometry
 # ============================================================================
-# Block origins and sizes stay on 2.16 um vertically (eight rows and 45 M4
-# tracks) and 0.432 um horizontally (eight sites and nine M5 tracks), so the
-# lanes' pins and straps land on the top's tracks.
+# Lane heights step by two rows. Lane origins stay on 0.432 um, which is
+# eight sites and nine M4 and M5 tracks, so the lanes' pins and straps land
+# on the top's tracks.
 set plan(row_height)             0.27
-set plan(y_grid)                 2.16
+set plan(height_step)            0.54
 set plan(x_grid)                 0.432
+set plan(y_grid)                 0.432
 set plan(top_margin)             2.16
 set plan(lane_inset_x)           0.432
 set plan(lane_inset_y)           0.54
+
+# Capture block: two rows of two facing pairs, and the south edge's room for
+# the observation pins between it and the keep-out.
+#   setting                      um
+set plan(root_channel)          12.96
+set plan(pair_channel)           5.184
+set plan(pair_gap)               3.024
+set plan(row_gap)                6.48
+set plan(pin_gap)               10.8
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
@@ -65,16 +75,19 @@ proc plan_lane_width {lane_cell_area lane_height} {
   return [snap_up [expr {$core_width + 2 * $plan(lane_inset_x)}] $plan(x_grid)]
 }
 
-# Top die for a lane block of the given size: the lane column sets the
-# height and the die is twice as wide as it is tall.
-proc plan_top_die {lane_width lane_height {channel {}}} {
+# Top die for a lane block of the given size: the lane column, stacked from
+# the south, sets the height, and the die is twice as wide as it is tall.
+# Returns the die's width and height and the lanes' y, lane 0 first.
+proc plan_top_die {lane_width lane_height channel} {
   global plan
-  if {$channel eq ""} {
-    set channel $plan(channel)
+  set y     $plan(top_margin)
+  set lanes [list $y]
+  for {set index 1} {$index < $plan(lane_count)} {incr index} {
+    set y [snap_up [expr {$y + $lane_height + $channel}] $plan(y_grid)]
+    lappend lanes $y
   }
-  set count  $plan(lane_count)
-  set height [expr {2 * $plan(top_margin) + $count * $lane_height + ($count - 1) * $channel}]
-  return [list [expr {2 * $height}] $height]
+  set height [snap_up [expr {$y + $lane_height + $plan(top_margin)}] $plan(row_height)]
+  return [list [expr {2 * $height}] $height [lreverse $lanes]]
 }
 
 # The top's free core area: core less the lane blocks and the keep-out.
@@ -86,21 +99,48 @@ proc plan_top_free_area {die_width die_height lane_width lane_height} {
   return [expr {$core - $plan(lane_count) * $lane_width * $lane_height - $keepout}]
 }
 
-# The lane height is the one step of the grid whose die gives the top its
-# planned utilization, so that both levels start at their targets.
-proc plan_lane_die {lane_cell_area top_cell_area sram_area} {
+proc plan_capture_width {sram_width} {
   global plan
-  set top_area [expr {$top_cell_area + $plan(sram_count) * $sram_area}]
+  return [expr {4 * $sram_width + 2 * $plan(pair_channel) + $plan(pair_gap)}]
+}
+
+# South edge left between the capture block and the keep-out.
+proc plan_south_room {die_width lane_width sram_width} {
+  global plan
+  set capture_x [snap_up [expr {$plan(top_margin) + $lane_width + $plan(root_channel)}] $plan(x_grid)]
+  return [expr {$die_width - $plan(keepout) - $capture_x - [plan_capture_width $sram_width]}]
+}
+
+proc plan_top_utilization {top_cell_area sram_area lane_width lane_height channel} {
+  global plan
+  lassign [plan_top_die $lane_width $lane_height $channel] die_width die_height
+  set used [expr {$top_cell_area + $plan(sram_count) * $sram_area}]
+  return [expr {$used / [plan_top_free_area $die_width $die_height $lane_width $lane_height]}]
+}
+
+# The strip is made lower and longer until the top reaches its planned
+# utilization, as long as the south edge keeps room for the observation
+# pins. Of the heights that keep that room, the one nearest the top's target
+# is taken.
+proc plan_lane_die {lane_cell_area top_cell_area sram_width sram_height} {
+  global plan
+  set sram_area [expr {$sram_width * $sram_height}]
   set best {}
-  for {set steps 8} {$steps <= 40} {incr steps} {
-    set height [expr {$steps * $plan(y_grid)}]
+  for {set steps 40} {$steps <= 100} {incr steps} {
+    set height [expr {$steps * $plan(height_step)}]
     set width  [plan_lane_width $lane_cell_area $height]
-    lassign [plan_top_die $width $height] die_width die_height
-    set free   [plan_top_free_area $die_width $die_height $width $height]
-    set miss   [expr {abs($top_area / $free - $plan(top_utilization))}]
+    lassign [plan_top_die $width $height $plan(channel)] die_width
+    if {[plan_south_room $die_width $width $sram_width] < $plan(pin_gap)} {
+      continue
+    }
+    set share [plan_top_utilization $top_cell_area $sram_area $width $height $plan(channel)]
+    set miss  [expr {abs($share - $plan(top_utilization))}]
     if {$best eq "" || $miss < [lindex $best 0]} {
       set best [list $miss $width $height]
     }
+  }
+  if {$best eq ""} {
+    error "no lane strip leaves the south edge room for the observation pins"
   }
   return [lrange $best 1 2]
 }
