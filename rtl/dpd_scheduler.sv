@@ -355,6 +355,7 @@ module dpd_scheduler (
               enabled_at_start <= set_lane_en[pending_lane];
             end else begin
               host_load        <= 1'b0;
+              iterations_run   <= 4'd0;
               cur_lane         <= next_lane;
               last_lane        <= next_lane;
               enabled_at_start <= 1'b1;

@@ -791,6 +791,7 @@ module tb_scheduler;
     one_turn(20000);
     check(count_skip_energy == 1 && count_solve_req == 0 && count_arm == 0, "skipped on Ez");
     check(count_turn_done == 1, "turn done after the skip");
+    check(iterations_run == 4'd0, "no iterations in a skipped turn");
     check(active_entry[1] == 4'd1, "entry unchanged");
     energy_floor_z    <= 32'h100;
     corr_energy_value <= 44'd100;
