@@ -15,7 +15,7 @@ NF == 3 && $1 ~ /^[0-9]+$/ && $3 ~ /_ASAP7_75t_/ {
   next
 }
 
-NF == 3 && $1 ~ /^[0-9]+$/ && $3 != "cells" {
+NF == 3 && $1 ~ /^[0-9]+$/ && $3 !~ /^(cells|ports)$/ {
   macros += $1
   macro_names = macro_names " " $3
 }

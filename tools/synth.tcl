@@ -57,6 +57,10 @@ foreach sdc [setting SYNTH_SDC] {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
+# The port budgets count from the mean clock arrival at the registers, as
+# sign-off times them, so no clock tree is taken out of them here.
+set_clock_latency 0 [all_clocks]
+
 # Clock gates and clock muxes that the RTL places stay as written, also
 # where an enable is constant after reset.
 set clock_cells [get_cells -hierarchical -filter {ref_name =~ ICG*}]

@@ -57,7 +57,7 @@ define prove_equivalence
 	    -e "s|@THREADS@|$(THREADS)|" \
 	    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	    $(EQUIV_TEMPLATE) > $2/job.yaml
-	cd "$$(realpath $2)" && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  grep -E 'Verdict|differen' eqcheck.log | tail -n 5; \
+	status=0; cd "$$(realpath $2)" && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; }; \
+	  grep -E 'Verdict|differen' eqcheck.log | tail -n 5 || true; \
 	  if [ $$status -ne 0 ]; then echo "equivalence of $1 not proved (exit $$status), log in $2/eqcheck.log"; exit 1; fi
 endef
