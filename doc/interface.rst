@@ -51,8 +51,8 @@ scan_out          out   32     scan_clk   north  scan chain outputs
 2. Lane ports
 =============
 
-The lane's sample input enters on its west edge, and every other port sits on
-its east edge, which faces the top's logic.
+The lane's sample input and frame strobe enter on its west edge, and every
+other port sits on its east edge, which faces the top's logic.
 
 ================  ====  =====  =========  ==========================================
 Port              Dir   Width  Clock      Function
