@@ -137,7 +137,6 @@ place_block $history_sram $history_x $history_y R0
 # ============================================================================
 set keepout $plan(keepout)
 make_keepout [expr {$width - $keepout}] 0 $width $keepout
-set keepout_area [expr {pow($keepout - $margin, 2)}]
 
 # ============================================================================
 # Pins

@@ -12,6 +12,7 @@ set limits        $repo_dir/signoff/dpd_top.limits.toml
 set corner        SS
 set signal_layers $plan(top_layers)
 set utilization   $plan(top_utilization)
+set keepout_area  [expr {pow($plan(keepout) - $plan(top_margin), 2)}]
 
 # ============================================================================
 # Lane abstract

@@ -53,7 +53,7 @@ proc report_clock_slack {report_file} {
     set total   0.0
     set channel [open $scratch r]
     while {[gets $channel line] >= 0} {
-      if {![regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*\(?\w*\)?\s*$} $line -> endpoint required arrival slack]} {
+      if {![regexp {^(.*\S)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(\(\w+\))?\s*$} $line -> endpoint required arrival slack]} {
         continue
       }
       incr count

@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : lane changes after routing, not yet written
+# ----------------------------------------------------------------------------
+
+# This stage will take a routed lane with the sign-off parasitics and apply
+# repairs or netlist patches by incremental routing. Until it is written it
+# stops here.
+error "the lane's ECO stage is not written yet"

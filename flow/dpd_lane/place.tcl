@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# place.tcl : lane global and detailed placement, placed timing
+# ----------------------------------------------------------------------------
+
+source [file dirname [file normalize [info script]]]/setup.tcl
+
+read_timing $corner
+load_stage $build_dir/floorplan/$design.odb
+load_constraints $sdc
+set_routing_layers -signal [join $signal_layers -]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+# The target density sits a little above the utilization, so the cells
+# spread evenly and leave room for the tree and the repairs.
+lassign [plan_utilization] used free share
+set density [expr {min(0.90, $share + 0.08)}]
+puts [format "global placement at density %.2f" $density]
+global_placement -timing_driven -density $density
+save_stage $build_dir/place $design.global
+
+# ============================================================================
+# Electrical repair and detailed placement
+# ============================================================================
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# ============================================================================
+# Placed timing at the slow corner
+# ============================================================================
+estimate_parasitics -placement
+report_stage $build_dir/place $design $utilization $keepout_area
+
+save_stage $build_dir/place $design
+write_verilog -remove_cells [list $tap_master] $build_dir/place/$design.v
