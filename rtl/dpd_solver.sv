@@ -290,7 +290,7 @@ module dpd_solver
   // Gram fetch and normalisation
   // ==========================================================================
   logic signed [6:0]  gram_shift;
-  logic signed [31:0] gram_value;
+  logic signed [63:0] gram_word;
   logic [63:0]        gram_magnitude;
 
   function automatic logic signed [31:0] gram_normalise(
@@ -398,16 +398,17 @@ module dpd_solver
           end
 
           TERM_GRAM: begin
+            // The word comes from clk_div2 and is registered before any
+            // arithmetic, which keeps that crossing a plain register path.
             if (gram_ack) begin
-              gram_value     <= gram_normalise(gram_rdata, gram_shift, gram_conjugate);
-              gram_magnitude <= gram_magnitude | (gram_rdata[63] ? -gram_rdata : gram_rdata);
-              gram_req       <= 1'b0;
-              term_state     <= (op == OP_SCAN) ? TERM_ELEMENT : TERM_OPERANDS;
+              gram_word  <= gram_rdata;
+              gram_req   <= 1'b0;
+              term_state <= (op == OP_SCAN) ? TERM_ELEMENT : TERM_OPERANDS;
             end
           end
 
           TERM_OPERANDS: begin
-            multiply_a     <= term_gram        ? gram_value
+            multiply_a     <= term_gram        ? gram_normalise(gram_word, gram_shift, gram_conjugate)
                             : term_from_factor ? op_factor
                             :                    vector[a_vector][a_index];
             multiply_b     <= b_constant ? b_constant_value : vector[b_vector][b_index];
@@ -435,7 +436,9 @@ module dpd_solver
           end
 
           default: begin
-            if (two_pass && !op_second_pass) begin
+            if (op == OP_SCAN) begin
+              gram_magnitude <= gram_magnitude | (gram_word[63] ? 64'(-gram_word) : 64'(gram_word));
+            end else if (two_pass && !op_second_pass) begin
               magnitude <= magnitude | accumulator_magnitude;
             end else if (two_pass) begin
               vector[op_target][element[INDEX-1:0]] <= normalised;

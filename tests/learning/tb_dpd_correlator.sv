@@ -87,6 +87,28 @@ module tb_dpd_correlator;
   // ==========================================================================
   // Cases
   // ==========================================================================
+  // A missing or short file must fail, never leave zeros that could pass
+  localparam logic [63:0] SENTINEL = 64'hdead_beef_dead_beef;
+
+  function automatic bit load_vectors(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      $display("FAIL cannot open %s", name);
+      return 1'b0;
+    end
+    $fclose(handle);
+    for (int w = 0; w < WORDS; w++) begin
+      vectors[w] = SENTINEL;
+    end
+    $readmemh(name, vectors);
+    if (vectors[WORDS-1] === SENTINEL) begin
+      $display("FAIL %s is shorter than %0d words", name, WORDS);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   int errors = 0;
   int checked = 0;
 
@@ -118,7 +140,10 @@ module tb_dpd_correlator;
 
     for (int k = 0; k < CASES; k++) begin
       name = $sformatf("tests/cases/correlator_%0d.hex", k);
-      $readmemh(name, vectors);
+      if (!load_vectors(name)) begin
+        errors++;
+        break;
+      end
       for (int w = 0; w < 1024; w++) begin
         obs_memory[w]  = vectors[1 + w];
         lane_memory[w] = vectors[1025 + w];
@@ -136,7 +161,7 @@ module tb_dpd_correlator;
       do begin
         @(posedge clk_div2);
         cycles++;
-      end while (!done && cycles < 40000);
+      end while (!done && cycles < SUMS * 2048 + 1000);
       if (!done) begin
         $display("FAIL case %0d: no done after %0d cycles", k, cycles);
         errors++;

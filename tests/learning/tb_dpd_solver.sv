@@ -162,6 +162,29 @@ module tb_dpd_solver;
   // Cases
   // ==========================================================================
   logic [63:0] vectors [WORDS];
+
+  // A missing or short file must fail, never leave zeros that could pass
+  localparam logic [63:0] SENTINEL = 64'hdead_beef_dead_beef;
+
+  function automatic bit load_vectors(input string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      $display("FAIL cannot open %s", name);
+      return 1'b0;
+    end
+    $fclose(handle);
+    for (int w = 0; w < WORDS; w++) begin
+      vectors[w] = SENTINEL;
+    end
+    $readmemh(name, vectors);
+    if (vectors[WORDS-1] === SENTINEL) begin
+      $display("FAIL %s is shorter than %0d words", name, WORDS);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   int          errors = 0;
 
   initial begin
@@ -195,7 +218,10 @@ module tb_dpd_solver;
 
     for (int k = 0; k < CASES; k++) begin
       name = $sformatf("tests/cases/solver_%0d.hex", k);
-      $readmemh(name, vectors);
+      if (!load_vectors(name)) begin
+        errors++;
+        break;
+      end
       lane      = vectors[0][1:0];
       entry     = vectors[0][7:4];
       new_entry = vectors[0][11:8];
