@@ -342,6 +342,12 @@ module dpd_correlator
   logic          window_mine;
   logic          gram_read;
   logic          gram_pending;
+  logic          sram_ce;
+  logic          sram_we;
+  logic [7:0]    sram_addr;
+  logic [63:0]   sram_wdata;
+  logic [63:0]   sram_rdata;
+  logic          window_access;
 
   assign window_mine = mem_req & (mem_sel == 4'd8);
 
@@ -410,12 +416,6 @@ module dpd_correlator
   // ==========================================================================
   // Gram SRAM
   // ==========================================================================
-  logic        sram_ce;
-  logic        sram_we;
-  logic [7:0]  sram_addr;
-  logic [63:0] sram_wdata;
-  logic [63:0] sram_rdata;
-  logic        window_access;
 
   assign window_access = (window_state == WINDOW_ACCESS);
 

@@ -379,9 +379,13 @@ module dpd_solver
           gram_magnitude <= 64'd0;
         end
       end else if (load_enable) begin
-        for (int h = 0; h < 2; h++) begin
-          vector[VEC_COEF][4*int'(load_word) + 2*h]     <= 32'($signed({load_data[32*h + 16 +: 16], 14'd0}));
-          vector[VEC_COEF][4*int'(load_word) + 2*h + 1] <= 32'($signed({load_data[32*h +: 16], 14'd0}));
+        for (int w = 0; w < BRANCHES; w++) begin
+          for (int h = 0; h < 2; h++) begin
+            if (load_word == 3'(w)) begin
+              vector[VEC_COEF][4*w + 2*h]     <= 32'($signed({load_data[32*h + 16 +: 16], 14'd0}));
+              vector[VEC_COEF][4*w + 2*h + 1] <= 32'($signed({load_data[32*h +: 16], 14'd0}));
+            end
+          end
         end
       end else if (op_running) begin
         case (term_state)
@@ -572,9 +576,15 @@ module dpd_solver
 
   always_comb begin
     logic signed [15:0] coefficient [4];
-    for (int h = 0; h < 2; h++) begin
-      coefficient[2*h]     = final_part(vector[VEC_COEF][4*int'(word) + 2*h]);
-      coefficient[2*h + 1] = final_part(vector[VEC_COEF][4*int'(word) + 2*h + 1]);
+    for (int p = 0; p < 4; p++) begin
+      coefficient[p] = 16'sd0;
+    end
+    for (int w = 0; w < BRANCHES; w++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (word == 3'(w)) begin
+          coefficient[p] = final_part(vector[VEC_COEF][4*w + p]);
+        end
+      end
     end
     new_word = {coefficient[2], coefficient[3], coefficient[0], coefficient[1]};
     word_step = 17'd0;
