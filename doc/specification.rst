@@ -402,8 +402,9 @@ Exponents ``er``, ``eq``, ``E``         12 signed    -2048 to 2047
 
 With ``n`` complex unknowns, exact arithmetic would end in ``n`` updates. On
 the known-coefficient case of the model's tests (``n = 4``, a Gram condition
-number near 8,000) the 30-bit vectors need five updates to reach the exact
-set, and four leave errors of a few hundred LSBs in the weakest direction.
+number near 6,000) the 30-bit vectors need five updates to come within one
+LSB of the true set, and four leave an error of about 600 LSBs in the weakest
+direction.
 
 6.6 SRAM ownership
 ------------------
