@@ -1,0 +1,97 @@
+{
+ "top": "dpd_lane",
+ "files": [
+  "rtl/dpd_pkg.sv",
+  "rtl/dpd_clock_gate.sv",
+  "rtl/dpd_lane_csa.sv",
+  "rtl/dpd_lane_rows.sv",
+  "rtl/dpd_lane_cmul.sv",
+  "rtl/dpd_lane_square.sv",
+  "rtl/dpd_lane_sqrt_step.sv",
+  "rtl/dpd_lane_sqrt.sv",
+  "rtl/dpd_lane_envelope.sv",
+  "rtl/dpd_lane_products.sv",
+  "rtl/dpd_lane_coef_bank.sv",
+  "rtl/dpd_lane_history.sv",
+  "rtl/dpd_lane_swap.sv",
+  "rtl/dpd_lane_sum.sv",
+  "rtl/dpd_lane_tap.sv",
+  "rtl/dpd_lane.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_lane",
+   "period_ns": 0.9042,
+   "target_ns": 0.9042
+  },
+  {
+   "port": "clk_div2",
+   "period_ns": 1.8084,
+   "target_ns": 1.8084
+  }
+ ],
+ "reset": {
+  "port": "rst_lane_n",
+  "active": "low",
+  "sync": true
+ },
+ "more_resets": [
+  {
+   "port": "rst_div2_n",
+   "active": "low",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "dpd_top_tb",
+  "files": [
+   "rtl/dpd_clock_mux.sv",
+   "rtl/dpd_sync.sv",
+   "rtl/dpd_reset_sync.sv",
+   "rtl/dpd_reset_stage.sv",
+   "rtl/dpd_sram_256x64.sv",
+   "rtl/dpd_clock_root.sv",
+   "rtl/dpd_ahb_front.sv",
+   "rtl/dpd_regs.sv",
+   "rtl/dpd_ahb_regs.sv",
+   "rtl/dpd_scheduler.sv",
+   "rtl/dpd_capture_stream.sv",
+   "rtl/dpd_capture.sv",
+   "rtl/dpd_multiplier.sv",
+   "rtl/dpd_correlator_sqrt.sv",
+   "rtl/dpd_correlator_basis.sv",
+   "rtl/dpd_correlator.sv",
+   "rtl/dpd_divider.sv",
+   "rtl/dpd_solver.sv",
+   "rtl/dpd_top.sv",
+   "sim/fakeram_256x64.sv",
+   "tb/dpd_top_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_lane0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/dpd_model.py",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "flow/constraints/dpd_lane.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_tx_latency_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
