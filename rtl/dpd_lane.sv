@@ -60,7 +60,7 @@ module dpd_lane
   // ==========================================================================
   // Swap control and coefficient banks
   // ==========================================================================
-  logic                   bank_active;
+  logic                   swap_now;
   logic                   swap_busy;
   logic [COEFS-1:0][31:0] coefficients;
 
@@ -72,19 +72,21 @@ module dpd_lane
     .tx_frame    (tx_frame),
     .coef_arm    (coef_arm),
     .coef_disarm (coef_disarm),
-    .bank_active (bank_active),
+    .swap_now    (swap_now),
     .swap_busy   (swap_busy),
     .coef_armed  (coef_armed),
     .coef_bank   (coef_bank)
   );
 
   dpd_lane_coef_bank u_coef_bank (
+    .clk_lane     (clk_lane),
     .clk_div2     (clk_div2),
+    .rst_lane_n   (rst_lane_n),
     .rst_div2_n   (rst_div2_n),
     .coef_we      (coef_we),
     .coef_addr    (coef_addr),
     .coef_wdata   (coef_wdata),
-    .bank_active  (bank_active),
+    .swap_now     (swap_now),
     .swap_busy    (swap_busy),
     .coefficients (coefficients)
   );

@@ -16,7 +16,7 @@ module dpd_lane_cmul #(
 );
 
   localparam int WIDTH = 33;
-  localparam int ROWS  = 33;
+  localparam int ROWS  = 18;
   localparam logic [WIDTH-1:0] ROUND = (SHIFT > 0) ? (WIDTH'(1) << (SHIFT - 1)) : '0;
 
   logic [15:0] sample_re;
@@ -47,40 +47,48 @@ module dpd_lane_cmul #(
   logic [1:0][WIDTH-1:0] carry_stage;
 
   for (genvar part = 0; part < 2; part++) begin : g_part
-    logic [15:0][WIDTH-1:0] first_rows;
-    logic [15:0][WIDTH-1:0] second_rows;
-    logic [WIDTH-1:0]       first_correction;
-    logic [WIDTH-1:0]       second_correction;
+    logic [7:0][WIDTH-1:0]      first_rows;
+    logic [7:0][WIDTH-1:0]      second_rows;
+    logic                       first_last;
+    logic                       second_last;
+    logic [WIDTH-1:0]           first_correction;
+    logic [WIDTH-1:0]           second_correction;
+    logic [WIDTH-1:0]           last_row;
     logic [ROWS-1:0][WIDTH-1:0] rows;
-    logic [1:0][WIDTH-1:0]  tree;
+    logic [1:0][WIDTH-1:0]      tree;
 
-    dpd_lane_rows #(
+    dpd_lane_booth_rows #(
       .MULTIPLICAND_WIDTH (16),
       .MULTIPLIER_WIDTH   (16),
       .MULTIPLIER_SIGNED  (1'b1),
       .NEGATE             (1'b0),
       .WIDTH              (WIDTH)
     ) u_first (
-      .multiplicand (first_sample[part]),
-      .multiplier   (first_coef[part]),
-      .rows         (first_rows),
-      .correction   (first_correction)
+      .multiplicand  (first_sample[part]),
+      .multiplier    (first_coef[part]),
+      .rows          (first_rows),
+      .last_negative (first_last),
+      .correction    (first_correction)
     );
 
-    dpd_lane_rows #(
+    dpd_lane_booth_rows #(
       .MULTIPLICAND_WIDTH (16),
       .MULTIPLIER_WIDTH   (16),
       .MULTIPLIER_SIGNED  (1'b1),
       .NEGATE             (part == 0),
       .WIDTH              (WIDTH)
     ) u_second (
-      .multiplicand (second_sample[part]),
-      .multiplier   (second_coef[part]),
-      .rows         (second_rows),
-      .correction   (second_correction)
+      .multiplicand  (second_sample[part]),
+      .multiplier    (second_coef[part]),
+      .rows          (second_rows),
+      .last_negative (second_last),
+      .correction    (second_correction)
     );
 
-    assign rows = {first_correction + second_correction + ROUND, second_rows, first_rows};
+    // Both last +1s sit at bit 14, so they enter as their two-bit sum
+    assign last_row = WIDTH'({first_last & second_last, first_last ^ second_last}) << 14;
+    assign rows     = {first_correction + second_correction + ROUND, last_row, second_rows,
+                       first_rows};
 
     dpd_lane_csa #(
       .ROWS  (ROWS),

@@ -1,17 +1,21 @@
 // ----------------------------------------------------------------------------
-// dpd_lane_coef_bank.sv : active and shadow coefficient banks
+// dpd_lane_coef_bank.sv : active and shadow coefficient sets
 // ----------------------------------------------------------------------------
-// The banks are written on clk_div2, so each write pulse writes once. The
-// active bank is read by clk_lane logic, which sees the bank as static.
+// The two banks live in an active register, which feeds the product stage
+// with no select in the way, and a shadow register, which the bus writes. A
+// swap exchanges the two on the clk_lane edge where the strobe reaches the
+// stage before the products, so coef_bank is only a label of the set.
 module dpd_lane_coef_bank
   import dpd_pkg::*;
 (
+  input  logic                      clk_lane,
   input  logic                      clk_div2,
+  input  logic                      rst_lane_n,
   input  logic                      rst_div2_n,
   input  logic                      coef_we,
   input  logic [2:0]                coef_addr,
   input  logic [31:0]               coef_wdata,
-  input  logic                      bank_active,
+  input  logic                      swap_now,
   input  logic                      swap_busy,
   output logic [COEFS-1:0][31:0]    coefficients
 );
@@ -19,17 +23,19 @@ module dpd_lane_coef_bank
   localparam logic [COEFS-1:0][31:0] IDENTITY = (COEFS * 32)'(COEF_ONE);
 
   // ==========================================================================
-  // Port registers
+  // Port registers (clk_div2)
   // ==========================================================================
-  logic        write_port;
+  // Each write pulse flips the toggle once, and the address and data stay
+  // for the whole clk_div2 cycle in which clk_lane sees the flip.
+  logic        write_toggle;
   logic [2:0]  address_port;
   logic [31:0] data_port;
 
   always_ff @(posedge clk_div2) begin
     if (!rst_div2_n) begin
-      write_port <= 1'b0;
+      write_toggle <= 1'b0;
     end else begin
-      write_port <= coef_we;
+      write_toggle <= write_toggle ^ coef_we;
     end
   end
 
@@ -38,35 +44,37 @@ module dpd_lane_coef_bank
     data_port    <= coef_wdata;
   end
 
+  // Follows the toggle through every reset, like the arm capture
+  logic write_seen;
+
+  always_ff @(posedge clk_lane) begin
+    write_seen <= write_toggle;
+  end
+
   // ==========================================================================
-  // Banks
+  // Active and shadow sets (clk_lane)
   // ==========================================================================
   // A write while armed or while a swap travels is dropped, and addresses
   // past the last coefficient are ignored.
-  logic [COEFS-1:0][31:0] bank_zero;
-  logic [COEFS-1:0][31:0] bank_one;
-  logic                   write_open;
+  logic                   write_event;
+  logic [COEFS-1:0][31:0] shadow;
 
-  assign write_open = write_port & ~swap_busy;
+  assign write_event = (write_toggle ^ write_seen) & ~swap_busy;
 
-  always_ff @(posedge clk_div2) begin
-    if (!rst_div2_n) begin
-      bank_zero <= IDENTITY;
-      bank_one  <= IDENTITY;
-    end else if (write_open) begin
+  always_ff @(posedge clk_lane) begin
+    if (!rst_lane_n) begin
+      coefficients <= IDENTITY;
+      shadow       <= IDENTITY;
+    end else if (swap_now) begin
+      coefficients <= shadow;
+      shadow       <= coefficients;
+    end else if (write_event) begin
       for (int address = 0; address < COEFS; address++) begin
         if (address_port == 3'(address)) begin
-          if (bank_active) begin
-            bank_zero[address] <= data_port;
-          end else begin
-            bank_one[address] <= data_port;
-          end
+          shadow[address] <= data_port;
         end
       end
     end
   end
-
-  // Bank select for the product stage
-  assign coefficients = bank_active ? bank_one : bank_zero;
 
 endmodule

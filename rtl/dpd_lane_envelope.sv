@@ -16,7 +16,7 @@ module dpd_lane_envelope
 );
 
   localparam int WIDTH   = 34;
-  localparam int ROWS    = 18;
+  localparam int ROWS    = 11;
   localparam int HISTORY = 2 * (BRANCHES - 1);
 
   // ==========================================================================
@@ -53,7 +53,8 @@ module dpd_lane_envelope
     assign weights[branch] = {weight_re[branch], weight_im[branch]};
 
     for (genvar part = 0; part < 2; part++) begin : g_part
-      logic [15:0][WIDTH-1:0] envelope_rows;
+      logic [8:0][WIDTH-1:0]  envelope_rows;
+      logic                   unused_last;
       logic [WIDTH-1:0]       envelope_correction;
       logic [0:0][WIDTH-1:0]  round_row;
       logic [WIDTH-1:0]       round_correction;
@@ -63,17 +64,19 @@ module dpd_lane_envelope
       logic [WIDTH-1:0]       carry_stage;
       logic [WIDTH-1:0]       product;
 
-      dpd_lane_rows #(
+      // The root is unsigned, so its top digit is never negative
+      dpd_lane_booth_rows #(
         .MULTIPLICAND_WIDTH (19),
         .MULTIPLIER_WIDTH   (16),
         .MULTIPLIER_SIGNED  (1'b0),
         .NEGATE             (1'b0),
         .WIDTH              (WIDTH)
       ) u_envelope (
-        .multiplicand (weights[branch][part]),
-        .multiplier   (branch_root[branch]),
-        .rows         (envelope_rows),
-        .correction   (envelope_correction)
+        .multiplicand  (weights[branch][part]),
+        .multiplier    (branch_root[branch]),
+        .rows          (envelope_rows),
+        .last_negative (unused_last),
+        .correction    (envelope_correction)
       );
 
       dpd_lane_rows #(

@@ -9,7 +9,7 @@ module dpd_lane_swap (
   input  logic tx_frame,
   input  logic coef_arm,
   input  logic coef_disarm,
-  output logic bank_active,
+  output logic swap_now,
   output logic swap_busy,
   output logic coef_armed,
   output logic coef_bank
@@ -56,6 +56,7 @@ module dpd_lane_swap (
   // Armed state and strobe travel
   // ==========================================================================
   logic              armed;
+  logic              bank_active;
   logic              swap_start;
   logic [TRAVEL-1:0] swap_travel;
   logic              in_flight;
@@ -63,6 +64,7 @@ module dpd_lane_swap (
   // The strobe swaps if the arm stood before this edge, so a disarm acting
   // on the same edge loses.
   assign swap_start = tx_frame & armed;
+  assign swap_now   = swap_travel[TRAVEL-1];
   assign in_flight  = |swap_travel;
   assign swap_busy  = armed | in_flight;
 
@@ -73,7 +75,7 @@ module dpd_lane_swap (
       bank_active <= 1'b0;
     end else begin
       swap_travel <= {swap_travel[TRAVEL-2:0], swap_start};
-      bank_active <= bank_active ^ swap_travel[TRAVEL-1];
+      bank_active <= bank_active ^ swap_now;
 
       if (swap_start || disarm_event) begin
         armed <= 1'b0;
