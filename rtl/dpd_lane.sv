@@ -62,7 +62,7 @@ module dpd_lane
   // ==========================================================================
   logic                   swap_now;
   logic                   swap_busy;
-  logic [COEFS-1:0][31:0] coefficients;
+  logic [COEFS-1:0][47:0] coefficients;
 
   dpd_lane_swap u_swap (
     .clk_lane    (clk_lane),

@@ -1,20 +1,20 @@
 // ----------------------------------------------------------------------------
 // dpd_lane_booth_rows.sv : radix-4 Booth rows of a signed multiplicand
 // ----------------------------------------------------------------------------
-// Digit i of the multiplier picks 0, x or 2x, inverted for a negative digit.
-// The +1 of that inversion goes into the free low bits of row i+1, and that
-// of the last row comes out as last_negative. Each row enters with its sign
-// bit inverted and -2^(msb) in the correction, as in the plain rows.
+// Digit i picks 0, x or 2x, inverted for a negative digit (or for every
+// digit under NEGATE). The +1 of that inversion goes into the free low bits
+// of row i+1, and that of the last row comes out as last_negative. Each row
+// enters with its sign bit inverted and -2^(msb) in the correction.
 module dpd_lane_booth_rows #(
   parameter int MULTIPLICAND_WIDTH = 16,
-  parameter int MULTIPLIER_WIDTH   = 16,
-  parameter bit MULTIPLIER_SIGNED  = 1'b1,
+  parameter int DIGITS             = 8,
   parameter bit NEGATE             = 1'b0,
-  parameter int WIDTH              = 33,
-  parameter int DIGITS             = MULTIPLIER_WIDTH / 2 + (MULTIPLIER_SIGNED ? 0 : 1)
+  parameter int WIDTH              = 33
 ) (
   input  logic [MULTIPLICAND_WIDTH-1:0]   multiplicand,
-  input  logic [MULTIPLIER_WIDTH-1:0]     multiplier,
+  input  logic [DIGITS-1:0]               negative,
+  input  logic [DIGITS-1:0]               one,
+  input  logic [DIGITS-1:0]               two,
   output logic [DIGITS-1:0][WIDTH-1:0]    rows,
   output logic                            last_negative,
   output logic [WIDTH-1:0]                correction
@@ -33,57 +33,34 @@ module dpd_lane_booth_rows #(
 
   assign correction = correction_total();
 
-  // Multiplier bits with b[-1] = 0 below and the sign or zero above
-  logic [2*DIGITS:0] bits;
-
-  if (MULTIPLIER_SIGNED) begin : g_signed
-    assign bits = {multiplier, 1'b0};
-  end else begin : g_unsigned
-    assign bits = {(2 * DIGITS - MULTIPLIER_WIDTH)'(0), multiplier, 1'b0};
-  end
-
   logic [SPAN-1:0] single;
   logic [SPAN-1:0] double;
 
   assign single = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
   assign double = {multiplicand, 1'b0};
 
-  // ==========================================================================
-  // Digits and rows
-  // ==========================================================================
-  logic [DIGITS-1:0] negative;
+  // A zero digit with the negative flag set still gives zero
+  logic [DIGITS-1:0] invert;
+
+  assign invert = negative ^ {DIGITS{NEGATE}};
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    logic            high;
-    logic            middle;
-    logic            low;
-    logic            one;
-    logic            two;
     logic [SPAN-1:0] picked;
     logic [SPAN-1:0] signed_row;
     logic [SPAN-1:0] pattern;
 
-    assign high   = bits[2*digit+2];
-    assign middle = bits[2*digit+1];
-    assign low    = bits[2*digit];
-    assign one    = middle ^ low;
-    assign two    = (high & ~middle & ~low) | (~high & middle & low);
-
-    // A digit of zero with the negative flag set still gives zero
-    assign negative[digit] = high ^ NEGATE;
-
-    assign picked     = ({SPAN{one}} & single) | ({SPAN{two}} & double);
-    assign signed_row = picked ^ {SPAN{negative[digit]}};
+    assign picked     = ({SPAN{one[digit]}} & single) | ({SPAN{two[digit]}} & double);
+    assign signed_row = picked ^ {SPAN{invert[digit]}};
     assign pattern    = {~signed_row[SPAN-1], signed_row[SPAN-2:0]};
 
     if (digit == 0) begin : g_first
       assign rows[digit] = WIDTH'(pattern);
     end else begin : g_next
       assign rows[digit] = (WIDTH'(pattern) << (2 * digit)) |
-                           (WIDTH'(negative[digit-1]) << (2 * digit - 2));
+                           (WIDTH'(invert[digit-1]) << (2 * digit - 2));
     end
   end
 
-  assign last_negative = negative[DIGITS-1];
+  assign last_negative = invert[DIGITS-1];
 
 endmodule

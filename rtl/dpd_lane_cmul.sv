@@ -10,7 +10,7 @@ module dpd_lane_cmul #(
 ) (
   input  logic                   clk,
   input  logic [31:0]            sample,
-  input  logic [31:0]            coefficient,
+  input  logic [47:0]            coefficient,
   output logic [OUT_WIDTH-1:0]   product_re,
   output logic [OUT_WIDTH-1:0]   product_im
 );
@@ -19,29 +19,22 @@ module dpd_lane_cmul #(
   localparam int ROWS  = 18;
   localparam logic [WIDTH-1:0] ROUND = (SHIFT > 0) ? (WIDTH'(1) << (SHIFT - 1)) : '0;
 
-  logic [15:0] sample_re;
-  logic [15:0] sample_im;
-  logic [15:0] coef_re;
-  logic [15:0] coef_im;
+  // Booth digits of each coefficient part: negative, x, 2x
+  logic [1:0][7:0] negative;
+  logic [1:0][7:0] one;
+  logic [1:0][7:0] two;
 
-  assign sample_re = sample[31:16];
-  assign sample_im = sample[15:0];
-  assign coef_re   = coefficient[31:16];
-  assign coef_im   = coefficient[15:0];
+  assign {negative[1], one[1], two[1], negative[0], one[0], two[0]} = coefficient;
 
   // ==========================================================================
   // Stage A: rows and carry-save tree
   // ==========================================================================
-  // re = sr*cr - si*ci, im = sr*ci + si*cr
+  // re = sr*cr - si*ci, im = sr*ci + si*cr, with index 1 the real part
   logic [1:0][15:0] first_sample;
-  logic [1:0][15:0] first_coef;
   logic [1:0][15:0] second_sample;
-  logic [1:0][15:0] second_coef;
 
-  assign first_sample  = {sample_re, sample_re};
-  assign first_coef    = {coef_im,   coef_re};
-  assign second_sample = {sample_im, sample_im};
-  assign second_coef   = {coef_re,   coef_im};
+  assign first_sample  = {sample[31:16], sample[31:16]};
+  assign second_sample = {sample[15:0],  sample[15:0]};
 
   logic [1:0][WIDTH-1:0] sum_stage;
   logic [1:0][WIDTH-1:0] carry_stage;
@@ -57,15 +50,19 @@ module dpd_lane_cmul #(
     logic [ROWS-1:0][WIDTH-1:0] rows;
     logic [1:0][WIDTH-1:0]      tree;
 
+    localparam int FIRST  = (part == 1) ? 1 : 0;
+    localparam int SECOND = (part == 1) ? 0 : 1;
+
     dpd_lane_booth_rows #(
       .MULTIPLICAND_WIDTH (16),
-      .MULTIPLIER_WIDTH   (16),
-      .MULTIPLIER_SIGNED  (1'b1),
+      .DIGITS             (8),
       .NEGATE             (1'b0),
       .WIDTH              (WIDTH)
     ) u_first (
       .multiplicand  (first_sample[part]),
-      .multiplier    (first_coef[part]),
+      .negative      (negative[FIRST]),
+      .one           (one[FIRST]),
+      .two           (two[FIRST]),
       .rows          (first_rows),
       .last_negative (first_last),
       .correction    (first_correction)
@@ -73,13 +70,14 @@ module dpd_lane_cmul #(
 
     dpd_lane_booth_rows #(
       .MULTIPLICAND_WIDTH (16),
-      .MULTIPLIER_WIDTH   (16),
-      .MULTIPLIER_SIGNED  (1'b1),
-      .NEGATE             (part == 0),
+      .DIGITS             (8),
+      .NEGATE             (part == 1),
       .WIDTH              (WIDTH)
     ) u_second (
       .multiplicand  (second_sample[part]),
-      .multiplier    (second_coef[part]),
+      .negative      (negative[SECOND]),
+      .one           (one[SECOND]),
+      .two           (two[SECOND]),
       .rows          (second_rows),
       .last_negative (second_last),
       .correction    (second_correction)
@@ -111,8 +109,8 @@ module dpd_lane_cmul #(
   logic [WIDTH-1:0] total_re;
   logic [WIDTH-1:0] total_im;
 
-  assign total_re = sum_stage[0] + carry_stage[0];
-  assign total_im = sum_stage[1] + carry_stage[1];
+  assign total_re = sum_stage[1] + carry_stage[1];
+  assign total_im = sum_stage[0] + carry_stage[0];
 
   always_ff @(posedge clk) begin
     product_re <= total_re[SHIFT+OUT_WIDTH-1:SHIFT];

@@ -52,6 +52,20 @@ module dpd_lane_envelope
   for (genvar branch = 0; branch < BRANCHES; branch++) begin : g_branch
     assign weights[branch] = {weight_re[branch], weight_im[branch]};
 
+    logic [8:0] root_negative;
+    logic [8:0] root_one;
+    logic [8:0] root_two;
+
+    dpd_lane_booth_digits #(
+      .WIDTH  (16),
+      .SIGNED (1'b0)
+    ) u_digits (
+      .value    (branch_root[branch]),
+      .negative (root_negative),
+      .one      (root_one),
+      .two      (root_two)
+    );
+
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic [8:0][WIDTH-1:0]  envelope_rows;
       logic                   unused_last;
@@ -67,13 +81,14 @@ module dpd_lane_envelope
       // The root is unsigned, so its top digit is never negative
       dpd_lane_booth_rows #(
         .MULTIPLICAND_WIDTH (19),
-        .MULTIPLIER_WIDTH   (16),
-        .MULTIPLIER_SIGNED  (1'b0),
+        .DIGITS             (9),
         .NEGATE             (1'b0),
         .WIDTH              (WIDTH)
       ) u_envelope (
         .multiplicand  (weights[branch][part]),
-        .multiplier    (branch_root[branch]),
+        .negative      (root_negative),
+        .one           (root_one),
+        .two           (root_two),
         .rows          (envelope_rows),
         .last_negative (unused_last),
         .correction    (envelope_correction)

@@ -6,7 +6,7 @@ module dpd_lane_products
 (
   input  logic                            clk,
   input  logic [BRANCHES-1:0][31:0]       samples,
-  input  logic [COEFS-1:0][31:0]          coefficients,
+  input  logic [COEFS-1:0][47:0]          coefficients,
   output logic [BRANCHES-1:0][32:0]       linear_re,
   output logic [BRANCHES-1:0][32:0]       linear_im,
   output logic [BRANCHES-1:0][18:0]       weight_re,
