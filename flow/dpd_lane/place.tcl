@@ -21,10 +21,13 @@ global_placement -timing_driven -density $density
 save_stage $build_dir/place $design.global
 
 # ============================================================================
-# Electrical repair and detailed placement
+# Repair and detailed placement
 # ============================================================================
+# Setup is repaired here as well as after the tree, because the slew repair
+# alone strings small buffers along the long port nets.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

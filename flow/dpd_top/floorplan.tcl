@@ -118,8 +118,7 @@ set capture_east [expr {$capture_x + [plan_capture_width $sram_width]}]
 set capture_top  [expr {$margin + $row_step + $sram_height}]
 
 # The gap between the pairs is too narrow for useful rows.
-create_blockage -region [list [expr {$capture_x + $pair_width}] $margin \
-  [expr {$capture_x + $pair_step}] $capture_top]
+cut_rows_in [expr {$capture_x + $pair_width}] $margin [expr {$capture_x + $pair_step}] $capture_top
 
 # Gram SRAM east of the capture block at the middle of the die, above the
 # keep-out. History SRAM in the north band over the capture block, under the

@@ -17,11 +17,12 @@ set plan(sram_count)             10
 set plan(lane_layers)            {M2 M5}
 set plan(top_layers)             {M2 M7}
 
-# Standard-cell area of the first synthesis of each level, in um2. Until a
-# level has been synthesized its planned cell count stands in, at the lane's
-# average of 0.1315 um2 a cell (24,000 cells in 160 x 34 um at 58%).
-set plan(lane_cell_area)         {}
-set plan(top_cell_area)          {}
+# Standard-cell area of the first synthesis of each level, in um2, at
+# BRANCHES = 2: 24,455 lane cells and 37,478 of the top's own. The estimates
+# stand in for a level with no recorded synthesis (24,000 and 19,000 cells at
+# the lane's average of 0.1315 um2 a cell).
+set plan(lane_cell_area)          3323.8
+set plan(top_cell_area)           5204.2
 set plan(lane_cell_area_estimate) 3155.0
 set plan(top_cell_area_estimate)  2500.0
 
