@@ -22,6 +22,14 @@ set_clock_uncertainty -hold  8     [get_clocks {clk_lane clk_div2}]
 set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
 # Port electrical
 # ============================================================================
 set_load         10                                  [all_outputs]

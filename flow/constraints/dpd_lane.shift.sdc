@@ -13,6 +13,14 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8   [get_clocks scan_clk]
 
 # ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
 # Port electrical
 # ============================================================================
 set_load         10                                  [all_outputs]

@@ -11,12 +11,12 @@ create_clock -name hclk     -period 2500.0 [get_ports hclk]
 # The divided clocks are the outputs of the root's divider clock gates. Each
 # gate passes one clk_lane pulse in two or in four, so its output is high for
 # half a clk_lane period and rises on clk_lane edge 1, 5, 9 and so on.
-set div2_gate u_clock_root.u_div2_gate.u_icg
+set div2_gate u_clock_root.u_div2_gate.u_cell
 create_generated_clock -name clk_div2 -master_clock clk_lane \
   -source [get_pins $div2_gate/CLK] -edges {1 2 5} [get_pins $div2_gate/GCLK]
 
 # As above, with one pulse in four.
-set div4_gate u_clock_root.u_div4_gate.u_icg
+set div4_gate u_clock_root.u_div4_gate.u_cell
 create_generated_clock -name clk_div4 -master_clock clk_lane \
   -source [get_pins $div4_gate/CLK] -edges {1 2 9} [get_pins $div4_gate/GCLK]
 
@@ -29,11 +29,24 @@ set_clock_uncertainty -hold  8     [get_clocks {clk_lane clk_div2 clk_div4 hclk}
 # ============================================================================
 # Test
 # ============================================================================
-# Scan is off in function: the root muxes pass clk_lane and hclk, the root
-# gates follow their enables and every scan flop takes its functional input.
+# Test mode is off in function: the root muxes pass clk_lane and hclk, and
+# the root gates follow their enables.
 set_case_analysis 0 [get_ports scan_mode]
-# As above.
+# Scan shift is off in function: every scan flop takes its functional input
+# and the lanes' datapath gates follow lane_en.
 set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # ============================================================================
 # Port electrical
@@ -88,11 +101,11 @@ set_false_path -hold -from [get_ports rst_n]
 # ============================================================================
 # Crossings between hclk and the clk_lane family
 # ============================================================================
+set engine_clocks [get_clocks {clk_lane clk_div2 clk_div4}]
+
 # hclk is asynchronous to clk_lane, so every crossing ends in a synchroniser
 # or in held handshake data. Each direction is bounded to one clk_div2
 # period, less than the synchroniser delay, and has no hold check.
-set engine_clocks [get_clocks {clk_lane clk_div2 clk_div4}]
-
 set_max_delay 1808 -ignore_clock_latency -from [get_clocks hclk] -to $engine_clocks
 set_false_path -hold -from [get_clocks hclk] -to $engine_clocks
 set_max_delay 1808 -ignore_clock_latency -from $engine_clocks -to [get_clocks hclk]

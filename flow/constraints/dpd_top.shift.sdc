@@ -19,6 +19,18 @@ set_clock_uncertainty -hold  8   [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 
 # ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ============================================================================
 # Port electrical
 # ============================================================================
 set_load         10                                  [all_outputs]
