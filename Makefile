@@ -43,7 +43,7 @@ SRAM_LEF    := $(KIT_LEF)/fakeram_256x64.lef
 # The platform's own bars, then every flop that has no scan twin: the scan
 # swap after the floorplan turns DFFHQN* into SDFHx1, and nothing else.
 DONT_USE_KIT   := *x1p*_ASAP7* *xp*_ASAP7* SDF*
-DONT_USE_FLOPS := DFFHQx4_* DFFLQx4_* DFFHQNV* DFFHQNH*
+DONT_USE_FLOPS := DFFHQx4_* DFFLQx4_*
 DONT_USE_LANE  := $(DONT_USE_KIT) $(DONT_USE_FLOPS) DFFASRHQN*
 # The reset synchronisers at the root keep their asynchronous set-reset flop.
 DONT_USE_TOP   := $(DONT_USE_KIT) $(DONT_USE_FLOPS)
