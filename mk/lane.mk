@@ -11,9 +11,9 @@ LANE_LINT    := tests/lane/lint.vlt
 LANE_VECTORS := tests/cases/lane_vectors.hex
 LANE_JOBS    ?= 4
 
-# The bench is built at -O1, which keeps the C++ build short
+# The bench runs in well under a second, so its C++ is built without optimisation
 LANE_VERILATE = verilator --binary --timing -Wno-INITIALDLY \
-                --build-jobs $(LANE_JOBS) -CFLAGS -O1 --top-module dpd_lane_tb
+                --build-jobs $(LANE_JOBS) -CFLAGS -O0 --top-module dpd_lane_tb
 
 .PHONY: lint-lane test-lane test-lane-b3
 
