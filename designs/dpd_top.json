@@ -5,6 +5,8 @@
   "rtl/dpd_clock_gate.sv",
   "rtl/dpd_lane_csa.sv",
   "rtl/dpd_lane_rows.sv",
+  "rtl/dpd_lane_booth_digits.sv",
+  "rtl/dpd_lane_booth_rows.sv",
   "rtl/dpd_lane_cmul.sv",
   "rtl/dpd_lane_square.sv",
   "rtl/dpd_lane_sqrt_step.sv",
