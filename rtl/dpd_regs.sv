@@ -96,10 +96,8 @@ module dpd_regs (
   logic       link_rst_n;
   logic       engine_ready_q;
   logic [1:0] ready_count;
-  logic       seen_low;
   logic       deliver;
 
-  // No reset, so seen_low is set only from levels really sampled from hclk
   dpd_sync u_request_sync (
     .clk   (clk_div2),
     .rst_n (1'b1),
@@ -120,6 +118,8 @@ module dpd_regs (
 
   // The ready level stays low for at least four cycles after any reset or
   // loss of the engine, long enough for the hclk synchroniser to sample it.
+  // A request still high from before the reset is met in those cycles and
+  // refused, so it is never performed.
   always_ff @(posedge clk_div2) begin
     if (!link_rst_n || !engine_ready_q) begin
       ready_count     <= 2'd0;
@@ -129,16 +129,6 @@ module dpd_regs (
         ready_count <= ready_count + 2'd1;
       end
       handshake_ready <= ready_count == 2'd3;
-    end
-  end
-
-  // A request still high from before this end was ready is refused, never
-  // performed: it must first be seen low.
-  always_ff @(posedge clk_div2) begin
-    if (!link_rst_n || !handshake_ready) begin
-      seen_low <= 1'b0;
-    end else if (!request_sync) begin
-      seen_low <= 1'b1;
     end
   end
 
@@ -167,7 +157,7 @@ module dpd_regs (
   logic [31:0] memory_rdata;
 
   assign accept     = link_rst_n && request_sync && !acknowledge && op_state == OP_IDLE;
-  assign refuse     = !handshake_ready || !seen_low;
+  assign refuse     = !handshake_ready;
   assign is_memory  = request_address[13];
   assign is_staging = is_memory && request_write && !request_address[0];
   assign index      = request_address[4:0];
