@@ -37,6 +37,20 @@ module dpd_ahb_front
 );
 
   // ==========================================================================
+  // Transfer state
+  // ==========================================================================
+  typedef enum logic [1:0] {
+    READY,
+    ERROR_FIRST,
+    START,
+    WAIT
+  } front_state_t;
+
+  front_state_t state;
+  logic         data_write;
+  logic [13:0]  data_address;
+
+  // ==========================================================================
   // Synchronisers
   // ==========================================================================
   logic acknowledge_sync;
@@ -156,19 +170,8 @@ module dpd_ahb_front
   end
 
   // ==========================================================================
-  // Transfer state
+  // Transfer sequence
   // ==========================================================================
-  typedef enum logic [1:0] {
-    READY,
-    ERROR_FIRST,
-    START,
-    WAIT
-  } front_state_t;
-
-  front_state_t state;
-  logic         data_write;
-  logic [13:0]  data_address;
-
   assign start = state == START && link_ready && handshake_free;
 
   always_ff @(posedge hclk_root) begin
