@@ -24,8 +24,8 @@ LANE_VIEWS     := $(LANE_PLACED).lef $(foreach corner,$(CORNERS),$(LANE_PLACED).
 LANE_PLACED_NETLIST := $(LANE_PLACED).v
 LANE_EARLY_LAYOUT   := $(LANE_PLACED).def
 TOP_EARLY_LAYOUT    := $(TOP_PLACED).def
-CI_LAYOUT_TARGETS   += check-floorplan-lane
-CI_TESTS            += test-check-floorplan
+CI_LAYOUT_TARGETS   += check-floorplan-lane check-floorplan-top
+CI_TESTS            += test-check-floorplan test-check-floorplan-top
 
 # $(call run_layout,SCRIPT,LOG,ENVIRONMENT)
 define run_layout
@@ -119,13 +119,16 @@ test-check-floorplan-top: $(TOP_FLOORPLAN).def $(LANE_PLACED).lef
 PICTURE_STAGES := $(LANE_FLOORPLAN) $(LANE_PLACED) $(TOP_FLOORPLAN) $(TOP_PLACED)
 picture_name    = $(notdir $(patsubst %/,%,$(dir $1)))
 
-# $(call draw,DEF,PNG,WIDTH,LEFS)
-draw = PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_WIDTH=$3 PICTURE_LEFS='$4' QT_QPA_PLATFORM=offscreen \
-  openroad -exit -no_splash flow/lib/picture.tcl > $(PICTURES)/$(notdir $2).log 2>&1 \
-  || { tail -n 20 $(PICTURES)/$(notdir $2).log; exit 1; }
+# $(call draw,DEF,PNG,WIDTH,LEFS,EAST)
+draw = PICTURE_DEF=$1 PICTURE_PNG=$2 PICTURE_WIDTH=$3 PICTURE_LEFS='$4' PICTURE_EAST='$5' \
+  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl \
+  > $(PICTURES)/$(notdir $2).log 2>&1 || { tail -n 20 $(PICTURES)/$(notdir $2).log; exit 1; }
+
+picture_file = $(basename $(notdir $1))_$(call picture_name,$1).png
+picture_lefs = $(wildcard $(LANE_PLACED).lef)
 
 pictures:
 	mkdir -p $(PICTURES) doc/images
 	$(foreach stage,$(wildcard $(addsuffix .def,$(PICTURE_STAGES))), \
-	  $(call draw,$(stage),$(PICTURES)/$(basename $(notdir $(stage)))_$(call picture_name,$(stage)).png,2400,$(wildcard $(LANE_PLACED).lef)) && \
-	  $(call draw,$(stage),doc/images/$(basename $(notdir $(stage)))_$(call picture_name,$(stage)).png,800,$(wildcard $(LANE_PLACED).lef)) && ) true
+	  $(call draw,$(stage),$(PICTURES)/$(call picture_file,$(stage)),2400,$(picture_lefs),) && \
+	  $(call draw,$(stage),doc/images/$(call picture_file,$(stage)),$(if $(filter $(TOP_PLACED).def,$(stage)),600,800),$(picture_lefs),$(filter $(TOP_PLACED).def,$(stage))) && ) true

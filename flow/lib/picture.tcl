@@ -24,4 +24,19 @@ set options {}
 foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
   lappend options -display_option [list $control false]
 }
+# Small pictures of a placed top show only the region east of the lanes,
+# since the viewer leaves out cells that would be drawn under a pixel.
+if {[info exists ::env(PICTURE_EAST)] && $::env(PICTURE_EAST) ne ""} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set die   [$block getDieArea]
+  set west  [$die xMin]
+  foreach inst [$block getInsts] {
+    if {[string match u_lane* [$inst getName]]} {
+      set west [expr {max($west, [[$inst getBBox] xMax])}]
+    }
+  }
+  lappend options -area [list [expr {double($west) / $units}] [expr {double([$die yMin]) / $units}] \
+    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+}
 save_image -width $image_width {*}$options $image_file
