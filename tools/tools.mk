@@ -52,7 +52,7 @@ define prove_equivalence
 	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS) $9,'$(lib)'))|" \
 	    -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $2/in/ref.findings && echo dont_care || echo free)|" \
 	    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$6,'$(clock)'))|" \
-	    -e "s|@CONSTANTS@|$(subst $(space),$(comma) ,$(foreach constant,$7,$(subst =,: ,$(constant))))|" \
+	    -e "s|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma) ,$(strip $7)))|" \
 	    -e "s|@HINTS@|$(if $5,'in/stages')|" \
 	    -e "s|@THREADS@|$(THREADS)|" \
 	    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
