@@ -171,16 +171,17 @@ branch-trial:
 # ============================================================================
 # CI
 # ============================================================================
-.PHONY: ci ci-function
+.PHONY: ci ci-function ci-layout ci-tests
+
+# Every part runs under make -k, so one run reports all that fails.
+ci: ci-function ci-layout eqcheck-lane-placed early-lane early-top ci-tests
 
 ci-function:
 	signoff run signoff/dpd_lane.toml --only lock,design,bench
 	signoff run signoff/dpd_top.toml --only lock,design,bench
 
-ci:
-	$(MAKE) ci-function
-	test -n '$(CI_LAYOUT_TARGETS)' || { echo 'no layout targets are named for CI (CI_LAYOUT_TARGETS)'; exit 1; }
-	$(MAKE) $(CI_LAYOUT_TARGETS)
-	$(MAKE) eqcheck-lane-placed
-	$(MAKE) early-lane early-top
-	$(if $(CI_TESTS),$(MAKE) $(CI_TESTS),@echo 'no unit tests are named in mk/*.mk (CI_TESTS)'; exit 1)
+ci-layout: $(CI_LAYOUT_TARGETS)
+	@test -n '$(CI_LAYOUT_TARGETS)' || { echo 'no layout targets are named for CI (CI_LAYOUT_TARGETS)'; exit 1; }
+
+ci-tests: $(CI_TESTS)
+	@test -n '$(CI_TESTS)' || { echo 'no unit tests are named in mk/*.mk (CI_TESTS)'; exit 1; }
