@@ -137,15 +137,21 @@ $(LANE_SYNTH)/cells.txt $(TOP_SYNTH)/cells.txt: %/cells.txt: %/usage.txt
 eqcheck-lane: $(EQUIV)/dpd_lane.synth.pass
 eqcheck-lane-placed: $(EQUIV)/dpd_lane.placed.pass
 
-$(EQUIV)/dpd_lane.synth.pass: $(LANE_NETLIST)
-	$(call prove_equivalence,dpd_lane,$(EQUIV)/dpd_lane.synth,$(LANE_FILES),$<,$(LANE_SYNTH)/stages,$(LANE_CLOCKS),,,)
+$(EQUIV)/dpd_lane.synth.sha256: $(LANE_NETLIST) FORCE
+	@$(call content_stamp,$@,$(LANE_NETLIST) $(LANE_FILES) $(TOOL_FILES) $(LIBS),$(TOOL_VERSIONS) $(LANE_CLOCKS))
+
+$(EQUIV)/dpd_lane.synth.pass: $(EQUIV)/dpd_lane.synth.sha256
+	$(call prove_equivalence,dpd_lane,$(EQUIV)/dpd_lane.synth,$(LANE_FILES),$(LANE_NETLIST),$(LANE_SYNTH)/stages,$(LANE_CLOCKS),,,)
 	touch $@
 
 # The placed lane holds scan flops and stitched chains: shift is held off,
 # and the chain outputs, which the RTL ties low, are left out of both sides.
-$(EQUIV)/dpd_lane.placed.pass: $(LANE_PLACED_NETLIST) $(LANE_NETLIST)
-	test -n '$(LANE_PLACED_NETLIST)' || { echo 'no placed lane netlist is named (LANE_PLACED_NETLIST)'; exit 1; }
-	$(call prove_equivalence,dpd_lane,$(EQUIV)/dpd_lane.placed,$(LANE_FILES),$<,$(LANE_SYNTH)/stages,$(LANE_CLOCKS),scan_en=0,scan_out,)
+$(EQUIV)/dpd_lane.placed.sha256: $(LANE_PLACED_NETLIST) $(LANE_NETLIST) FORCE
+	@test -n '$(LANE_PLACED_NETLIST)' || { echo 'no placed lane netlist is named (LANE_PLACED_NETLIST)'; exit 1; }
+	@$(call content_stamp,$@,$(LANE_PLACED_NETLIST) $(LANE_NETLIST) $(LANE_FILES) $(TOOL_FILES) $(LIBS),$(TOOL_VERSIONS) $(LANE_CLOCKS))
+
+$(EQUIV)/dpd_lane.placed.pass: $(EQUIV)/dpd_lane.placed.sha256
+	$(call prove_equivalence,dpd_lane,$(EQUIV)/dpd_lane.placed,$(LANE_FILES),$(LANE_PLACED_NETLIST),$(LANE_SYNTH)/stages,$(LANE_CLOCKS),scan_en=0,scan_out,)
 	touch $@
 
 # ============================================================================
