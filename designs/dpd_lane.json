@@ -68,6 +68,10 @@
    "rtl/dpd_solver.sv",
    "rtl/dpd_top.sv",
    "sim/fakeram_256x64.sv",
+   "tb/dpd_tb_pkg.sv",
+   "tb/dpd_tb_ahb.sv",
+   "tb/dpd_tb_amp.sv",
+   "tb/dpd_tb_radio.sv",
    "tb/dpd_top_tb.sv"
   ],
   "inc": [],
@@ -75,7 +79,18 @@
   "seconds": 40,
   "instance": "dut.u_lane0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reset_engine",
+   "+test=reset_fabric",
+   "+test=engine_meet",
+   "+test=swap",
+   "+test=timeout",
+   "+test=lane_disable",
+   "+test=energy",
+   "+test=gram",
+   "+test=sync",
+   "+test=first_update",
+   "+test=host_load"
   ]
  },
  "spec": "doc/specification.rst",
