@@ -22,6 +22,13 @@ sdc  = ["flow/constraints/dpd_top.shift.sdc"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# The lane's views come from its latest layout stage; routed views replace
+# the placed ones once the lane is routed.
+[[macro]]
+name = "dpd_lane"
+lef  = "build/dpd_lane/place/dpd_lane.lef"
+lib  = { slow = "build/dpd_lane/place/dpd_lane.SS.lib", typical = "build/dpd_lane/place/dpd_lane.TT.lib", fast = "build/dpd_lane/place/dpd_lane.FF.lib" }
+
 # ============================================================================
 # Scan, added after synthesis
 # ============================================================================
@@ -30,3 +37,35 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Ports that the locked budgets leave out
+# ============================================================================
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
