@@ -200,6 +200,7 @@ package dpd_tb_pkg;
     longint       window_start;
     longint       window_end;
     longint       window_checked;
+    longint       last_judged;
     longint       swap_index;
 
     function new(int lane_index, int branch_count);
@@ -224,6 +225,7 @@ package dpd_tb_pkg;
       window_start    = -1;
       window_end      = -1;
       window_checked  = 0;
+      last_judged     = -1;
       swap_index      = -1;
       foreach (inputs[k]) begin
         inputs[k] = 0;
@@ -372,8 +374,10 @@ package dpd_tb_pkg;
           if (matched) begin
             checked++;
             if (item.index >= window_start && window_start >= 0 &&
-                (window_end < 0 || item.index < window_end))
+                (window_end < 0 || item.index < window_end)) begin
               window_checked++;
+              last_judged = item.index;
+            end
           end else begin
             mismatches++;
             expected = predict(item.index, hypotheses[0]);
@@ -401,6 +405,7 @@ package dpd_tb_pkg;
     function automatic void set_rule(rule_t new_rule);
       rule           = new_rule;
       next_rule_from = -1;
+      wake_deadline  = -1;
     endfunction
 
     function automatic void set_rule_from(rule_t new_rule, longint edge_index);

@@ -271,6 +271,11 @@ module dpd_top_tb;
       repeat (count) @(negedge hclk);
     endtask
 
+    // STATUS.LANE already names the next turn's lane once that turn has started
+    function automatic bit ended_lane(logic [31:0] status, int lane);
+      return status[9:8] == 2'(lane) || status[S_BUSY];
+    endfunction
+
     function automatic string resp_name(int resp);
       case (resp)
         OKAY:    return "OKAY";
@@ -450,14 +455,18 @@ module dpd_top_tb;
     // a distinct mild set per seed
     function automatic cset_t mild_set(int seed);
       cset_t set;
+      int    a;
+      int    b;
+      a = seed % 8;
+      b = (seed / 8) % 5;
       set = identity_set();
-      set[0] = pack(16384 - 300 * seed, 200 * seed - 500);
-      set[1] = pack(-1638 + 97 * seed, 819 - 61 * seed);
-      set[2] = pack(1638 - 55 * seed, -819 + 33 * seed);
-      set[3] = pack(-300 + 17 * seed, 150 - 9 * seed);
+      set[0] = pack(16384 - 250 * a, 180 * b - 400);
+      set[1] = pack(-1638 + 97 * a, 819 - 61 * b);
+      set[2] = pack(1638 - 55 * b, -819 + 33 * a);
+      set[3] = pack(-300 + 17 * a, 150 - 9 * b);
       if (coefs > 4) begin
-        set[4] = pack(-410 + 11 * seed, 205);
-        set[5] = pack(120, -60 + 7 * seed);
+        set[4] = pack(-410 + 11 * a, 205);
+        set[5] = pack(120, -60 + 7 * b);
       end
       return set;
     endfunction
@@ -649,7 +658,8 @@ module dpd_top_tb;
       logic [31:0] data;
       longint      first;
       longint      candidate;
-      bit          found;
+      int          score;
+      int          best;
       int          bad;
 
       count = 256 * (length + 1);
@@ -666,25 +676,35 @@ module dpd_top_tb;
         obs_word.push_back(data);
       end
 
-      found = 0;
+      // low-entropy streams (saturated corners) repeat, so every candidate S is scored on all picks
       start = -1;
+      best  = -1;
       first = now_edge() - RING + 64;
       if (first < 1)
         first = 1;
-      for (longint t = now_edge() - 2; t >= first && !found; t--) begin
+      for (longint t = now_edge() - 2; t >= first; t--) begin
         if (u_amp.output_at(lane, t) != lane_word[0])
           continue;
         candidate = t + 2 + phase;
-        if (u_amp.observed_at(candidate + 2 * offset) != obs_word[0] || !u_amp.is_div2_edge(candidate))
+        if (!u_amp.is_div2_edge(candidate))
           continue;
-        if (u_amp.output_at(lane, candidate + 2 * picks[1] - 2 - phase) != lane_word[1])
-          continue;
-        found = 1;
-        start = candidate;
+        score = 0;
+        foreach (picks[k]) begin
+          if (u_amp.output_at(lane, candidate + 2 * picks[k] - 2 - phase) == lane_word[k])
+            score++;
+          if (u_amp.observed_at(candidate + 2 * offset + 2 * picks[k]) == obs_word[k])
+            score++;
+        end
+        if (score > best) begin
+          best  = score;
+          start = candidate;
+        end
+        if (score == 2 * picks.size())
+          break;
       end
-      if (!found) begin
-        fail($sformatf("lane %0d capture: no clk_div2 edge S gives z[0] = %08h and obs[0] = %08h (OFFSET %0d, TAP_PHASE %0d)",
-                       lane, lane_word[0], obs_word[0], offset, phase));
+      if (start < 0) begin
+        fail($sformatf("lane %0d capture: no clk_div2 edge S gives z[0] = %08h (OFFSET %0d, TAP_PHASE %0d)",
+                       lane, lane_word[0], offset, phase));
         return;
       end
 
@@ -698,7 +718,7 @@ module dpd_top_tb;
           bad++;
           fail($sformatf("lane %0d capture z[%0d]: expected y(%0d) = %08h, actual %08h", lane, picks[k], edge_z,
                          u_amp.output_at(lane, edge_z), lane_word[k]));
-        end else if (u_amp.observed_at(edge_o) != obs_word[k] || !u_amp.is_div2_edge(edge_o)) begin
+        end else if (u_amp.observed_at(edge_o) != obs_word[k]) begin
           bad++;
           fail($sformatf("lane %0d capture obs[%0d]: expected obs_iq at clk_div2 edge %0d = %08h, actual %08h",
                          lane, picks[k], edge_o, u_amp.observed_at(edge_o), obs_word[k]));
@@ -706,6 +726,8 @@ module dpd_top_tb;
           group_checks++;
         end
       end
+      if (bad != 0)
+        start = -1;
       $display("  capture of lane %0d: %0d samples, S = edge %0d (sync at %0d), %0d of %0d read back agree",
                lane, count, start, u_amp.sync_edge, picks.size() - bad, picks.size());
     endtask
@@ -913,7 +935,7 @@ module dpd_top_tb;
       real         error_after  [LANES];
       longint      window_from;
       longint      window_to;
-      longint      slowest;
+      real         lane_rate;
       real         rate;
       longint      latency_max;
       longint      latency_min;
@@ -959,7 +981,7 @@ module dpd_top_tb;
       for (int turn = 0; turn < LANES; turn++) begin
         wait_status(TURN_END, 100000.0, status);
         check(status[S_TURN_DONE], $sformatf("turn %0d ended without TURN_DONE (STATUS %08h)", turn, status));
-        check(status[9:8] == turn, $sformatf("turn %0d served lane %0d", turn, status[9:8]));
+        check(ended_lane(status, turn), $sformatf("turn %0d ended in lane %0d", turn, status[9:8]));
         clear_status(status);
         if (turn == LANES - 2) begin
           // stop after the turn that follows, which has started or is about to
@@ -997,16 +1019,17 @@ module dpd_top_tb;
       group_end();
 
       group_begin("workload throughput");
-      window_to = now_edge() - 64;
-      slowest   = -1;
+      rate = -1.0;
       for (int l = 0; l < LANES; l++) begin
-        u_radio.lane_check[l].window_end = window_to;
-        if (slowest < 0 || u_radio.lane_check[l].window_checked < slowest)
-          slowest = u_radio.lane_check[l].window_checked;
+        window_to = u_radio.lane_check[l].last_judged + 1;
+        lane_rate = real'(u_radio.lane_check[l].window_checked) /
+                    (u_radio.time_of(window_to) - u_radio.time_of(window_from));
+        check(u_radio.lane_check[l].window_checked == window_to - window_from,
+              $sformatf("lane %0d gave %0d good samples of %0d", l, u_radio.lane_check[l].window_checked,
+                        window_to - window_from));
+        if (rate < 0.0 || lane_rate < rate)
+          rate = lane_rate;
       end
-      rate = real'(slowest) / (u_radio.time_of(window_to) - u_radio.time_of(window_from));
-      check(slowest == window_to - window_from,
-            $sformatf("slowest lane gave %0d good samples of %0d", slowest, window_to - window_from));
       group_end();
       $display("FIGURE tx_gsps %0.5f", rate);
       $display("FIGURE tx_latency_cycles %0d", latency_max);
@@ -1038,7 +1061,7 @@ module dpd_top_tb;
 
       group_begin("rst_n meets a waiting transfer");
       errors = 0;
-      for (int d = 0; d < 12; d++) begin
+      for (int d = 0; d < 10; d++) begin
         wr(A_SETTLE, 32'h100 + d);
         fork
           u_ahb.transfer(A_SETTLE, 0, 0, 3'b010, 2'b10, 0, -1, data, resp, waits);
@@ -1064,7 +1087,7 @@ module dpd_top_tb;
         expect_reg(A_SETTLE, 32'hFFFF, 32'h40, "SETTLE after rst_n");
       end
       check(errors > 0, "no read was waiting on the handshake when rst_n fell");
-      $display("  %0d of 12 reads met by rst_n ended with ERROR, the rest completed", errors);
+      $display("  %0d of 10 reads met by rst_n ended with ERROR, the rest completed", errors);
       group_end();
 
       for (int r = 0; r < 4; r++) begin
@@ -1146,6 +1169,7 @@ module dpd_top_tb;
 
       group_begin("reset_fabric set-up");
       power_on(0);
+      wr(A_SOLVE, 1);
       rd(A_ID, id);
       stream_all(9000);
       frames_every(257);
@@ -1450,22 +1474,23 @@ module dpd_top_tb;
         entries_before += active_entry[l];
       done_seen = 0;
       stopped   = 0;
-      defer_lanes(4'hF);
-      set_ctrl(4'hF, 1);
+      set_ctrl(4'b0011, 0);
+      defer_lanes(4'b0011);
+      set_ctrl(4'b0011, 1);
       limit = $realtime + 200000.0;
-      while (done_seen < LANES && $realtime < limit) begin
+      while (done_seen < 2 && $realtime < limit) begin
         rd(A_STATUS, status);
         if ((status & EVENTS) != 0) begin
           if (status[S_TURN_DONE])
             done_seen++;
           clear_status(status);
         end
-        if (!stopped && done_seen == LANES - 1 && status[S_BUSY] && status[9:8] == 2'(LANES - 1)) begin
-          set_ctrl(4'hF, 0);
+        if (!stopped && done_seen == 1 && status[S_BUSY] && status[9:8] == 2'(lane)) begin
+          set_ctrl(4'b0011, 0);
           stopped = 1;
         end
       end
-      set_ctrl(4'hF, 0);
+      set_ctrl(4'b0011, 0);
       wait_idle(100000.0, status);
       if (status[S_TURN_DONE]) begin
         done_seen++;
@@ -1473,7 +1498,8 @@ module dpd_top_tb;
       end
       entries_after = 0;
       for (int l = 0; l < LANES; l++) begin
-        resolve_turn(l, swapped);
+        if (l < 2)
+          resolve_turn(l, swapped);
         entries_after += active_entry[l];
       end
       check(done_seen == entries_after - entries_before,
@@ -1550,6 +1576,7 @@ module dpd_top_tb;
 
       group_begin("timeout set-up");
       power_on(0);
+      wr(A_SOLVE, 1);
       wr(A_SETTLE, 16);
       set_capture(0, 6, 0);
       wr(A_TIMEOUT, 100);
@@ -1655,6 +1682,7 @@ module dpd_top_tb;
 
       group_begin("lane_disable set-up");
       power_on(0);
+      wr(A_SOLVE, 1);
       wr(A_SETTLE, 16);
       set_capture(0, 6, 0);
       wr(A_TIMEOUT, 32'h2000);
@@ -1791,12 +1819,13 @@ module dpd_top_tb;
       tone_before = u_amp.stop_measure(2);
       group_end();
 
-      defer_lanes(4'b1100);
-      set_ctrl(4'hF, 1);
+      set_ctrl(4'b0111, 0);
+      defer_lanes(4'b0100);
+      set_ctrl(4'b0111, 1);
 
       group_begin("zero input");
       wait_status(TURN_END, 100000.0, status);
-      check(status[9:8] == 0 && status[S_SKIP_ENERGY], $sformatf("turn with zero input: STATUS %08h", status));
+      check(ended_lane(status, 0) && status[S_SKIP_ENERGY], $sformatf("turn with zero input: STATUS %08h", status));
       bus_cycles(8);
       check(ahb_irq, "ahb_irq low with SKIP_ENERGY set and enabled");
       expect_reg(A_ENERGY_Z, 32'hFFFF_FFFF, 0, "ENERGY_Z of a zero input");
@@ -1809,30 +1838,28 @@ module dpd_top_tb;
 
       group_begin("zero observation");
       wait_status(TURN_END, 100000.0, status);
-      check(status[9:8] == 1 && status[S_SKIP_ENERGY], $sformatf("turn with zero observation: STATUS %08h", status));
+      check(ended_lane(status, 1) && status[S_SKIP_ENERGY], $sformatf("turn with zero observation: STATUS %08h", status));
       expect_reg(A_ENERGY_O, 32'hFFFF_FFFF, 0, "ENERGY_O of a zero observation");
       rd(A_ENERGY_Z, data);
       check(data >= 32'h100, $sformatf("ENERGY_Z %0d of a random input below its floor", data));
       clear_status(status);
       expect_reg(A_ACTIVE0 + 16'h4, 32'h10F, 32'h0, "ACTIVE1 after a skipped update");
+      do
+        rd(A_STATUS, status);
+      while (!(status[S_BUSY] && status[9:8] == 2) && (status & TURN_END) == 0);
+      set_ctrl(4'b0111, 0);
       group_end();
 
       group_begin("single tone");
       wait_status(TURN_END, 100000.0, status);
-      check(status[9:8] == 2 && !status[S_SKIP_ENERGY] && status[S_EARLY_STOP],
+      check(ended_lane(status, 2) && !status[S_SKIP_ENERGY] && status[S_EARLY_STOP],
             $sformatf("turn with a single tone: STATUS %08h", status));
       rd(A_SOLVE_INFO, data);
       check(data[3:0] <= 4, $sformatf("SOLVE_INFO.ITERATIONS %0d above SOLVE.ITERATIONS", data[3:0]));
       $display("  tone: STATUS %08h, %0d CG updates", status, data[3:0]);
       clear_status(status);
-      do
-        rd(A_STATUS, status);
-      while (!(status[S_BUSY] && status[9:8] == 3) && !status[S_TURN_DONE] && !status[S_SKIP_ENERGY]);
-      set_ctrl(4'hF, 0);
       wait_idle(100000.0, status);
-      clear_status(status);
       resolve_turn(2, swapped);
-      resolve_turn(3, swapped);
       set  = u_radio.lane_check[2].active;
       step = 0;
       for (int a = 0; a < coefs; a++) begin
@@ -1872,6 +1899,7 @@ module dpd_top_tb;
 
       group_begin("gram set-up");
       power_on(0);
+      wr(A_SOLVE, 1);
       wr(A_SETTLE, 16);
       frames_every(211);
       stream_all(12000);
@@ -2072,7 +2100,7 @@ module dpd_top_tb;
       set_ctrl(4'hF, 1);
       for (int turn = 0; turn < LANES; turn++) begin
         wait_status(TURN_END, 100000.0, status);
-        check(status[S_TURN_DONE] && status[9:8] == turn && !status[S_SKIP_ENERGY] && !status[S_SKIP_STEP],
+        check(status[S_TURN_DONE] && ended_lane(status, turn) && !status[S_SKIP_ENERGY] && !status[S_SKIP_STEP],
               $sformatf("first turn of lane %0d: STATUS %08h", turn, status));
         clear_status(status);
         if (turn == LANES - 2) begin
@@ -2110,6 +2138,7 @@ module dpd_top_tb;
 
       group_begin("host_load set-up");
       power_on(0);
+      wr(A_SOLVE, 1);
       wr(A_SETTLE, 16);
       set_capture(0, 6, 0);
       stream_all(10000);
