@@ -36,10 +36,14 @@ package dpd_tb_pkg;
   endfunction
 
   function automatic void group_end();
+    string padded;
+    padded = group_name;
+    while (padded.len() < 44)
+      padded = {padded, " "};
     if (group_fails == 0)
-      $display("CHECK %-28s pass  %0d checks", group_name, group_checks);
+      $display("CHECK %s pass  %0d checks", padded, group_checks);
     else
-      $display("CHECK %-28s FAIL  %0d of %0d checks failed", group_name, group_fails, group_checks);
+      $display("CHECK %s FAIL  %0d of %0d checks failed", padded, group_fails, group_checks);
     group_name = "";
   endfunction
 

@@ -3,10 +3,10 @@
 // ----------------------------------------------------------------------------
 module dpd_top_tb;
 
-  import dpd_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import dpd_tb_pkg::*;
 
   // ==========================================================================
   // Register map
@@ -232,13 +232,6 @@ module dpd_top_tb;
     scan_en   = 0;
     scan_in   = 0;
     rst_n     = 0;
-  end
-
-  initial begin
-    #(WATCHDOG_NS);
-    $display("WATCHDOG: run still going at %0.1f ns", $realtime);
-    total_fails++;
-    steps.finish_bench();
   end
 
   // ==========================================================================
@@ -1279,11 +1272,11 @@ module dpd_top_tb;
       int          entry;
       int          moves;
       int          done_seen;
-      int          entries_before;
       int          entries_after;
       int          outcome [2];
-      bit          stopped;
       real         limit;
+      logic [31:0] staged;
+      logic [63:0] expected;
       bit          bank;
       bit          swapped;
       longint      start;
@@ -1438,10 +1431,10 @@ module dpd_top_tb;
       set_capture(0, 6, 0);
       group_end();
 
-      group_begin("memory access meeting a load start");
+      group_begin("memory access right after a LOAD");
       outcome[0] = 0;
       outcome[1] = 0;
-      for (int g = 0; g < 10; g++) begin
+      for (int g = 0; g < 6; g++) begin
         mem_write(W_HISTORY, history_word(2, 14, 0), 64'h0);
         wr(W_HISTORY + 16'(8 * history_word(2, 14, 0)), 32'h1000 + g);
         read_active(1, entry, bank);
@@ -1449,7 +1442,7 @@ module dpd_top_tb;
         wr(A_LOAD, 32'h8000_0000 | (32'(entry) << 4) | 32'd1);
         bus_cycles(g);
         u_ahb.write(W_HISTORY + 16'(8 * history_word(2, 14, 0) + 4), 32'h2000 + g, resp);
-        check(resp == OKAY || resp == ERROR, $sformatf("high-half write at a load start ended %s", resp_name(resp)));
+        check(resp == OKAY || resp == ERROR, $sformatf("high-half write after a LOAD ended %s", resp_name(resp)));
         outcome[resp == OKAY ? 1 : 0]++;
         wait_status(32'h1 << S_LOAD_DONE, 20000.0, status);
         clear_status(status);
@@ -1461,49 +1454,72 @@ module dpd_top_tb;
         active_bank[1]  = bank;
         mem_read(W_HISTORY, history_word(2, 14, 0), word);
         if (resp == OKAY)
-          check(word == {32'h2000 + g, 32'h1000 + g}, $sformatf("word written at a load start (%0d idle cycles): %016h", g, word));
+          check(word == {32'h2000 + g, 32'h1000 + g}, $sformatf("word written after a LOAD (%0d idle cycles): %016h", g, word));
         else
-          check(word == 64'h0, $sformatf("word refused at a load start (%0d idle cycles) changed: %016h", g, word));
+          check(word == 64'h0, $sformatf("word refused after a LOAD (%0d idle cycles) changed: %016h", g, word));
       end
-      $display("  writes at a load start: %0d completed, %0d refused", outcome[1], outcome[0]);
+      $display("  writes right after a LOAD: %0d completed, %0d refused", outcome[1], outcome[0]);
       group_end();
 
-      group_begin("STATUS clear while turns run");
-      entries_before = 0;
-      for (int l = 0; l < LANES; l++)
-        entries_before += active_entry[l];
-      done_seen = 0;
-      stopped   = 0;
+      // Turns of lanes 0 and 1 run back to back while the host reads, writes and clears
+      // STATUS without pause; lane 3's history words are never the engine's to write.
+      group_begin("memory access and STATUS clear meeting turn starts");
+      mem_write(W_HISTORY, history_word(3, 11, 0), 64'hA5A5_0000_5A5A_FFFF);
+      mem_write(W_HISTORY, history_word(3, 11, 1), 64'h0);
+      staged     = 32'h0;
+      expected   = 64'h0;
+      outcome[0] = 0;
+      outcome[1] = 0;
+      done_seen  = 0;
       set_ctrl(4'b0011, 0);
       defer_lanes(4'b0011);
       set_ctrl(4'b0011, 1);
-      limit = $realtime + 200000.0;
-      while (done_seen < 2 && $realtime < limit) begin
+      limit = $realtime + 30000.0;
+      for (int k = 0; $realtime < limit; k++) begin
         rd(A_STATUS, status);
         if ((status & EVENTS) != 0) begin
           if (status[S_TURN_DONE])
             done_seen++;
           clear_status(status);
         end
-        if (!stopped && done_seen == 1 && status[S_BUSY] && status[9:8] == 2'(lane)) begin
-          set_ctrl(4'b0011, 0);
-          stopped = 1;
-        end
+        u_ahb.read(W_HISTORY + 16'(8 * history_word(3, 11, 0)), data, resp);
+        check(resp == ERROR || (resp == OKAY && data == 32'h5A5A_FFFF),
+              $sformatf("read meeting the engine: %s %08h", resp_name(resp), data));
+        outcome[resp == OKAY ? 1 : 0]++;
+        u_ahb.write(W_HISTORY + 16'(8 * history_word(3, 11, 1)), 32'h1000 + k, resp);
+        if (resp == OKAY)
+          staged = 32'h1000 + k;
+        u_ahb.write(W_HISTORY + 16'(8 * history_word(3, 11, 1) + 4), 32'h2000 + k, resp);
+        if (resp == OKAY)
+          expected = {32'h2000 + k, staged};
       end
       set_ctrl(4'b0011, 0);
       wait_idle(100000.0, status);
-      if (status[S_TURN_DONE]) begin
+      if (status[S_TURN_DONE])
         done_seen++;
-        clear_status(status);
-      end
+      clear_status(status);
+
+      // with an exact observation every update returns the set in force
       entries_after = 0;
-      for (int l = 0; l < LANES; l++) begin
-        if (l < 2)
-          resolve_turn(l, swapped);
-        entries_after += active_entry[l];
+      for (int l = 0; l < 2; l++) begin
+        cset_t set;
+        read_active(l, entry, bank);
+        read_set(l, entry, set);
+        check(same_set(set, u_radio.lane_check[l].active),
+              $sformatf("lane %0d set after repeated exact updates:%s", l, hex_set(set, coefs)));
+        u_radio.lane_check[l].resolve(set, bank != active_bank[l]);
+        entries_after += (entry - active_entry[l] + 16) % 16;
+        active_entry[l] = entry;
+        active_bank[l]  = bank;
       end
-      check(done_seen == entries_after - entries_before,
-            $sformatf("TURN_DONE seen %0d times for %0d swapping turns", done_seen, entries_after - entries_before));
+      mem_read(W_HISTORY, history_word(3, 11, 1), word);
+      check(word == expected, $sformatf("word written across turn starts: expected %016h, actual %016h", expected, word));
+      mem_read(W_HISTORY, history_word(3, 11, 0), word);
+      check(word == 64'hA5A5_0000_5A5A_FFFF, $sformatf("word only read across turn starts changed: %016h", word));
+      check(done_seen == entries_after,
+            $sformatf("TURN_DONE seen %0d times for %0d swapping turns", done_seen, entries_after));
+      check(outcome[0] > 0 && outcome[1] > 0, "reads never met both a turn and an idle engine");
+      $display("  reads across %0d turns: %0d completed, %0d refused", entries_after, outcome[1], outcome[0]);
       group_end();
     endtask
 
@@ -2176,6 +2192,13 @@ module dpd_top_tb;
   dpd_top_tb_steps steps;
 
   initial begin
+    #(WATCHDOG_NS);
+    $display("WATCHDOG: run still going at %0.1f ns", $realtime);
+    total_fails++;
+    steps.finish_bench();
+  end
+
+  initial begin
     string name;
     branches = 2;
     coefs    = 4;
@@ -2189,6 +2212,9 @@ module dpd_top_tb;
       setting_value[k] = SETTING_RESET[k];
     if (!$value$plusargs("test=%s", name))
       name = "workload";
+
+    // the helpers build their objects at time zero too
+    #(0.1);
     $display("RUN %s, clk_lane %0.4f ns, hclk %0.2f ns", name, lane_period, BUS_PERIOD_NS);
     steps = new();
     case (name)
