@@ -2043,6 +2043,17 @@ module dpd_top_tb;
       check(u_amp.sync_edge == first, "the converter model moved its phase");
       group_end();
 
+      group_begin("reset and first sync at the even phase");
+      engine_reset_cycle(80, 0);
+      check(u_amp.sync_edge % 2 == 0, $sformatf("first sync at edge %0d, wanted even", u_amp.sync_edge));
+      wr(A_SETTLE, 16);
+      set_capture(0, 5, 1);
+      one_turn(100000.0, lane, status, swapped);
+      check_capture(lane, 0, 5, 1, start);
+      expect_reg(A_STATUS, 32'h1, 32'h0, "SYNC_ERR after a reset and syncs in phase");
+      first = u_amp.sync_edge;
+      group_end();
+
       group_begin("STATUS clear against SYNC_ERR");
       pattern = "";
       for (int k = 0; k < 40; k++) begin
