@@ -162,8 +162,8 @@ $(EQUIV)/dpd_lane.placed.pass: $(EQUIV)/dpd_lane.placed.sha256
 early-lane: $(LANE_EARLY_LAYOUT)
 	signoff run signoff/dpd_lane.toml --early $<
 
-early-top: $(TOP_EARLY_LAYOUT)
-	signoff run signoff/dpd_top.toml --early $<
+early-top: $(TOP_EARLY_LAYOUT) $(LANE_VIEWS)
+	signoff run signoff/dpd_top.toml --early $(TOP_EARLY_LAYOUT)
 
 # ============================================================================
 # Cell counts at both memory depths
@@ -177,14 +177,20 @@ branch-trial:
 # ============================================================================
 # CI
 # ============================================================================
-.PHONY: ci ci-function ci-layout ci-tests
+.PHONY: ci ci-function ci-function-lane ci-function-top ci-layout ci-tests
+
+CI_FUNCTION_CHECKS := lock,design,bench
 
 # Every part runs under make -k, so one run reports all that fails.
 ci: ci-function ci-layout eqcheck-lane-placed early-lane early-top ci-tests
 
-ci-function:
-	signoff run signoff/dpd_lane.toml --only lock,design,bench
-	signoff run signoff/dpd_top.toml --only lock,design,bench
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane:
+	signoff run signoff/dpd_lane.toml --only $(CI_FUNCTION_CHECKS)
+
+ci-function-top:
+	signoff run signoff/dpd_top.toml --only $(CI_FUNCTION_CHECKS)
 
 ci-layout: $(CI_LAYOUT_TARGETS)
 	@test -n '$(CI_LAYOUT_TARGETS)' || { echo 'no layout targets are named for CI (CI_LAYOUT_TARGETS)'; exit 1; }

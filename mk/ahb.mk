@@ -27,6 +27,7 @@ AHB_VERILATE := verilator --binary --timing --timescale 1ns/1ps \
 AHB_BENCHES  := $(AHB_BUILD)/tb_sram $(AHB_BUILD)/tb_clock_root $(AHB_BUILD)/tb_ahb_regs
 
 $(AHB_BUILD)/tb_sram: tests/ahb/tb_sram.sv $(AHB_SRAM_SOURCES)
+	mkdir -p $(AHB_BUILD)
 	$(AHB_VERILATE) -j $(AHB_JOBS) -MAKEFLAGS "$(AHB_OPT)" --top-module tb_sram -o tb_sram $^
 
 $(AHB_BUILD)/tb_clock_root: tests/ahb/tb_clock_root.sv $(AHB_ROOT_SOURCES) | $(AHB_BUILD)/tb_sram
