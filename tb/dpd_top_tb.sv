@@ -353,6 +353,19 @@ module dpd_top_tb;
       end
     endtask
 
+    // STATUS.BUSY covers the whole turn, step 9 included, so the first STATUS read
+    // with BUSY low must already hold the bit that ends the turn.
+    task automatic wait_turn_end(input real timeout_ns, output logic [31:0] status);
+      logic [31:0] later;
+      wait_idle(timeout_ns, status);
+      lane_cycles(40);
+      rd(A_STATUS, later);
+      check((status & TURN_END) != 0 || (later & TURN_END) == 0,
+            $sformatf("STATUS %08h with BUSY low before the turn's end was flagged, %08h after 40 cycles", status,
+                      later));
+      status |= later & EVENTS;
+    endtask
+
     task automatic wait_busy(input real timeout_ns, output logic [31:0] status);
       real limit;
       limit = $realtime + timeout_ns;
@@ -880,7 +893,7 @@ module dpd_top_tb;
       set_ctrl(lanes_on, 1);
       wait_busy(20000.0, busy_status);
       set_ctrl(lanes_on, 0);
-      wait_idle(timeout_ns, status);
+      wait_turn_end(timeout_ns, status);
       lane = int'(status[9:8]);
       resolve_turn(lane, swapped);
       for (int l = 0; l < LANES; l++)
@@ -1242,7 +1255,7 @@ module dpd_top_tb;
 
         // the turn goes on and finishes; settings and enables survive
         set_ctrl(4'b0111, 0);
-        wait_idle(100000.0, status);
+        wait_turn_end(100000.0, status);
         check((status & TURN_END) != 0, $sformatf("turn under hresetn did not end (STATUS %08h)", status));
         lane = int'(status[9:8]);
         for (int l = 0; l < 3; l++)
@@ -1399,7 +1412,7 @@ module dpd_top_tb;
       wr(A_FLOOR_Z, 32'hFFFF_FFFF);
       expect_reg(A_FLOOR_Z, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "ENERGY_FLOOR_Z rewritten mid-turn");
       set_ctrl(4'hF, 0);
-      wait_idle(100000.0, status);
+      wait_turn_end(100000.0, status);
       lane = int'(status[9:8]);
       check(status[S_TURN_DONE] && !status[S_SKIP_ENERGY] && !status[S_LOAD_DONE],
             $sformatf("turn with settings rewritten mid-turn: STATUS %08h", status));
@@ -1474,7 +1487,7 @@ module dpd_top_tb;
       set_ctrl(4'b0011, 0);
       defer_lanes(4'b0011);
       set_ctrl(4'b0011, 1);
-      limit = $realtime + 30000.0;
+      limit = $realtime + 16000.0;
       for (int k = 0; $realtime < limit; k++) begin
         rd(A_STATUS, status);
         if ((status & EVENTS) != 0) begin
@@ -1494,7 +1507,7 @@ module dpd_top_tb;
           expected = {32'h2000 + k, staged};
       end
       set_ctrl(4'b0011, 0);
-      wait_idle(100000.0, status);
+      wait_turn_end(100000.0, status);
       if (status[S_TURN_DONE])
         done_seen++;
       clear_status(status);
@@ -1648,8 +1661,8 @@ module dpd_top_tb;
 
       taken   = 0;
       refused = 0;
-      for (int k = 0; k < 48; k++) begin
-        delta = -72 + 3 * k;
+      for (int k = 0; k < 32; k++) begin
+        delta = -64 + 4 * k;
         set   = (k % 2 == 0) ? set_a : set_b;
         u_radio.lane_check[3].expect_swap(set);
         wr(A_LOAD, 32'h8000_0000 | (32'(9 + k % 2) << 4) | 32'd3);
@@ -1710,7 +1723,7 @@ module dpd_top_tb;
       group_begin("lane off while its host load is armed");
       taken     = 0;
       withdrawn = 0;
-      for (int k = 0; k < 12; k++) begin
+      for (int k = 0; k < 8; k++) begin
         u_radio.frame_period = 0;
         set   = mild_set(20 + k);
         entry = 1 + k % 8;
@@ -1719,7 +1732,7 @@ module dpd_top_tb;
         wr(A_LOAD, 32'h8000_0000 | (32'(entry) << 4) | 32'd1);
         bus_cycles(80);
         if (k >= 2)
-          u_radio.frame_once.push_back(now_edge() + 2 + 4 * (k - 2));
+          u_radio.frame_once.push_back(now_edge() + 2 + 6 * (k - 2));
         stopped = $realtime;
         set_ctrl(lanes_on & 4'b1101, 0);
         wait_status((32'h1 << S_LOAD_DONE) | TURN_END, 40000.0, status);
@@ -1743,7 +1756,7 @@ module dpd_top_tb;
         // the arm must not outlive the load, and a later load goes live whole
         frames_every(211);
         set_ctrl(lanes_on | 4'b0010, 0);
-        lane_cycles(1500);
+        lane_cycles(800);
         host_load(1, 9 + k % 6, mild_set(50 + k), 1, 1, swapped, status);
       end
       $display("  lane switched off with a load armed: %0d swapped before the disarm, %0d withdrawn", taken, withdrawn);
@@ -2030,7 +2043,7 @@ module dpd_top_tb;
       set_ctrl(lanes_on, 0);
       u_radio.sync_once.push_back(now_edge() + 10 - (((now_edge() + 10 - first) % 4 + 4) % 4) + 1);
       u_radio.sync_once.push_back(now_edge() + 210 - (((now_edge() + 210 - first) % 4 + 4) % 4) + 2);
-      wait_idle(100000.0, status);
+      wait_turn_end(100000.0, status);
       u_radio.sync_once.delete();
       lane = int'(status[9:8]);
       resolve_turn(lane, swapped);

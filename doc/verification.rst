@@ -1,0 +1,303 @@
+=====================================
+Rishiri-DPD verification
+=====================================
+
+1. Top-level testbench
+======================
+
+The testbench ``dpd_top_tb`` drives ``dpd_top`` through its ports alone and
+judges every result against the specification. It holds no reference into the
+design and overrides no parameter. Three helpers sit beside the design: a
+radio that sends the four sample streams, the frame strobe and the sync pulse
+and judges every lane output, an amplifier with its feedback switch and
+observation converter, and an AHB-Lite master. One run is chosen with
+``+test=NAME``, and the last plusarg ``+period_ns`` sets the clk_lane period.
+
+The clocks and static inputs are set as follows.
+
+==============  ===============================================================
+Input           Setting
+==============  ===============================================================
+clk_lane        period from ``+period_ns`` (0.9042 ns), edges placed from their
+                index so that the mean period is exact at a 1 ps step
+hclk            2.5 ns, first edge at 0.37 ns, asynchronous to clk_lane
+scan_clk        held low
+scan_mode       0
+scan_en         0
+rst_n, hresetn  asserted from time zero, released by the run
+==============  ===============================================================
+
+1.1 Lane checkers
+-----------------
+
+Each lane has its own bit-exact reference of the actuator (specification,
+section 3.1) and judges every output sample of every run, 16 clk_lane cycles
+after its input, from the first reset on. A set can change only at a frame
+strobe. While a swap is possible the checker keeps every strobe since the arm
+as a candidate and drops those that the outputs contradict, so the swap must
+fall on a strobe and use the new set in every branch. Where the new set comes
+from a learning turn, the outputs are held until the turn has ended and the
+set named by ``ACTIVEn`` has been read from the history SRAM. The outputs must
+then agree with that set, and a changed ``ACTIVEn.BANK`` must match a swap
+seen at the outputs.
+
+Outputs around a reset or a lane enable are judged by the rules below.
+
+==============================  ===============================================
+Event                           Rule
+==============================  ===============================================
+Time zero until reset acts      not judged
+``rst_n`` asserted              zero from six cycles after the assertion
+``rst_n`` released              zero until the first accepted sample arrives,
+                                earlier samples count as zero, identity set
+``lane_en`` cleared             reference, zero or the previous output until
+                                eight cycles after the write, then zero
+``lane_en`` set                 zero until the first new sample arrives, the
+                                next ``2(B-1)`` outputs are not judged
+==============================  ===============================================
+
+1.2 Amplifier and observation
+-----------------------------
+
+Each lane drives its own amplifier model, written in integers so that every
+simulator gives the same words. With ``y`` the lane output and ``a`` its
+envelope, the model is ``y (1 - 0.12 a) exp(j 0.25 a) + 0.05 y[n-2]``, rounded
+and saturated to Q1.15. A linear and a silent amplifier are also available.
+The feedback switch follows ``fbsw_sel``. The converter takes its phase from
+the first ``tx_in_sync`` after ``rst_n`` rises, as the engine does (section 4),
+and presents the amplifier output of ``D`` clk_lane cycles earlier, with
+``D = 2*OFFSET + 2 + TAP_PHASE`` (section 6.2). A sample is driven only in the
+clk_lane cycle around the clk_div2 edge that should register it, and its
+inverse in the other cycle, so a capture on the wrong divider phase reads
+wrong words instead of passing unnoticed in a zero-delay simulation.
+``fbsw_sel`` may change only right after a clk_div2 edge of that phase.
+
+Capture alignment is judged by reading 25 samples of each capture SRAM,
+spread over the capture, and finding one clk_div2 edge ``S`` for which every
+lane sample is ``y(S + 2j - 2 - P)`` and every observation sample is the word
+registered at ``S + 2*OFFSET + 2j``. The correlation sums and the two energy
+registers are compared with sums that the testbench forms itself from its
+record of the same samples (section 6.3).
+
+1.3 AHB-Lite master
+-------------------
+
+The master issues single transfers with an idle cycle between them, back to
+back pairs, transfers held behind another slave's wait states, and IDLE and
+BUSY transfers. Every ERROR response must take two cycles. A transfer whose
+``ahb_hreadyout`` stays low for 4,000 hclk cycles is reported as hung. The
+master also drives ``hresetn``, asserted and released on a falling hclk edge,
+and can raise it together with an address phase or drop it a chosen number of
+cycles into a data phase.
+
+1.4 Output
+----------
+
+A run prints one ``CHECK`` line per group of checks, a ``MISMATCH`` line with
+the time, lane, expected and actual value for each of the first eight failures
+of a group, and ``BENCH PASS`` or ``BENCH FAIL`` last. A watchdog ends any run
+that is still going after 1.2 ms of simulated time. The workload run also
+prints the figures of section 3.2.
+
+2. Runs
+=======
+
+The twelve runs are listed in the following table with the findings of the
+Rishiri-DPD design review that each one covers.
+
+==============  ==================================================================  ================
+Run             Checks                                                              Findings
+==============  ==================================================================  ================
+workload        four lanes at one sample a cycle, one learning turn per lane        R1
+                against the compressing amplifier, ``TURN_DONE``, swap at a
+                strobe, error against the linear output falls by 3 dB or more,
+                throughput and latency figures
+reset_engine    ``rst_n`` alone during a turn, four times at divider phases         R2, R4, S1
+                0, 1, 1, 0, with an access in the first hclk cycle after the
+                release (ERROR), ERROR in reset and before the sync, reset
+                values, identity outputs and history, capture alignment and
+                ``fbsw_sel`` timing, and ten reads met by ``rst_n`` at swept
+                points of the handshake (none hangs)
+reset_fabric    ``hresetn`` alone during a turn at both divider phases, with 16     R2, R4, R5,
+                writes to settings met by the reset at swept points (each one       S1, S3
+                whole or absent), transfers in the first cycle after the release
+                (ID at once, HS_READY low, others OKAY and correct or ERROR),
+                lanes, lane enables, settings and the turn carry on
+engine_meet     ERROR and no change for the ten memories while busy and for         R5
+                ``LOAD`` while busy, settings rewritten mid-turn (read back at
+                once, used from the next turn: capture offset and phase, energy
+                floor), ``CTRL.RUN`` cleared mid-turn, memory traffic and STATUS
+                clears across turn starts (no ``TURN_DONE`` lost, ``BUSY`` not
+                low before the turn's end is flagged), byte and halfword sizes, unmapped
+                addresses, IDLE and BUSY, register masks, read-only registers,
+                back-to-back pairs, foreign wait states, low-half staging
+swap            host loads at strobes, with a strobe every cycle, back-to-back      R7
+                loads, and strobes every 4 to 37 cycles around the arm
+timeout         host load and learning turn with a silent strobe (``TIMEOUT``,      R7
+                no later swap, other lanes still served), 32 strobes swept
+                around the time-out so that both outcomes occur
+lane_disable    lane switched off with a host load armed (8 strobe positions),      R7, S2
+                with a turn armed, and during its capture: the turn ends within
+                2 us, ``ACTIVEn`` agrees with the outputs, no swap afterwards,
+                a later load goes live whole
+energy          zero input and zero observation (``SKIP_ENERGY``, energy            R6
+                registers, no swap, outputs unchanged, ``ahb_irq``), a single
+                tone (``EARLY_STOP``, step within ``STEP_BOUND``, error does not
+                grow, output power kept)
+gram            saturating coefficient sets on full-scale input, 2,048-sample      R1, R13
+                capture with ``OBS_GAIN`` 1.5 and ``TAP_PHASE`` 1, all sums and
+                both energies against the testbench's own sums, and a 256-sample
+                capture of the compressing amplifier
+sync            lanes and registers before the first sync, first sync at the        R2
+                odd phase, syncs off phase by 1, 2 and 3 cycles (``SYNC_ERR``,
+                nothing moves, also during a turn), reset to the even phase,
+                STATUS clear against a ``SYNC_ERR`` event swept over 40 points
+first_update    identity in entry 0 after power-on and after a reset over stale     R3
+                entries, the first update of every lane gives the identity set
+                in entry 1 and unchanged outputs
+host_load       known set into a disabled lane (swap completes, outputs use it      S2
+                on enable), ``LOAD`` fields, entry 15 then a turn wraps to 0
+==============  ==================================================================  ================
+
+The divider phase of a reset is the parity of the clk_lane edge that registers
+the first sync after the release.
+
+3. Results
+==========
+
+3.1 Runs
+--------
+
+The runs were built with Verilator 5.046 (``--binary --timing``) by
+``make bench`` and also run in the team's simulator on the same sources. The
+results on the RTL of this revision are given below. Wall times are from one
+machine shared with other jobs and vary by up to half.
+
+==============  =========  ==========  ==============  ================
+Run             Verilator  Simulator   Simulated time  Verilator wall
+==============  =========  ==========  ==============  ================
+workload        pass       pass        148 us          4.8 to 7.7 s
+reset_engine    pass       pass        96 us           2.6 to 4.4 s
+reset_fabric    pass       pass        61 us           1.9 to 3.5 s
+engine_meet     FAIL       FAIL        72 us           2.9 to 5.4 s
+swap            pass       pass        10 us           0.2 to 0.3 s
+timeout         pass       pass        36 us           0.6 to 1.2 s
+lane_disable    pass       pass        54 us           1.4 to 3.0 s
+energy          pass       pass        54 us           0.9 to 1.9 s
+gram            pass       pass        95 us           1.1 to 1.9 s
+sync            pass       pass        50 us           1.4 to 3.4 s
+first_update    pass       pass        53 us           2.8 to 3.7 s
+host_load       pass       pass        22 us           0.9 to 1.0 s
+==============  =========  ==========  ==============  ================
+
+All twelve runs together took 25 s in Verilator on a quiet machine and up to
+39 s while other jobs ran. The build takes about a minute on two threads.
+
+The engine_meet run fails on one check. After ``CTRL.RUN`` was cleared during
+the second turn, the first STATUS read with ``BUSY`` low returned
+``00000110`` (lane 1, ``EARLY_STOP``) at 71,887.870 ns, and the read 40
+clk_lane cycles later returned ``00000130``, with ``TURN_DONE`` set. ``BUSY``
+therefore falls before step 9 of the turn has set ``TURN_DONE``, where the
+specification (section 6.1) keeps ``BUSY`` high for the whole turn. A host
+that waits for ``BUSY`` to fall and then reads ``TURN_DONE`` can miss the end
+of the turn. Every run that ends a turn makes the same check, and the others
+pass only because their STATUS reads did not fall into the gap.
+
+3.2 Figures
+-----------
+
+The workload run prints the figures below.
+
+==========================  ========  ===========================================
+Figure                      Value     Meaning
+==========================  ========  ===========================================
+``tx_gsps``                 1.10595   good output samples of the slowest lane
+                                      per ns of simulated time
+``tx_latency_cycles``       16        largest measured port-to-port latency
+``tx_latency_spread``       0         largest minus smallest latency
+==========================  ========  ===========================================
+
+The rate is one sample per cycle at 0.9042 ns, which is 1.10595 GS/s. The
+nominal 1.10592 GS/s corresponds to a period of 0.904225 ns. The amplifier
+error against the linear output fell from -20.4 dB to -48 dB in every lane
+after one turn.
+
+4. Checks seen to fail
+======================
+
+Each family of checks was shown to fail by a copy of the testbench, kept
+outside the repository, that corrupts one port between the design and the
+testbench under ``+fault=N``. The faults and the failures they gave are
+listed below.
+
+===============================================  =============  ==============================================
+Fault                                            Run            Failure reported
+===============================================  =============  ==============================================
+bit 3 of ``tx_out1_iq`` inverted for one cycle   swap           lane 1 sample 4985, expected and actual words
+``tx_in_frame`` one cycle late at the design     swap           outputs of the new set one sample early
+``fbsw_sel`` one clk_lane cycle late             sync           switch moved off a clk_div2 edge
+``tx_in_sync`` one cycle late at the design      sync           no capture alignment, switch off phase
+observation conjugated at the design             workload       ``SKIP_STEP`` instead of ``TURN_DONE``, no swap
+bit 0 of read data inverted in the Gram window   gram           all 14 sums differ
+``ahb_hreadyout`` held low from 5 us             swap           transfer hung after 4,000 cycles
+===============================================  =============  ==============================================
+
+5. Limits
+=========
+
+The following points are not checked, or checked only in part.
+
+* The shadow bank is not visible at the ports, so its return to the identity
+  set under ``rst_n`` is not checked. Only the active bank is.
+* The exact clk_div2 cycle in which an AHB write lands is not visible, so a
+  STATUS clear and an event in the same cycle (event wins) cannot be told from
+  a clear one cycle later. The sweep checks that an event before the write
+  is cleared, that one after the write has ended is kept, and prints the
+  outcome of each point.
+* ``coef_arm`` while armed, ``coef_we`` while armed and the disarm against a
+  swapping strobe in the same cycle are lane-port meetings. They are judged
+  only through their effect on the outputs and on ``ACTIVEn``.
+* The first ``2(B-1)`` outputs after a lane enable are not judged, because
+  the specification allows held samples in their delayed terms.
+* The learned sets are not compared with a bit-exact solver. A learning turn
+  is judged by the set it leaves in the history SRAM, by the outputs that use
+  it, by the error against the linear output, by ``STEP_BOUND`` and by the
+  status bits. The first update after reset is exact, because an exact
+  observation leaves the identity set.
+* ``lane_en`` timing is judged against the end of the CTRL write (eight
+  clk_lane cycles), not against the internal ``lane_en`` edge.
+* An access that meets a host load at its start is refused in every swept
+  point, because the load starts within the handshake time of its own write.
+  The meeting with an automatic turn start is covered by continuous traffic,
+  where one read of about 170 completed between turns.
+* Whether ``BUSY`` falls before ``TURN_DONE`` is set is seen only when a STATUS
+  read lands in the gap, which STATUS polling through the handshake hits by
+  chance.
+* ``ahb_hreadyout`` during ``hresetn`` is not judged.
+* Scan shift is not exercised (scan_en and scan_mode stay 0).
+
+6. Readings of the specification
+================================
+
+Where the specification leaves a choice, the testbench takes the reading
+given below.
+
+====================================  ==========================================================
+Point                                 Reading taken
+====================================  ==========================================================
+TURN_DONE after a skipped update      either is accepted; the RTL sets it
+STATUS.LANE once the next turn runs   names the new turn; the ended lane is taken from ACTIVEn
+Host load of a lane switched off      ends at once, as a turn does (section 6.1)
+Access in the first cycle after       ERROR, because the engine cannot be ready before the
+``rst_n`` rises                       first sync
+Write to a read-only register         OKAY or ERROR, and no change
+Throughput at 0.9042 ns               one sample per cycle, 1.10595 GS/s
+====================================  ==========================================================
+
+7. Running
+==========
+
+``make bench`` builds the testbench in ``build/tb`` and runs every run, and
+``BENCH_RUNS`` selects some of them. Each run writes its log beside the
+build. The testbench needs the cell and SRAM models of the simulation folder
+for the clock gates, clock muxes and SRAMs.
