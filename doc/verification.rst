@@ -7,7 +7,7 @@ Rishiri-DPD verification
 
 The testbench ``dpd_top_tb`` drives ``dpd_top`` through its ports alone and
 judges every result against the specification. It holds no reference into the
-design and overrides no parameter. Three helpers sit beside the design: a
+design and overrides no parameter. Three models sit beside the design: a
 radio that sends the four sample streams, the frame strobe and the sync pulse
 and judges every lane output, an amplifier with its feedback switch and
 observation converter, and an AHB-Lite master. One run is chosen with

@@ -64,7 +64,7 @@ package dpd_tb_pkg;
   endfunction
 
   // ==========================================================================
-  // Fixed-point helpers
+  // Fixed-point arithmetic
   // ==========================================================================
   function automatic longint round14(longint value);
     return (value + (64'sd1 <<< 13)) >>> 14;

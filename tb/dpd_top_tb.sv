@@ -884,7 +884,7 @@ module dpd_top_tb;
     // Runs
     // ==========================================================================
     // ==========================================================================
-    // Turn helpers
+    // Learning turns
     // ==========================================================================
     // One learning turn: RUN is cleared as soon as the turn starts, so exactly one lane is served.
     task automatic one_turn(input real timeout_ns, output int lane, output logic [31:0] status, output bit swapped);
@@ -1599,7 +1599,7 @@ module dpd_top_tb;
       bit          bank;
       real         written;
       real         raised;
-      real         lead;
+      real         irq_delay;
       longint      strobe;
       longint      delta;
 
@@ -1656,8 +1656,8 @@ module dpd_top_tb;
       u_radio.lane_check[3].resolve(set_a, bank != active_bank[3]);
       active_entry[3] = entry;
       active_bank[3]  = bank;
-      lead = raised - written;
-      $display("  LOAD to interrupt with no strobe: %0.1f ns", lead);
+      irq_delay = raised - written;
+      $display("  LOAD to interrupt with no strobe: %0.1f ns", irq_delay);
 
       taken   = 0;
       refused = 0;
@@ -1666,7 +1666,7 @@ module dpd_top_tb;
         set   = (k % 2 == 0) ? set_a : set_b;
         u_radio.lane_check[3].expect_swap(set);
         wr(A_LOAD, 32'h8000_0000 | (32'(9 + k % 2) << 4) | 32'd3);
-        strobe = now_edge() + longint'((lead - 10.0) / lane_period) + delta;
+        strobe = now_edge() + longint'((irq_delay - 10.0) / lane_period) + delta;
         u_radio.frame_once.push_back(strobe);
         wait_status(32'h1 << S_LOAD_DONE, 20000.0, status);
         clear_status(status);
@@ -2237,7 +2237,7 @@ module dpd_top_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
 
-    // the helpers build their objects at time zero too
+    // the radio builds its checkers at time zero too
     #(0.1);
     $display("RUN %s, clk_lane %0.4f ns, hclk %0.2f ns", name, lane_period, BUS_PERIOD_NS);
     steps = new();
