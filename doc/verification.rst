@@ -170,7 +170,7 @@ the first sync after the release.
 
 The runs were built with Verilator 5.046 (``--binary --timing``) by
 ``make bench`` and also run in the team's simulator on the same sources. The
-results on the RTL of this revision are given below. Wall times are from one
+results on the RTL at the time of this revision are given below. Wall times are from one
 machine shared with other jobs and vary by up to half.
 
 ==============  =========  ==========  ==============  ================
