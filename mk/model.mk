@@ -26,11 +26,13 @@ learning-vectors:
 test-learning: test-correlator test-solver
 
 test-correlator:
+	mkdir -p $(LEARNING_BUILD)/correlator
 	$(VERILATOR) $(LEARNING_FLAGS) --top-module tb_dpd_correlator \
 	  -Mdir $(LEARNING_BUILD)/correlator -o tb -f tests/learning/correlator.f
 	$(LEARNING_BUILD)/correlator/tb
 
 test-solver:
+	mkdir -p $(LEARNING_BUILD)/solver
 	$(VERILATOR) $(LEARNING_FLAGS) --top-module tb_dpd_solver \
 	  -Mdir $(LEARNING_BUILD)/solver -o tb -f tests/learning/solver.f
 	$(LEARNING_BUILD)/solver/tb

@@ -9,6 +9,7 @@ module dpd_correlator
 
   // Control
   input  logic        start,
+  input  logic        stop,
   input  logic [1:0]  lane,
   input  logic [2:0]  length,
   input  logic [15:0] obs_gain,
@@ -78,6 +79,8 @@ module dpd_correlator
       reading     <= 1'b0;
       read_phase  <= 1'b0;
       read_sample <= 11'd0;
+    end else if (stop) begin
+      reading     <= 1'b0;
     end else if (start) begin
       reading     <= 1'b1;
       read_phase  <= 1'b0;
@@ -156,7 +159,10 @@ module dpd_correlator
       sum_index  <= 6'd0;
       row        <= 3'd0;
       column     <= 3'd0;
-      with_lane      <= 1'b0;
+      with_lane  <= 1'b0;
+    end else if (stop) begin
+      start_wait <= 5'd0;
+      summing    <= 1'b0;
     end else if (start) begin
       start_wait <= 5'(BASIS_DELAY + 1);
       summing    <= 1'b0;
@@ -164,7 +170,7 @@ module dpd_correlator
       sum_index  <= 6'd0;
       row        <= 3'd0;
       column     <= 3'd0;
-      with_lane      <= 1'b0;
+      with_lane  <= 1'b0;
     end else if (start_wait != 5'd0) begin
       start_wait <= start_wait - 5'd1;
       summing    <= (start_wait == 5'd1);
@@ -272,7 +278,7 @@ module dpd_correlator
   end
 
   always_ff @(posedge clk_div2) begin
-    if (!rst_div2_n) begin
+    if (!rst_div2_n || stop) begin
       tag_valid <= '0;
       tag_first <= '0;
       tag_last  <= '0;
@@ -309,6 +315,12 @@ module dpd_correlator
       finishing <= 1'b0;
       done      <= 1'b0;
       energy_o  <= 44'd0;
+    end else if (stop) begin
+      // A stopped run gives no done, and sums already stored stay as they are.
+      store_re  <= 1'b0;
+      store_im  <= 1'b0;
+      finishing <= 1'b0;
+      done      <= 1'b0;
     end else begin
       store_re  <= tag_valid[MAC_DELAY-1] & tag_last[MAC_DELAY-1];
       store_im  <= store_re;

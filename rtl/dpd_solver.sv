@@ -9,6 +9,7 @@ module dpd_solver
 
   // Solve port
   input  logic        solve_req,
+  input  logic        solve_abort,
   input  logic [1:0]  solve_lane,
   input  logic [3:0]  solve_entry,
   input  logic [3:0]  solve_new_entry,
@@ -354,6 +355,7 @@ module dpd_solver
   // ==========================================================================
   logic gram_busy;
   logic two_pass;
+  logic op_abort;
 
   assign two_pass = (op == OP_RESIDUAL) || (op == OP_MATRIX) || (op == OP_COMBINE);
 
@@ -368,7 +370,10 @@ module dpd_solver
       gram_busy      <= 1'b0;
     end else begin
       op_done <= 1'b0;
-      if (op_start) begin
+      // An abort lets a Gram read in flight finish, so its handshake stays whole.
+      if (op_abort && term_state != TERM_GRAM) begin
+        op_running <= 1'b0;
+      end else if (op_start) begin
         op_running     <= 1'b1;
         op_second_pass <= 1'b0;
         element        <= 6'd0;
@@ -531,6 +536,7 @@ module dpd_solver
     SOLVE_RESIDUAL_UPDATE,
     SOLVE_STEP,
     SOLVE_WRITE,
+    SOLVE_ABORT,
     SOLVE_ACK
   } solve_state_t;
 
@@ -597,6 +603,20 @@ module dpd_solver
     end
   end
 
+  // ==========================================================================
+  // Abort
+  // ==========================================================================
+  // An abort that arrives once the new set is being written is ignored, so a
+  // history entry is either written whole or not at all. A divide that an
+  // abort leaves running ends within about 100 cycles, long before the next
+  // solve reaches its first divide after the Gram scan and the first residual.
+  logic abort_now;
+
+  assign abort_now = solve_req & solve_abort
+                   & (state != SOLVE_ABORT) & (state != SOLVE_ACK)
+                   & !(state == SOLVE_WRITE && word != 3'd0);
+  assign op_abort  = (state == SOLVE_ABORT);
+
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       state                <= SOLVE_IDLE;
@@ -619,7 +639,10 @@ module dpd_solver
       compare_ready <= 1'b0;
       load_enable   <= 1'b0;
 
-      case (state)
+      if (abort_now) begin
+        waiting <= 1'b0;
+        state   <= SOLVE_ABORT;
+      end else case (state)
         SOLVE_IDLE: begin
           if (solve_req && !solve_ack && hist_state == PORT_IDLE) begin
             run_lane             <= solve_lane;
@@ -926,6 +949,14 @@ module dpd_solver
             end else begin
               word <= word + 3'd1;
             end
+          end
+        end
+
+        // Acknowledge once the Gram port is quiet
+        SOLVE_ABORT: begin
+          if (!op_running && !gram_busy) begin
+            solve_ack <= 1'b1;
+            state     <= SOLVE_ACK;
           end
         end
 

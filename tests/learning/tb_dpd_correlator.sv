@@ -14,6 +14,7 @@ module tb_dpd_correlator;
   logic        clk_div2;
   logic        rst_div2_n = 1'b0;
   logic        start = 1'b0;
+  logic        stop = 1'b0;
   logic [1:0]  lane = 2'd0;
   logic [2:0]  length = 3'd0;
   logic [15:0] obs_gain = 16'd0;
@@ -112,12 +113,157 @@ module tb_dpd_correlator;
   int errors = 0;
   int checked = 0;
 
+  // ==========================================================================
+  // Stopped runs
+  // ==========================================================================
+  // Gram writes are counted at the SRAM edge. A write is allowed at the edge
+  // that samples stop, because it was issued before it, and none after.
+  localparam logic [63:0] FILL = 64'h3c3c_3c3c_c3c3_c3c3;
+
+  logic watching;
+  logic stopped;
+  logic written [64];
+  int   late_writes;
+  int   stray_done;
+  int   stray_reads;
+
+  always @(posedge clk_div2) begin
+    if (watching) begin
+      if (dut.sram_ce && dut.sram_we) begin
+        if (stopped) begin
+          late_writes <= late_writes + 1;
+        end else begin
+          written[dut.sram_addr[5:0]] <= 1'b1;
+        end
+      end
+      if (stopped && done) begin
+        stray_done <= stray_done + 1;
+      end
+      if (stopped && rd_en) begin
+        stray_reads <= stray_reads + 1;
+      end
+      if (stop) begin
+        stopped <= 1'b1;
+      end
+    end
+  end
+
+  task automatic start_run(input logic [1:0] run_lane);
+    @(posedge clk_div2);
+    lane     <= run_lane;
+    length   <= vectors[0][6:4];
+    obs_gain <= vectors[0][31:16];
+    start    <= 1'b1;
+    @(posedge clk_div2);
+    start    <= 1'b0;
+  endtask
+
+  // Driven between edges, where a blocking assignment cannot race the clock
+  task automatic pulse_stop();
+    stop = 1'b1;
+    @(posedge clk_div2);
+    #0.1;
+    stop = 1'b0;
+    if (!stopped) begin
+      $display("FAIL stop not seen");
+      errors++;
+    end
+  endtask
+
+  task automatic fill_region(input logic [1:0] run_lane);
+    logic [63:0] result;
+    engine_owns <= 1'b0;
+    for (int w = 0; w < 2 * SUMS; w++) begin
+      window(1'b1, {run_lane, 6'(w)}, FILL ^ 64'(w), result);
+      if (result !== 64'd0) begin
+        $display("FAIL window write returned %h", result);
+        errors++;
+      end
+    end
+    engine_owns <= 1'b1;
+  endtask
+
+  // Stops a run of the loaded case at the point that mode names
+  task automatic stopped_run(input int k, input logic [1:0] run_lane, input int mode);
+    logic [63:0] data;
+    int          stores;
+    string       label;
+    fill_region(run_lane);
+    for (int w = 0; w < 64; w++) begin
+      written[w] = 1'b0;
+    end
+    watching    = 1'b1;
+    stopped     = 1'b0;
+    late_writes = 0;
+    stray_done  = 0;
+    stray_reads = 0;
+    start_run(run_lane);
+    case (mode)
+      // In the basis fill, before any sum
+      0: begin
+        label = "stop before the first sum";
+        repeat (5) @(posedge clk_div2);
+        #0.1;
+      end
+      // As the real part of sum 2 is written
+      1: begin
+        label = "stop at a real-part write";
+        stores = 0;
+        while (stores < 3) begin
+          @(posedge clk_div2);
+          #0.1;
+          stores += int'(dut.store_re);
+        end
+      end
+      // In the middle of a with_lane sum
+      2: begin
+        label = "stop in a with_lane sum";
+        do begin
+          @(posedge clk_div2);
+          #0.1;
+        end while (!dut.with_lane || dut.sum_sample < 11'd100);
+      end
+      // As the last sum completes, which must suppress done
+      default: begin
+        label = "stop as the run finishes";
+        do begin
+          @(posedge clk_div2);
+          #0.1;
+        end while (!dut.finishing);
+      end
+    endcase
+    pulse_stop();
+    repeat (200) @(posedge clk_div2);
+    watching = 1'b0;
+    if (late_writes != 0 || stray_done != 0 || stray_reads != 0) begin
+      $display("FAIL case %0d %s: %0d writes, %0d done and %0d reads after the stop",
+               k, label, late_writes, stray_done, stray_reads);
+      errors++;
+    end
+    for (int w = 0; w < 2 * SUMS; w++) begin
+      gram_read({run_lane, 6'(w)}, data);
+      checked++;
+      if (data !== (written[w] ? vectors[2049 + w] : (FILL ^ 64'(w)))) begin
+        $display("FAIL case %0d %s word %0d: %h, %s", k, label, w, data,
+                 written[w] ? "expected the sum" : "expected the earlier contents");
+        errors++;
+      end
+    end
+    stores = 0;
+    for (int w = 0; w < 2 * SUMS; w++) begin
+      stores += int'(written[w]);
+    end
+    $display("case %0d: %s, %0d of %0d words written", k, label, stores, 2 * SUMS);
+  endtask
+
   initial begin
     string       name;
     logic [63:0] data;
     logic [63:0] result;
     logic [1:0]  case_lane;
     int          cycles;
+
+    watching = 1'b0;
 
     repeat (4) @(posedge clk_div2);
     rst_div2_n <= 1'b1;
@@ -138,6 +284,22 @@ module tb_dpd_correlator;
       errors++;
     end
 
+    // A stop while idle changes nothing
+    watching    = 1'b1;
+    stopped     = 1'b0;
+    late_writes = 0;
+    stray_done  = 0;
+    stray_reads = 0;
+    @(posedge clk_div2);
+    #0.1;
+    pulse_stop();
+    repeat (50) @(posedge clk_div2);
+    watching = 1'b0;
+    if (late_writes != 0 || stray_done != 0 || stray_reads != 0) begin
+      $display("FAIL stop while idle: %0d writes, %0d done, %0d reads", late_writes, stray_done, stray_reads);
+      errors++;
+    end
+
     for (int k = 0; k < CASES; k++) begin
       name = $sformatf("tests/cases/correlator_%0d.hex", k);
       if (!load_vectors(name)) begin
@@ -150,13 +312,9 @@ module tb_dpd_correlator;
       end
       case_lane = vectors[0][1:0];
 
-      @(posedge clk_div2);
-      lane     <= case_lane;
-      length   <= vectors[0][6:4];
-      obs_gain <= vectors[0][31:16];
-      start    <= 1'b1;
-      @(posedge clk_div2);
-      start    <= 1'b0;
+      // A stopped run first, then the full run must still match
+      stopped_run(k, case_lane, k);
+      start_run(case_lane);
       cycles = 0;
       do begin
         @(posedge clk_div2);
@@ -196,6 +354,13 @@ module tb_dpd_correlator;
     end else begin
       $display("tb_dpd_correlator PASSED");
     end
+    $finish;
+  end
+
+  // A hung handshake must fail, not stall
+  initial begin
+    #2ms;
+    $error("tb_dpd_correlator FAILED: time limit");
     $finish;
   end
 

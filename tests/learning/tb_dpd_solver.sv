@@ -30,6 +30,7 @@ module tb_dpd_solver;
   // ==========================================================================
   logic        rst_n = 1'b0;
   logic        solve_req = 1'b0;
+  logic        solve_abort = 1'b0;
   logic [1:0]  solve_lane = 2'd0;
   logic [3:0]  solve_entry = 4'd0;
   logic [3:0]  solve_new_entry = 4'd0;
@@ -70,6 +71,7 @@ module tb_dpd_solver;
     .clk_div4             (clk_div4),
     .rst_div4_n           (rst_n),
     .solve_req            (solve_req),
+    .solve_abort          (solve_abort),
     .solve_lane           (solve_lane),
     .solve_entry          (solve_entry),
     .solve_new_entry      (solve_new_entry),
@@ -105,6 +107,7 @@ module tb_dpd_solver;
     .clk_div2    (clk_div2),
     .rst_div2_n  (rst_n),
     .start       (1'b0),
+    .stop        (1'b0),
     .lane        (2'd0),
     .length      (3'd0),
     .obs_gain    (16'd0),
@@ -162,6 +165,9 @@ module tb_dpd_solver;
   // Cases
   // ==========================================================================
   logic [63:0] vectors [WORDS];
+  logic [1:0]  lane;
+  logic [3:0]  entry;
+  logic [3:0]  new_entry;
 
   // A missing or short file must fail, never leave zeros that could pass
   localparam logic [63:0] SENTINEL = 64'hdead_beef_dead_beef;
@@ -187,14 +193,119 @@ module tb_dpd_solver;
 
   int          errors = 0;
 
+  task automatic raise_request();
+    @(posedge clk_div2);
+    solve_lane       <= lane;
+    solve_entry      <= entry;
+    solve_new_entry  <= new_entry;
+    solve_iterations <= vectors[0][15:12];
+    solve_step_bound <= vectors[0][31:16];
+    solve_res_floor  <= vectors[1][31:0];
+    solve_curv_floor <= vectors[1][63:32];
+    solve_req        <= 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Aborted solves
+  // ==========================================================================
+  // The acknowledge must follow the abort within ABORT_LIMIT clk_div2 cycles,
+  // and the history must be left as it was unless the write had begun.
+  localparam int ABORT_LIMIT = 10;
+
+  int aborts      = 0;
+  int abort_worst = 0;
+
+  task automatic check_history(input int k, input string label, input bit written);
+    logic [63:0] result;
+    for (int w = 0; w < BRANCHES; w++) begin
+      history(1'b0, {lane, new_entry, 2'(w)}, 64'd0, result);
+      if (result !== (written ? vectors[70 + w] : UNTOUCHED)) begin
+        $display("FAIL case %0d %s: new entry word %0d is %h", k, label, w, result);
+        errors++;
+      end
+      history(1'b0, {lane, entry, 2'(w)}, 64'd0, result);
+      if (result !== vectors[66 + w]) begin
+        $display("FAIL case %0d %s: active word %0d changed to %h", k, label, w, result);
+        errors++;
+      end
+    end
+  endtask
+
+  // Called just after a clk_div2 edge with the request up. The abort is set by
+  // a blocking assignment there, where it cannot race the clock.
+  task automatic abort_request(input int k, input string label, input bit written);
+    int cycles;
+    solve_abort = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge clk_div2);
+      #0.1;
+      cycles++;
+    end while (!solve_ack && cycles < 1000);
+    aborts++;
+    if (cycles > abort_worst) begin
+      abort_worst = cycles;
+    end
+    if (!solve_ack || cycles > ABORT_LIMIT) begin
+      $display("FAIL case %0d %s: ack %0d clk_div2 cycles after the abort", k, label, cycles);
+      errors++;
+    end
+    @(posedge clk_div2);
+    solve_req   <= 1'b0;
+    solve_abort <= 1'b0;
+    do begin
+      @(posedge clk_div2);
+      #0.1;
+    end while (solve_ack);
+    check_history(k, label, written);
+  endtask
+
+  task automatic abort_after(input int k, input int delay);
+    raise_request();
+    repeat (delay) @(posedge clk_div2);
+    #0.1;
+    if (solve_ack) begin
+      $display("FAIL case %0d: abort after %0d cycles came after the end of the solve", k, delay);
+      errors++;
+    end
+    abort_request(k, $sformatf("abort after %0d", delay), 1'b0);
+  endtask
+
+  // Aborts in the clk_div2 cycle before the clk_div4 edge that sees the state
+  task automatic abort_in_write(input int k, input bit begun);
+    raise_request();
+    do begin
+      @(posedge clk_div4);
+      #0.1;
+    end while (begun ? !dut.solve_we : dut.state.name() != "SOLVE_WRITE");
+    @(posedge clk_div2);
+    #0.1;
+    abort_request(k, begun ? "abort after the first write" : "abort at the write", begun);
+  endtask
+
+  // The next request comes while the divide that the abort left is running
+  task automatic abort_in_divide(input int k);
+    raise_request();
+    do begin
+      @(posedge clk_div4);
+      #0.1;
+    end while (dut.u_divider.state.name() == "DIVIDE_IDLE");
+    @(posedge clk_div2);
+    #0.1;
+    abort_request(k, "abort in a divide", 1'b0);
+    if (dut.u_divider.state.name() == "DIVIDE_IDLE") begin
+      $display("FAIL case %0d: the divide ended before the release, the case is not exercised", k);
+      errors++;
+    end
+  endtask
+
   initial begin
     string       name;
     logic [63:0] result;
-    logic [1:0]  lane;
-    logic [3:0]  entry;
-    logic [3:0]  new_entry;
     logic [63:0] status;
     int          cycles;
+    int          abort_span;
+    int          abort_step;
 
     repeat (4) @(posedge clk_div4);
     rst_n <= 1'b1;
@@ -237,15 +348,24 @@ module tb_dpd_solver;
         history(1'b1, {lane, new_entry, 2'(w)}, UNTOUCHED, result);
       end
 
-      @(posedge clk_div2);
-      solve_lane       <= lane;
-      solve_entry      <= entry;
-      solve_new_entry  <= new_entry;
-      solve_iterations <= vectors[0][15:12];
-      solve_step_bound <= vectors[0][31:16];
-      solve_res_floor  <= vectors[1][31:0];
-      solve_curv_floor <= vectors[1][63:32];
-      solve_req        <= 1'b1;
+      // Aborts across the whole solve of three cases, then the full solve
+      if (k == 0 || k == 1 || k == 3) begin
+        abort_span = (k == 0) ? 24900 : (k == 1) ? 15000 : 2300;
+        abort_step = (k == 3) ? 37 : 211;
+        for (int delay = 1; delay < abort_span; delay += abort_step) begin
+          abort_after(k, delay);
+        end
+      end
+      if (k == 1) begin
+        abort_in_divide(k);
+        abort_in_write(k, 1'b0);
+        abort_in_write(k, 1'b1);
+        for (int w = 0; w < BRANCHES; w++) begin
+          history(1'b1, {lane, new_entry, 2'(w)}, UNTOUCHED, result);
+        end
+      end
+
+      raise_request();
       cycles = 0;
       do begin
         @(posedge clk_div2);
@@ -278,12 +398,20 @@ module tb_dpd_solver;
       end
     end
 
+    $display("%0d aborts, longest %0d clk_div2 cycles to the ack", aborts, abort_worst);
     $display("%0d cases, %0d errors", CASES, errors);
     if (errors != 0) begin
       $error("tb_dpd_solver FAILED");
     end else begin
       $display("tb_dpd_solver PASSED");
     end
+    $finish;
+  end
+
+  // A hung handshake must fail, not stall
+  initial begin
+    #20ms;
+    $error("tb_dpd_solver FAILED: time limit");
     $finish;
   end
 
