@@ -21,6 +21,7 @@ lint-scheduler:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/dpd_pkg.sv rtl/dpd_scheduler.sv --top-module dpd_scheduler
 
 test-scheduler: lint-scheduler
+	mkdir -p $(SCHEDULER_BUILD)
 	verilator --binary --timing -j $(SCHEDULER_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
 	  --timescale 1ns/1ps -CFLAGS -O0 \
 	  --top-module tb_scheduler --Mdir $(SCHEDULER_BUILD) -o tb_scheduler $(SCHEDULER_SOURCES)

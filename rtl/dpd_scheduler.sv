@@ -73,6 +73,7 @@ module dpd_scheduler (
 
   // Correlator
   output logic        corr_start,
+  output logic        corr_stop,
   output logic [1:0]  corr_lane,
   output logic [2:0]  corr_length,
   output logic [15:0] corr_obs_gain,
@@ -83,6 +84,7 @@ module dpd_scheduler (
 
   // Solver
   output logic        solve_req,
+  output logic        solve_abort,
   output logic [1:0]  solve_lane,
   output logic [3:0]  solve_entry,
   output logic [3:0]  solve_new_entry,
@@ -243,6 +245,7 @@ module dpd_scheduler (
       hist_addr        <= 8'd0;
       hist_wdata       <= 64'd0;
       solve_req        <= 1'b0;
+      solve_abort      <= 1'b0;
       coef_we          <= 4'd0;
       coef_addr        <= 3'd0;
       coef_wdata       <= 32'd0;
@@ -251,6 +254,7 @@ module dpd_scheduler (
       cap_start        <= 1'b0;
       cap_stop         <= 1'b0;
       corr_start       <= 1'b0;
+      corr_stop        <= 1'b0;
       ev_skip_energy   <= 1'b0;
       ev_skip_step     <= 1'b0;
       ev_timeout       <= 1'b0;
@@ -281,6 +285,7 @@ module dpd_scheduler (
       cap_start      <= 1'b0;
       cap_stop       <= 1'b0;
       corr_start     <= 1'b0;
+      corr_stop      <= 1'b0;
       ev_skip_energy <= 1'b0;
       ev_skip_step   <= 1'b0;
       ev_timeout     <= 1'b0;
@@ -403,11 +408,13 @@ module dpd_scheduler (
           end
         end
 
-        // The correlator has no stop, so a dropped lane waits here for its end.
         CORRELATE: begin
-          if (corr_done) begin
+          if (stopping) begin
+            corr_stop <= 1'b1;
+            state     <= FINISH;
+          end else if (corr_done) begin
             energy_o <= corr_energy_o[43] ? 32'd0 : corr_energy_o[43:12];
-            state    <= stopping ? FINISH : CHECK;
+            state    <= CHECK;
           end
         end
 
@@ -425,14 +432,21 @@ module dpd_scheduler (
         end
 
         // ---- solve on clk_div4 ----
+        // An abort is held with the request until the acknowledge, and the
+        // results that come with an aborted acknowledge are dropped.
         SOLVE_REQUEST: begin
           if (solve_ack) begin
-            solve_req      <= 1'b0;
-            iterations_run <= solve_iterations_run;
-            ev_early_stop  <= solve_early_stop;
-            ev_skip_step   <= solve_skip_step;
-            step_skipped   <= solve_skip_step;
-            state          <= SOLVE_RELEASE;
+            solve_req    <= 1'b0;
+            solve_abort  <= 1'b0;
+            step_skipped <= solve_skip_step;
+            if (!solve_abort) begin
+              iterations_run <= solve_iterations_run;
+              ev_early_stop  <= solve_early_stop;
+              ev_skip_step   <= solve_skip_step;
+            end
+            state <= SOLVE_RELEASE;
+          end else if (stopping) begin
+            solve_abort <= 1'b1;
           end
         end
 

@@ -349,6 +349,7 @@ module dpd_top (
   logic [43:0] cap_energy_z;
 
   logic        corr_start;
+  logic        corr_stop;
   logic [1:0]  corr_lane;
   logic [2:0]  corr_length;
   logic [15:0] corr_obs_gain;
@@ -356,6 +357,7 @@ module dpd_top (
   logic [43:0] corr_energy_o;
 
   logic        solve_req;
+  logic        solve_abort;
   logic [1:0]  solve_lane;
   logic [3:0]  solve_entry;
   logic [3:0]  solve_new_entry;
@@ -434,12 +436,14 @@ module dpd_top (
     .cap_done             (cap_done),
     .cap_energy_z         (cap_energy_z),
     .corr_start           (corr_start),
+    .corr_stop            (corr_stop),
     .corr_lane            (corr_lane),
     .corr_length          (corr_length),
     .corr_obs_gain        (corr_obs_gain),
     .corr_done            (corr_done),
     .corr_energy_o        (corr_energy_o),
     .solve_req            (solve_req),
+    .solve_abort          (solve_abort),
     .solve_lane           (solve_lane),
     .solve_entry          (solve_entry),
     .solve_new_entry      (solve_new_entry),
@@ -508,6 +512,7 @@ module dpd_top (
     .clk_div2    (clk_div2),
     .rst_div2_n  (rst_div2_n),
     .start       (corr_start),
+    .stop        (corr_stop),
     .lane        (corr_lane),
     .length      (corr_length),
     .obs_gain    (corr_obs_gain),
@@ -538,6 +543,7 @@ module dpd_top (
     .clk_div4             (clk_div4),
     .rst_div4_n           (rst_div4_n),
     .solve_req            (solve_req),
+    .solve_abort          (solve_abort),
     .solve_lane           (solve_lane),
     .solve_entry          (solve_entry),
     .solve_new_entry      (solve_new_entry),

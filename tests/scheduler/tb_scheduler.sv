@@ -131,12 +131,14 @@ module tb_scheduler;
   logic        cap_done;
   logic [43:0] cap_energy_z;
   logic        corr_start;
+  logic        corr_stop;
   logic [1:0]  corr_lane;
   logic [2:0]  corr_length;
   logic [15:0] corr_obs_gain;
   logic        corr_done = 1'b0;
   logic [43:0] corr_energy_o = 44'd0;
   logic        solve_req;
+  logic        solve_abort;
   logic [1:0]  solve_lane;
   logic [3:0]  solve_entry;
   logic [3:0]  solve_new_entry;
@@ -228,12 +230,14 @@ module tb_scheduler;
     .cap_done             (cap_done),
     .cap_energy_z         (cap_energy_z),
     .corr_start           (corr_start),
+    .corr_stop            (corr_stop),
     .corr_lane            (corr_lane),
     .corr_length          (corr_length),
     .corr_obs_gain        (corr_obs_gain),
     .corr_done            (corr_done),
     .corr_energy_o        (corr_energy_o),
     .solve_req            (solve_req),
+    .solve_abort          (solve_abort),
     .solve_lane           (solve_lane),
     .solve_entry          (solve_entry),
     .solve_new_entry      (solve_new_entry),
@@ -363,8 +367,10 @@ module tb_scheduler;
   // ==========================================================================
   // Correlator stand-in: reads both captures back and checks them
   // ==========================================================================
+  // A stop ends the reads at once and no done follows.
   logic [43:0] corr_energy_value = 44'd1 << 30;
   int          corr_count        = 0;
+  int          corr_stopped      = 0;
   int          capture_checked   = 0;
   logic [63:0] expected_energy;
 
@@ -373,20 +379,27 @@ module tb_scheduler;
       wait_cycles(1);
       if (corr_start) begin
         int words;
+        bit stopped;
         corr_count++;
-        words = 128 * (int'(corr_length) + 1);
-        for (int w = 0; w < words; w++) begin
+        words   = 128 * (int'(corr_length) + 1);
+        stopped = 1'b0;
+        for (int w = 0; w < words && !stopped; w++) begin
           rd_en   <= 1'b1;
           rd_addr <= 10'(w);
           wait_cycles(1);
+          stopped = corr_stop;
         end
         rd_en <= 1'b0;
-        wait_cycles(2);
-        corr_done     <= 1'b1;
-        corr_energy_o <= corr_energy_value;
-        capture_checked++;
-        wait_cycles(1);
-        corr_done <= 1'b0;
+        if (stopped) begin
+          corr_stopped++;
+        end else begin
+          wait_cycles(2);
+          corr_done     <= 1'b1;
+          corr_energy_o <= corr_energy_value;
+          capture_checked++;
+          wait_cycles(1);
+          corr_done <= 1'b0;
+        end
       end
     end
   end
@@ -440,7 +453,9 @@ module tb_scheduler;
   logic        solve_skip_value  = 1'b0;
   logic        solve_early_value = 1'b0;
   logic [3:0]  solve_run_value   = 4'd3;
+  int          solve_length      = 6;
   int          solve_count       = 0;
+  int          solve_aborted     = 0;
   int          hist_writes       = 0;
   int          hist_reads        = 0;
   logic [7:0]  last_hist_write;
@@ -452,6 +467,53 @@ module tb_scheduler;
                                                input int w, input int serial);
     new_set_word = {8'hA0 | 8'(lane), 8'(entry), 16'(w), 16'(serial), 16'hC0DE};
   endfunction
+
+  task automatic solve_reply();
+    if (!solve_skip_value) begin
+      for (int w = 0; w < B; w++) begin
+        history[{solve_lane, solve_new_entry, 2'(w)}] = new_set_word(solve_lane, solve_new_entry, w, solve_count);
+      end
+    end
+    solve_skip_step      <= solve_skip_value;
+    solve_early_stop     <= solve_early_value;
+    solve_iterations_run <= solve_run_value;
+    solve_ack            <= 1'b1;
+    @(posedge clk_div4);
+    #1;
+    while (solve_req) begin
+      @(posedge clk_div4);
+      #1;
+    end
+    solve_ack        <= 1'b0;
+    solve_skip_step  <= 1'b0;
+    solve_early_stop <= 1'b0;
+  endtask
+
+  // As the solver at its slowest: the acknowledge rises four clk_div4 edges
+  // after the edge that samples the abort and falls at the edge that samples
+  // the request low, and nothing is written. Requests are sampled as the
+  // solver's registers see them.
+  logic abort_sampled = 1'b0;
+  logic req_sampled   = 1'b0;
+
+  always @(posedge clk_div4) begin
+    abort_sampled <= solve_abort;
+    req_sampled   <= solve_req;
+  end
+
+  task automatic abort_reply();
+    solve_aborted++;
+    repeat (4) begin
+      @(posedge clk_div4);
+    end
+    #1;
+    solve_ack = 1'b1;
+    do begin
+      @(posedge clk_div4);
+      #1;
+    end while (req_sampled);
+    solve_ack = 1'b0;
+  endtask
 
   initial begin
     for (int a = 0; a < 256; a++) begin
@@ -488,29 +550,19 @@ module tb_scheduler;
         hist_ack   <= 1'b0;
         hist_rdata <= 64'd0;
       end else if (solve_req && !solve_ack) begin
+        bit aborted;
         solve_count++;
-        repeat (6) begin
+        aborted = 1'b0;
+        for (int c = 0; c < solve_length && !aborted; c++) begin
           @(posedge clk_div4);
           #1;
+          aborted = abort_sampled;
         end
-        if (!solve_skip_value) begin
-          for (int w = 0; w < B; w++) begin
-            history[{solve_lane, solve_new_entry, 2'(w)}] = new_set_word(solve_lane, solve_new_entry, w, solve_count);
-          end
+        if (aborted) begin
+          abort_reply();
+        end else begin
+          solve_reply();
         end
-        solve_skip_step      <= solve_skip_value;
-        solve_early_stop     <= solve_early_value;
-        solve_iterations_run <= solve_run_value;
-        solve_ack            <= 1'b1;
-        @(posedge clk_div4);
-        #1;
-        while (solve_req) begin
-          @(posedge clk_div4);
-          #1;
-        end
-        solve_ack        <= 1'b0;
-        solve_skip_step  <= 1'b0;
-        solve_early_stop <= 1'b0;
       end
     end
   end
@@ -529,6 +581,7 @@ module tb_scheduler;
   int count_cap_start;
   int count_cap_stop;
   int count_solve_req;
+  int count_corr_stop;
   int cycle_fbsw;
   int cycle_cap_start;
   int cycle_arm;
@@ -537,6 +590,7 @@ module tb_scheduler;
   logic [1:0] turn_lanes [$];
   logic       last_busy = 1'b0;
   logic       last_solve_req = 1'b0;
+  logic       last_solve_abort = 1'b0;
   logic       last_hist_req = 1'b0;
   logic [7:0] held_hist_addr;
   logic [1:0] last_fbsw = 2'd0;
@@ -553,6 +607,7 @@ module tb_scheduler;
     count_cap_start   = 0;
     count_cap_stop    = 0;
     count_solve_req   = 0;
+    count_corr_stop   = 0;
     turn_lanes.delete();
   endtask
 
@@ -569,7 +624,20 @@ module tb_scheduler;
       count_cap_start   <= count_cap_start + int'(cap_start);
       count_cap_stop    <= count_cap_stop + int'(cap_stop);
       count_solve_req   <= count_solve_req + int'(solve_req && !last_solve_req);
+      count_corr_stop   <= count_corr_stop + int'(corr_stop);
       last_solve_req    <= solve_req;
+      last_solve_abort  <= solve_abort;
+
+      // solve handshake: request and abort held until the acknowledge
+      if (solve_abort && !solve_req) begin
+        fail("solve_abort without solve_req");
+      end
+      if (last_solve_req && !solve_req && !solve_ack) begin
+        fail("solve_req fell before the acknowledge");
+      end
+      if (last_solve_abort && !solve_abort && !solve_ack) begin
+        fail("solve_abort fell before the acknowledge");
+      end
       if (|coef_arm) begin
         cycle_arm <= int'(cycle);
       end
@@ -646,6 +714,17 @@ module tb_scheduler;
     end
   endtask
 
+  // Drops every lane enable between two edges and counts the clk_div2 edges
+  // until busy is seen low. The first edge counted is the one that samples it.
+  task automatic disable_and_count(output int edges);
+    set_lane_en = 4'b0000;
+    edges = 0;
+    while (busy && edges < 1000) begin
+      wait_cycles(1);
+      edges++;
+    end
+  endtask
+
   // Runs exactly one learning turn: CTRL.RUN is cleared as soon as it starts.
   task automatic one_turn(input int limit);
     ctrl_run <= 1'b1;
@@ -692,10 +771,18 @@ module tb_scheduler;
   // ==========================================================================
   // Tests
   // ==========================================================================
+  // Turn end after a disable, in clk_div2 edges from the one that samples it
+  localparam int CORRELATE_END_LIMIT = 2;
+  localparam int SOLVE_END_LIMIT     = 15;
+
   logic [63:0] result;
   logic [3:0]  entry_before;
   logic        bank_before;
   int          corr_before;
+  int          stopped_before;
+  int          aborted_before;
+  int          edges;
+  logic [63:0] saved_words [B];
 
   initial begin
     clear_counts();
@@ -911,6 +998,7 @@ module tb_scheduler;
 
     begin_test("lane disabled during correlation");
     clear_counts();
+    stopped_before = corr_stopped;
     set_lane_en <= 4'b0100;
     ctrl_run    <= 1'b1;
     wait_busy(2000);
@@ -918,10 +1006,63 @@ module tb_scheduler;
     while (!rd_en) begin
       wait_cycles(1);
     end
-    set_lane_en <= 4'b0000;
-    wait_idle(1000);
+    wait_cycles(20);
+    disable_and_count(edges);
+    $display("[%0d] turn ended %0d cycles after the disable", cycle, edges);
+    check(edges <= CORRELATE_END_LIMIT,
+          $sformatf("turn ended %0d cycles after the disable, limit %0d", edges, CORRELATE_END_LIMIT));
+    wait_cycles(4);
+    check(count_corr_stop == 1 && corr_stopped == stopped_before + 1 && !rd_en, "correlation stopped");
     check(count_solve_req == 0 && count_arm == 0, "nothing solved or armed");
     check(count_turn_done == 1, "turn done");
+    end_test();
+
+    // four disables, one for each clk_div2 phase against clk_div4 and the request
+    begin_test("lane disabled during solve");
+    solve_length = 400;
+    entry_before = active_entry[2];
+    bank_before  = coef_bank[2];
+    for (int w = 0; w < B; w++) begin
+      saved_words[w] = history[{2'd2, entry_before + 4'd1, 2'(w)}];
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      clear_counts();
+      aborted_before = solve_aborted;
+      hist_reads  = 0;
+      hist_writes = 0;
+      set_lane_en <= 4'b0100;
+      ctrl_run    <= 1'b1;
+      wait_busy(2000);
+      ctrl_run <= 1'b0;
+      while (!solve_req) begin
+        wait_cycles(1);
+      end
+      wait_cycles(100 + phase);
+      disable_and_count(edges);
+      $display("[%0d] turn ended %0d cycles after the disable", cycle, edges);
+      check(edges <= SOLVE_END_LIMIT,
+            $sformatf("turn ended %0d cycles after the disable, limit %0d", edges, SOLVE_END_LIMIT));
+      wait_cycles(4);
+      check(solve_aborted == aborted_before + 1 && !solve_req && !solve_abort && !solve_ack, "solve aborted");
+      for (int w = 0; w < B; w++) begin
+        check(history[{2'd2, entry_before + 4'd1, 2'(w)}] == saved_words[w], $sformatf("history word %0d written", w));
+      end
+      check(hist_reads == 0 && hist_writes == 0 && count_arm == 0, "nothing loaded or armed");
+      check(count_skip_step == 0 && count_early_stop == 0 && iterations_run == 4'd0, "no solve results reported");
+      check(active_entry[2] == entry_before && coef_bank[2] == bank_before, "active set unchanged");
+      check(count_turn_done == 1, "turn done");
+    end
+    clear_counts();
+
+    // the next turn solves and swaps as usual
+    solve_length = 6;
+    auto_frame  <= 4'hF;
+    timeout     <= 24'h1000;
+    set_lane_en <= 4'b0100;
+    one_turn(20000);
+    check(count_solve_req == 1 && count_arm == 1, "next turn solved and armed");
+    check(active_entry[2] == entry_before + 4'd1, "next turn advanced the entry");
+    check_lane_set(2'd2, active_entry[2]);
     end_test();
 
     // ---- host load ----
