@@ -245,8 +245,12 @@ for the whole turn.
    the swap did not take effect.
 9. Set ``STATUS.TURN_DONE``.
 
-A lane whose ``lane_en`` falls during its turn ends the turn at once. If a swap
-is armed at that moment, the scheduler first sends ``coef_disarm``, waits for
+A lane whose ``lane_en`` falls during its turn ends the turn at once. A
+capture, correlation or solve in progress is abandoned. An abandoned
+correlation leaves the lane's sums in the Gram SRAM incomplete, and an
+abandoned solve writes no history entry. A solve that has already begun to
+write its entry completes it, but the entry is not loaded. If a swap is armed
+at that moment, the scheduler first sends ``coef_disarm``, waits for
 ``coef_armed`` to fall and records the active set from ``coef_bank``, so no
 arm outlives its turn and every swap is recorded.
 
