@@ -128,7 +128,8 @@ module dpd_scheduler (
     WAIT_SWAP,
     DISARM,
     DISARM_WAIT,
-    FINISH
+    FINISH,
+    RELEASE
   } state_t;
 
   localparam logic [1:0] LAST_WORD = 2'(dpd_pkg::BRANCHES - 1);
@@ -302,7 +303,7 @@ module dpd_scheduler (
         pending_entry <= load_entry;
       end
 
-      if (state != IDLE && state != FINISH && lane_dropped) begin
+      if (state != IDLE && state != FINISH && state != RELEASE && lane_dropped) begin
         aborting <= 1'b1;
       end
 
@@ -556,12 +557,18 @@ module dpd_scheduler (
         end
 
         // ---- turn end ----
+        // The end event reaches STATUS one cycle before BUSY falls, so a
+        // read that sees BUSY low always sees TURN_DONE or LOAD_DONE.
         FINISH: begin
+          ev_turn_done <= ~host_load;
+          ev_load_done <= host_load;
+          state        <= RELEASE;
+        end
+
+        RELEASE: begin
           busy         <= 1'b0;
           engine_owns  <= 1'b0;
           aborting     <= 1'b0;
-          ev_turn_done <= ~host_load;
-          ev_load_done <= host_load;
           state        <= IDLE;
         end
 

@@ -771,9 +771,11 @@ module tb_scheduler;
   // ==========================================================================
   // Tests
   // ==========================================================================
-  // Turn end after a disable, in clk_div2 edges from the one that samples it
-  localparam int CORRELATE_END_LIMIT = 2;
-  localparam int SOLVE_END_LIMIT     = 15;
+  // Turn end after a disable, in clk_div2 edges from the one that samples it.
+  // BUSY falls one edge after the turn's end event, so that a STATUS read
+  // with BUSY low always holds TURN_DONE.
+  localparam int CORRELATE_END_LIMIT = 3;
+  localparam int SOLVE_END_LIMIT     = 16;
 
   logic [63:0] result;
   logic [3:0]  entry_before;
