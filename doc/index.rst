@@ -14,4 +14,6 @@ Rishiri-DPD engine specification     specification.rst       function, number fo
 Rishiri-DPD interface description    interface.rst           ports, AHB-Lite slave, registers, memory windows
 Rishiri-DPD implementation plan      plan.rst                sizes, floorplan, clocking, budgets, SRAMs, risks
 Rishiri-DPD integration notes        integration.rst         hand-off views and requirements at the boundary
+Rishiri-DPD design review            design_review.rst       review findings, fixes and the runs that cover them
+Rishiri-DPD verification             verification.rst        testbench runs and what each covers
 ===================================  ======================  ==================================================
