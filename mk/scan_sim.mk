@@ -14,8 +14,8 @@ SCAN_CASES        := tests/cases/netlist_edits.py
 # file the lengths are the flops counted along each chain in the netlist.
 SCAN_LANE_NETLIST ?= $(BUILD)/dpd_lane/final/dpd_lane.v
 SCAN_TOP_NETLIST  ?= $(BUILD)/dpd_top/final/dpd_top.v
-SCAN_LANE_ORDER   ?= $(wildcard $(BUILD)/dpd_lane/final/dpd_lane.chains)
-SCAN_TOP_ORDER    ?= $(wildcard $(BUILD)/dpd_top/final/dpd_top.chains)
+SCAN_LANE_ORDER   ?= $(wildcard $(dir $(SCAN_LANE_NETLIST))dpd_lane.scan_chains.tsv)
+SCAN_TOP_ORDER    ?= $(wildcard $(dir $(SCAN_TOP_NETLIST))dpd_top.scan_chains.tsv)
 
 XSIM_BUILD        := $(SCAN_BUILD)/xsim
 XSIM_BENCH        := tests/xsim/dpd_top_xsim_tb.sv
@@ -47,9 +47,10 @@ $(SCAN_CELLS): $(LIBS)
 # Scan shift
 # ============================================================================
 # $(call trace_chains,DIR,NETLIST,TOP,CHAINS,LANE_NETLIST,ORDER,LANE_ORDER)
+# The top's order file numbers its own chains from 0, so they start at 24.
 trace_chains = mkdir -p $1 && $(call need_files,$2 $5) && \
   $(PYTHON) scripts/scan_chains.py --netlist $2 --top $3 --chains $4 \
-    $(if $5,--lane-netlist $5) $(if $6,--order $6) $(if $7,--lane-order $7) \
+    $(if $5,--lane-netlist $5 --order-first 24) $(if $6,--order $6) $(if $7,--lane-order $7) \
     --plusargs $1/chains.args --report $1/chains.txt
 
 # $(call scan_shift,BENCH,DIR,NETLISTS,CHAIN_ARGUMENTS)

@@ -284,40 +284,44 @@ def trace_module(module, count, sub_chains, lane_ports):
 # Chain order files
 # ============================================================================
 def read_order(path, count):
-    order = {index: [] for index in range(count)}
-    current = None
+    order = {index: {"flops": [], "inverted": None} for index in range(count)}
+    row = re.compile(r"(\d+)\s+(\d+|end)\s+(\S+)\s+(\S+)\s+(\S+)\s+([01])")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
-            text = line.split("#", 1)[0].strip()
-            if not text:
+            text = line.strip()
+            if not text or text.startswith("#"):
                 continue
-            header = re.fullmatch(r"chain\s+(\d+)\s*:?", text)
-            pair = re.fullmatch(r"(\d+)\s+(\S+)", text)
-            if header:
-                current = int(header.group(1))
-            elif pair:
-                current = None
-                order.setdefault(int(pair.group(1)), []).append(unescape(pair.group(2)))
-            elif current is not None and len(text.split()) == 1:
-                order.setdefault(current, []).append(unescape(text))
-            else:
-                raise ChainError(f"{path}:{number}: line not read: {line.rstrip()}")
-    extra = sorted(set(order) - set(range(count)))
-    if extra:
-        raise ChainError(f"{path}: chain {extra[0]} is out of range 0 to {count - 1}")
+            match = row.fullmatch(text)
+            if not match:
+                raise ChainError(f"{path}:{number}: line not read: {text}")
+            chain = int(match.group(1))
+            if chain not in order:
+                raise ChainError(f"{path}:{number}: chain {chain} is out of range 0 to {count - 1}")
+            name = match.group(3).replace("\\[", "[").replace("\\]", "]")
+            if match.group(2) == "end":
+                order[chain]["inverted"] = int(match.group(6))
+            elif SCAN_FLOP.match(match.group(4)):
+                order[chain]["flops"].append((int(match.group(2)), name))
+    for chain in order.values():
+        chain["flops"] = [name for place, name in sorted(chain["flops"])]
+        if chain["inverted"] is None:
+            raise ChainError(f"{path}: a chain has no end row")
     return order
 
 
-def compare_order(chains, order, path):
+def compare_order(chains, order, path, offset):
     failures = []
-    for chain in chains:
-        listed = order[chain.index]
+    for chain in chains[offset:offset + len(order)]:
+        listed = order[chain.index - offset]["flops"]
         own = [flop for flop in chain.flops if "/chain" not in flop]
-        if len(listed) != chain.length and len(listed) != len(own):
-            failures.append(f"chain {chain.index}: {len(listed)} flops in {path}, {chain.length} traced")
-        elif listed != own and listed != chain.flops:
+        if len(listed) != len(own):
+            failures.append(f"chain {chain.index}: {len(listed)} flops in {path}, {len(own)} traced")
+        elif listed != own:
             first = next(i for i, (a, b) in enumerate(zip(listed, own)) if a != b)
-            failures.append(f"chain {chain.index}: position {first} is {listed[first]} in {path}, {own[first]} traced")
+            failures.append(f"chain {chain.index}: place {first} is {listed[first]} in {path}, {own[first]} traced")
+        if order[chain.index - offset]["inverted"] != chain.inversions % 2:
+            failures.append(f"chain {chain.index}: inverted {order[chain.index - offset]['inverted']} in {path}, "
+                            f"{chain.inversions % 2} traced")
     if failures:
         raise ChainError("\n".join(failures))
 
@@ -333,6 +337,7 @@ def main():
     parser.add_argument("--lane-netlist")
     parser.add_argument("--lane-chains", type=int, default=6)
     parser.add_argument("--order")
+    parser.add_argument("--order-first", type=int, default=0)
     parser.add_argument("--lane-order")
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--report", required=True)
@@ -346,7 +351,8 @@ def main():
             lane = read_netlist(arguments.lane_netlist)["dpd_lane"]
             lane_chains = trace_module(lane, arguments.lane_chains, {}, {})
             if arguments.lane_order:
-                compare_order(lane_chains, read_order(arguments.lane_order, arguments.lane_chains), arguments.lane_order)
+                compare_order(lane_chains, read_order(arguments.lane_order, arguments.lane_chains),
+                              arguments.lane_order, 0)
             sub_chains["dpd_lane"] = lane_chains
             lane_ports["dpd_lane"] = lane.ports
         modules = read_netlist(arguments.netlist)
@@ -354,7 +360,8 @@ def main():
             raise ChainError(f"{arguments.netlist}: no module {arguments.top}")
         chains = trace_module(modules[arguments.top], arguments.chains, sub_chains, lane_ports)
         if arguments.order:
-            compare_order(chains, read_order(arguments.order, arguments.chains), arguments.order)
+            own_chains = arguments.chains - arguments.order_first
+            compare_order(chains, read_order(arguments.order, own_chains), arguments.order, arguments.order_first)
             source = f"chain order file {arguments.order}, checked against the trace"
         else:
             source = "flops counted along each chain traced in the netlist"
