@@ -58,6 +58,10 @@ module dpd_top_tb;
   localparam real BUS_OFFSET_NS          = 0.37;
   localparam real WATCHDOG_NS            = 1.2e6;
 
+  // reads started after a placed strobe, from the first to the last point of the sweep
+  localparam int STROBE_FIRST            = -8;
+  localparam int STROBE_POINTS           = 16;
+
   // settings that the engine keeps across a fabric reset: address, mask, reset value
   localparam int SETTINGS                = 13;
   localparam logic [15:0] SETTING_ADDR [SETTINGS] = '{
@@ -1287,6 +1291,9 @@ module dpd_top_tb;
       int          done_seen;
       int          entries_after;
       int          outcome [2];
+      int          idle_rounds;
+      bit          stopped;
+      string       pattern;
       real         limit;
       logic [31:0] staged;
       logic [63:0] expected;
@@ -1476,6 +1483,8 @@ module dpd_top_tb;
 
       // Turns of lanes 0 and 1 run back to back while the host reads, writes and clears
       // STATUS without pause; lane 3's history words are never the engine's to write.
+      // RUN is cleared once the second turn has started, and the traffic goes on until
+      // the engine has been idle for eight rounds.
       group_begin("memory access and STATUS clear meeting turn starts");
       mem_write(W_HISTORY, history_word(3, 11, 0), 64'hA5A5_0000_5A5A_FFFF);
       mem_write(W_HISTORY, history_word(3, 11, 1), 64'h0);
@@ -1483,18 +1492,30 @@ module dpd_top_tb;
       expected   = 64'h0;
       outcome[0] = 0;
       outcome[1] = 0;
-      done_seen  = 0;
+      done_seen   = 0;
+      idle_rounds = 0;
+      stopped     = 0;
       set_ctrl(4'b0011, 0);
       defer_lanes(4'b0011);
       set_ctrl(4'b0011, 1);
-      limit = $realtime + 16000.0;
-      for (int k = 0; $realtime < limit; k++) begin
+      limit = $realtime + 40000.0;
+      for (int k = 0; idle_rounds < 8; k++) begin
+        if ($realtime > limit) begin
+          fail($sformatf("turns still running %0.0f ns after RUN was set (STATUS %08h)", 40000.0, status));
+          break;
+        end
         rd(A_STATUS, status);
         if ((status & EVENTS) != 0) begin
           if (status[S_TURN_DONE])
             done_seen++;
           clear_status(status);
         end
+        if (!stopped && status[S_BUSY] && status[9:8] == 2'd1) begin
+          set_ctrl(4'b0011, 0);
+          stopped = 1;
+        end
+        if (stopped && !status[S_BUSY])
+          idle_rounds++;
         u_ahb.read(W_HISTORY + 16'(8 * history_word(3, 11, 0)), data, resp);
         check(resp == ERROR || (resp == OKAY && data == 32'h5A5A_FFFF),
               $sformatf("read meeting the engine: %s %08h", resp_name(resp), data));
@@ -1506,6 +1527,7 @@ module dpd_top_tb;
         if (resp == OKAY)
           expected = {32'h2000 + k, staged};
       end
+      check(stopped, "no turn of lane 1 followed the turn of lane 0");
       set_ctrl(4'b0011, 0);
       wait_turn_end(100000.0, status);
       if (status[S_TURN_DONE])
@@ -1533,6 +1555,65 @@ module dpd_top_tb;
             $sformatf("TURN_DONE seen %0d times for %0d swapping turns", done_seen, entries_after));
       check(outcome[0] > 0 && outcome[1] > 0, "reads never met both a turn and an idle engine");
       $display("  reads across %0d turns: %0d completed, %0d refused", entries_after, outcome[1], outcome[0]);
+      group_end();
+
+      // A host load of the disabled lane 1 waits for a strobe that the bench places, and a
+      // turn of lane 2 waits behind it. The strobe is swept past a read, so that the read
+      // meets the engine before the load ends, in the one idle cycle, and after the turn of
+      // lane 2 has started.
+      group_begin("memory read against a turn start");
+      u_radio.frame_period = 0;
+      write_set(1, 6, mild_set(40));
+      write_set(1, 7, mild_set(41));
+      set_ctrl(4'b0000, 0);
+      pattern    = "";
+      outcome[0] = 0;
+      outcome[1] = 0;
+      for (int q = 0; q < STROBE_POINTS; q++) begin
+        cset_t set;
+        longint strobe;
+        set = mild_set(40 + q % 2);
+        u_radio.lane_check[1].expect_swap(set);
+        wr(A_LOAD, 32'h8000_0000 | (32'(6 + q % 2) << 4) | 32'd1);
+        set_ctrl(4'b0100, 1);
+        bus_cycles(24);
+        strobe = now_edge() + 40;
+        u_radio.frame_once.push_back(strobe);
+        while (now_edge() < strobe + STROBE_FIRST + q)
+          @(negedge hclk);
+        u_ahb.read(W_HISTORY + 16'(8 * history_word(3, 11, 0)), data, resp);
+        check(resp == ERROR || (resp == OKAY && data == 32'h5A5A_FFFF),
+              $sformatf("read started %0d cycles after the strobe: %s %08h", STROBE_FIRST + q, resp_name(resp),
+                        data));
+        outcome[resp == OKAY ? 1 : 0]++;
+        pattern = {pattern, resp == OKAY ? "1" : "0"};
+        wait_status(32'h1 << S_LOAD_DONE, 20000.0, status);
+        if (!status[S_LOAD_DONE])
+          break;
+        wait_busy(20000.0, status);
+        check(status[9:8] == 2'd2, $sformatf("turn after the load: STATUS %08h, expected lane 2", status));
+        set_ctrl(4'b0000, 0);
+        wait_turn_end(20000.0, status);
+        check(status[S_TURN_DONE], $sformatf("turn of lane 2 switched off: STATUS %08h", status));
+        clear_status(status);
+        u_radio.frame_once.delete();
+        read_active(1, entry, bank);
+        swapped = bank != active_bank[1];
+        check(swapped && entry == 6 + q % 2,
+              $sformatf("load of lane 1 at a placed strobe: ACTIVE1.ENTRY %0d, bank %0d -> %0d", entry,
+                        active_bank[1], bank));
+        u_radio.lane_check[1].resolve(set, swapped);
+        active_entry[1] = entry;
+        active_bank[1]  = bank;
+      end
+      $display("  reads started %0d to %0d cycles after the strobe: %s", STROBE_FIRST,
+               STROBE_FIRST + STROBE_POINTS - 1, pattern);
+      check(outcome[0] > 0 && outcome[1] > 0, "no read completed between the load and the turn");
+      mem_read(W_HISTORY, history_word(3, 11, 0), word);
+      check(word == 64'hA5A5_0000_5A5A_FFFF, $sformatf("word only read against turn starts changed: %016h", word));
+      frames_every(257);
+      set_ctrl(4'hF, 0);
+      lane_cycles(200);
       group_end();
     endtask
 
