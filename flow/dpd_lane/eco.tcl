@@ -1,8 +1,45 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : lane changes after routing, not yet written
+# eco.tcl : lane repairs on the routed and extracted layout
 # ----------------------------------------------------------------------------
 
-# This stage will take a routed lane with the sign-off parasitics and apply
-# repairs or netlist patches by incremental routing. Until it is written it
-# stops here.
-error "the lane's ECO stage is not written yet"
+source [file dirname [file normalize [info script]]]/setup.tcl
+foreach library {cts stitch route} {
+  source $flow_dir/lib/$library.tcl
+}
+
+read_corners $repair_corners
+load_stage $build_dir/route/$design.odb
+load_tree_constraints $sdc scan_en
+set_route_layers $signal_layers $clock_route_layers $route_adjustment
+set stage_dir $build_dir/route
+
+# ============================================================================
+# Slack on extracted wires
+# ============================================================================
+extract_for_corners $extraction_rules $stage_dir/$design.spef $repair_corners
+report_corner_slack $stage_dir $design.extracted $repair_corners
+set misses [routed_misses $repair_corners]
+
+# ============================================================================
+# Repair and incremental routing
+# ============================================================================
+# Only where setup or hold still fails. Fillers make way for the new cells,
+# only the nets whose pins changed are routed again, and the rows are filled
+# once more.
+if {$misses > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  detailed_placement
+  global_route -end_incremental
+  fill_rows $filler_cells
+  detailed_route -output_drc $stage_dir/$design.eco.drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+  extract_for_corners $extraction_rules $stage_dir/$design.eco.spef $repair_corners
+  report_corner_slack $stage_dir $design.eco $repair_corners
+} else {
+  puts "setup and hold are met at every corner on extracted wires, so nothing is changed"
+}
+
+save_stage $stage_dir $design.eco

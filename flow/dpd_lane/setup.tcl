@@ -27,3 +27,38 @@ set east_north    {tx_out_iq scan_en scan_in scan_out rst_lane_n}
 set east_clocks   {clk_lane clk_div2}
 set east_south    {rst_div2_n lane_en tap_phase coef_we coef_addr coef_arm coef_disarm
                    coef_armed coef_bank coef_wdata tap_iq}
+
+# ============================================================================
+# Scan, clock trees and repair
+# ============================================================================
+set repair_corners   {SS FF}
+set view_corners     {SS TT FF}
+set scan_chains      6
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set lockup_latch     DLLx1_ASAP7_75t_R
+
+#   setting               value
+set clock_layers          {M4 M5}
+set clock_root_buffer     BUFx12f_ASAP7_75t_SL
+set clock_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_cluster_size    32
+set clock_cluster_diameter 20
+set lane_insertion        250.0
+set setup_margin          10.0
+set hold_margin           5.0
+set clock_delay_buffer    BUFx4_ASAP7_75t_SL
+set clock_delay_step      10.0
+set clock_trim_buffers    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+set clock_route_layers {M4 M5}
+set route_adjustment   0.25
+set extraction_rules   $platform_dir/rcx_patterns.rules
+set filler_cells       {}
+foreach vt_tag {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt_tag
+  }
+}
