@@ -5,6 +5,14 @@ include = "signoff/dpd_lane.limits.toml"
 design  = "designs/dpd_lane.json"
 
 # ============================================================================
+# Layout
+# ============================================================================
+[files]
+synth = "build/dpd_lane/synth/dpd_lane.v"
+def   = "build/dpd_lane/final/dpd_lane.def"
+gds   = "build/dpd_lane/final/dpd_lane.gds"
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
