@@ -77,6 +77,31 @@ module dpd_tb_ahb
   endfunction
 
   // ==========================================================================
+  // Slave outputs in bus reset: ready and OKAY from the first edge of the reset
+  // ==========================================================================
+  int reset_edges;
+  int reset_checks;
+
+  initial begin
+    reset_edges  = 0;
+    reset_checks = 0;
+  end
+
+  always @(negedge hclk) begin
+    if (hresetn) begin
+      reset_edges = 0;
+    end else begin
+      if (reset_edges > 0) begin
+        reset_checks++;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          protocol($sformatf("ahb_hreadyout %b and ahb_hresp %b in the bus reset, expected 1 and 0", ahb_hreadyout,
+                             ahb_hresp));
+      end
+      reset_edges++;
+    end
+  end
+
+  // ==========================================================================
   // Data phase: sampled mid-cycle, before the edge that ends it
   // ==========================================================================
   task automatic data_phase(input logic [31:0] wdata, input int abort_after,

@@ -158,7 +158,8 @@ package dpd_tb_pkg;
     RULE_ANY,          // not judged
     RULE_STOPPING,     // reference, zero or the previous output
     RULE_WAKE_RESET,   // zero until the first accepted sample arrives
-    RULE_WAKE_ENABLE   // zero until the first sample after the enable arrives
+    RULE_WAKE_ENABLE,  // zero until the first sample after the enable arrives
+    RULE_HELD          // early output after an enable, delayed terms from before the stop
   } rule_t;
 
   typedef struct {
@@ -189,6 +190,13 @@ package dpd_tb_pkg;
     bit           swap_possible;
     bit           deferred;
     longint       hypotheses [$];
+
+    // held samples after an enable
+    longint       stop_edge;
+    longint       wake_first;
+    output_t      held_items [$];
+    longint       held_last;
+    longint       held_checked;
 
     // output rules
     rule_t        rule;
@@ -223,6 +231,10 @@ package dpd_tb_pkg;
       next_rule_from  = -1;
       wake_deadline   = -1;
       wake_skip       = 0;
+      stop_edge       = -1;
+      wake_first      = -1;
+      held_last       = -1;
+      held_checked    = 0;
       checked         = 0;
       mismatches      = 0;
       unjudged        = 0;
@@ -246,7 +258,9 @@ package dpd_tb_pkg;
       return inputs[index & RING_MASK];
     endfunction
 
-    function automatic logic [31:0] reference(longint index, cset_t set);
+    // Before origin the lane accepted nothing, and the sample that it held last was index last.
+    function automatic logic [31:0] reference(longint index, cset_t set, longint origin = -1, longint last = 0);
+      longint      position;
       longint      acc_re;
       longint      acc_im;
       logic [31:0] x;
@@ -260,7 +274,10 @@ package dpd_tb_pkg;
       acc_re = 0;
       acc_im = 0;
       for (int m = 0; m < branches; m++) begin
-        x  = sample_at(index - 2 * m);
+        position = index - 2 * m;
+        if (origin >= 0 && position < origin)
+          position = last + 1 + position - origin;
+        x  = sample_at(position);
         xr = part_re(x);
         xi = part_im(x);
         e  = envelope(x);
@@ -316,14 +333,15 @@ package dpd_tb_pkg;
           item.rule   = RULE_MODEL;
           rule        = RULE_MODEL;
         end else begin
-          wake_skip = 2 * (branches - 1);
-          item.rule = RULE_ANY;
-          rule      = RULE_MODEL;
+          wake_skip  = 2 * (branches - 1);
+          wake_first = item.index;
+          item.rule  = RULE_HELD;
+          rule       = RULE_MODEL;
         end
       end else if (rule == RULE_MODEL && wake_skip > 0) begin
-        item.rule = RULE_ANY;
+        item.rule = RULE_HELD;
       end
-      if (item.rule == RULE_ANY && wake_skip > 0)
+      if (item.rule == RULE_HELD && wake_skip > 0)
         wake_skip--;
 
       waiting.push_back(item);
@@ -353,6 +371,11 @@ package dpd_tb_pkg;
       case (item.rule)
         RULE_ANY: begin
           unjudged++;
+        end
+        RULE_HELD: begin
+          held_items.push_back(item);
+          if (held_items.size() >= 2 * (branches - 1))
+            judge_held();
         end
         RULE_ZERO: begin
           if (item.value != 0) begin
@@ -398,6 +421,53 @@ package dpd_tb_pkg;
       previous_output = item.value;
     endfunction
 
+    // The first 2(B-1) outputs after an enable may take their delayed terms from the
+    // samples held since the stop. One last held sample must explain all of them.
+    function automatic void judge_held();
+      longint last_from;
+      longint last_to;
+      bit     fits;
+      if (held_items.size() == 0)
+        return;
+      last_from = stop_edge - 4;
+      last_to   = stop_edge + 80;
+      if (last_to >= wake_first)
+        last_to = wake_first - 1;
+      if (stop_edge < 0 || wake_first - stop_edge > RING - 4096) begin
+        unjudged += held_items.size();
+        held_items.delete();
+        return;
+      end
+      held_last = -1;
+      for (longint last = last_from; last <= last_to && held_last < 0; last++) begin
+        fits = 1;
+        foreach (held_items[k])
+          if (reference(held_items[k].index, active, wake_first, last) != held_items[k].value &&
+              !(swap_possible && reference(held_items[k].index, candidate, wake_first, last) == held_items[k].value))
+            fits = 0;
+        if (fits)
+          held_last = last;
+      end
+      if (held_last >= 0) begin
+        checked      += held_items.size();
+        held_checked += held_items.size();
+      end else begin
+        mismatches++;
+        fail($sformatf("lane %0d samples %0d to %0d after an enable: no sample held from %0d to %0d gives %s",
+                       lane, held_items[0].index, held_items[held_items.size()-1].index, last_from, last_to,
+                       held_text()));
+      end
+      held_items.delete();
+    endfunction
+
+    function automatic string held_text();
+      string text;
+      text = "";
+      foreach (held_items[k])
+        text = {text, $sformatf(" %08h (held-free %08h)", held_items[k].value, reference(held_items[k].index, active))};
+      return text;
+    endfunction
+
     function automatic void drain();
       while (waiting.size() != 0)
         judge(waiting.pop_front());
@@ -407,6 +477,8 @@ package dpd_tb_pkg;
     // Control from the run
     // ------------------------------------------------------------------------
     function automatic void set_rule(rule_t new_rule);
+      if (new_rule == RULE_STOPPING)
+        stop_edge = input_head;
       rule           = new_rule;
       next_rule_from = -1;
       wake_deadline  = -1;
@@ -429,6 +501,7 @@ package dpd_tb_pkg;
         waiting.delete();
       end
       drain();
+      judge_held();
       hypotheses    = {-1};
       swap_possible = 0;
       deferred      = 0;

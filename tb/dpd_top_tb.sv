@@ -864,18 +864,20 @@ module dpd_top_tb;
       group_begin("lane outputs");
       for (int l = 0; l < LANES; l++) begin
         u_radio.lane_check[l].drain();
+        u_radio.lane_check[l].judge_held();
         if (u_radio.lane_check[l].deferred)
           fail($sformatf("lane %0d: %0d outputs never judged, set unknown", l, u_radio.lane_check[l].waiting.size()));
         group_checks += int'(u_radio.lane_check[l].checked);
         group_fails  += int'(u_radio.lane_check[l].mismatches);
-        $display("  lane %0d: %0d samples judged, %0d mismatches, %0d not judged (reset, enable or time zero)", l,
-                 u_radio.lane_check[l].checked, u_radio.lane_check[l].mismatches, u_radio.lane_check[l].unjudged);
+        $display("  lane %0d: %0d samples judged, %0d of them after an enable, %0d mismatches, %0d not judged", l,
+                 u_radio.lane_check[l].checked, u_radio.lane_check[l].held_checked, u_radio.lane_check[l].mismatches,
+                 u_radio.lane_check[l].unjudged);
       end
       if (u_amp.switch_errors != 0)
         group_fails++;
       group_end();
-      $display("  AHB: %0d transfers, longest wait %0d hclk cycles, %0d protocol errors", u_ahb.transfers,
-               u_ahb.longest_wait, u_ahb.protocol_errors);
+      $display("  AHB: %0d transfers, longest wait %0d hclk cycles, %0d cycles of bus reset judged, %0d protocol errors",
+               u_ahb.transfers, u_ahb.longest_wait, u_ahb.reset_checks, u_ahb.protocol_errors);
       finished = 1;
       if (total_fails == 0)
         $display("BENCH PASS");
