@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# layout_bad_lane.def : a lane with too many SLVT cells
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# layout_bad_top.def : a top with a cell no LEF names
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# layout_small_block.lef : a one-micron block for the layout tests
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
