@@ -122,13 +122,14 @@ cut_rows_in [expr {$capture_x + $pair_width}] $margin [expr {$capture_x + $pair_
 
 # Gram SRAM east of the capture block at the middle of the die, above the
 # keep-out. History SRAM in the north band over the capture block, under the
-# bus pins. Both face west.
+# bus pins. Both face west. Their pins reach the M4 tracks only from the
+# plan's y grid, so the history SRAM steps down onto it from the core edge.
 set east_strip [expr {$width - $margin - $capture_east}]
 set gram_x     [snap_down [expr {$capture_east + ($east_strip - $sram_width) / 2.0}] $plan(x_grid)]
 set gram_y     [snap_down [expr {($height - $sram_height) / 2.0}] $plan(row_height)]
 place_block $gram_sram $gram_x $gram_y R0
 set history_x  [snap_down [expr {($capture_x + $capture_east - $sram_width) / 2.0}] $plan(x_grid)]
-set history_y  [expr {$height - $margin - $sram_height}]
+set history_y  [snap_down [expr {$height - $margin - $sram_height}] $plan(y_grid)]
 place_block $history_sram $history_x $history_y R0
 
 # ============================================================================
