@@ -126,25 +126,34 @@ detailed_placement
 # ============================================================================
 # Arrival target
 # ============================================================================
-# The lane pins come as early as the branches allow, and the top's registers
-# are delayed to the lane pins plus the lane's own insertion, which the lane
-# view gives once the lane has its tree. The register of the root gate's
-# enable sits on the ungated clock and gets a delay of its own.
+# The lane pins aim at the plan's target less the lane's own insertion, and
+# the top's registers of each clock at its lane pins plus that clock's
+# insertion in the lane view, read at the slew the taps give. clk_div4 has
+# no lane and follows clk_div2. The register of the root gate's enable sits
+# on the ungated clock and gets a delay of its own. A view written before
+# the lane's tree gives no insertion, and the plan's share stands for it.
 #   setting               value
 set planned_target         550.0
 set planned_lane_insertion 250.0
+set lane_pin_slew          40.0
 set delay_master           BUFx2_ASAP7_75t_R
 
-set lane_insertion [view_insertion $lane_views/dpd_lane.$corner.lib clk_lane]
-if {$lane_insertion <= 0.0} {
-  puts "the lane view has no clock tree, so the plan's $planned_lane_insertion ps stand for its insertion"
-  set lane_insertion $planned_lane_insertion
+set lane_view $lane_views/dpd_lane.$corner.lib
+foreach clock {clk_lane clk_div2} {
+  set insertion($clock) [view_insertion $lane_view $clock $lane_pin_slew]
+  if {$insertion($clock) <= 0.0} {
+    puts "the lane view has no tree at $clock, so the plan's $planned_lane_insertion ps stand for it"
+    set insertion($clock) $planned_lane_insertion
+  }
 }
+set lane_insertion [expr {($insertion(clk_lane) + $insertion(clk_div2)) / 2}]
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# Each reading legalises the new cells first, so that it counts their wires.
 proc lane_pin_mean {clock} {
+  detailed_placement
   estimate_parasitics -placement
   set total 0.0
   foreach lane $::lanes {
@@ -154,11 +163,13 @@ proc lane_pin_mean {clock} {
 }
 
 proc register_mean {clock} {
+  detailed_placement
   estimate_parasitics -placement
   return [lindex [arrival_summary [clock_arrivals $clock $::corner]] 2]
 }
 
 proc enable_register_arrival {} {
+  detailed_placement
   estimate_parasitics -placement
   return [pin_arrival u_clock_root.root_enable\$_DFF_P_/CLK clk_lane $::corner]
 }
@@ -175,19 +186,23 @@ tune_arrival clk_lane_lane_pins [list lane_pin_mean clk_lane] \
 tune_arrival clk_div2_lane_pins [list lane_pin_mean clk_div2] \
   [list insert_delay_before [head_input clk_div2_branch_trunk_root] $delay_master clk_div2_trunk_delay] \
   $pin_target
-set pins_now [expr {([lane_pin_mean clk_lane] + [lane_pin_mean clk_div2]) / 2}]
-set target   [expr {max($planned_target, $pins_now + $lane_insertion)}]
-puts [format "lane pins at %.1f ps, so the top's registers aim at %.1f ps" $pins_now $target]
+foreach clock {clk_lane clk_div2} {
+  set target($clock) [expr {[lane_pin_mean $clock] + $insertion($clock)}]
+  puts [format "%s: lane registers near %.1f ps, which the top's registers aim at" $clock $target($clock)]
+}
 
 set enable_clock [[find_inst u_clock_root.root_enable\$_DFF_P_] findITerm CLK]
 tune_arrival clk_lane_registers [list register_mean clk_lane] \
-  [list insert_delay_before [head_input clk_lane_branch_top_head] $delay_master clk_lane_top_delay] $target
+  [list insert_delay_before [head_input clk_lane_branch_top_head] $delay_master clk_lane_top_delay] \
+  $target(clk_lane)
 tune_arrival clk_div2_registers [list register_mean clk_div2] \
-  [list insert_delay_before [head_input clk_div2_branch_top_head] $delay_master clk_div2_top_delay] $target
+  [list insert_delay_before [head_input clk_div2_branch_top_head] $delay_master clk_div2_top_delay] \
+  $target(clk_div2)
 tune_arrival clk_div4_registers [list register_mean clk_div4] \
-  [list insert_delay_before [head_input clk_div4_top_head_0] $delay_master clk_div4_top_delay] $target
+  [list insert_delay_before [head_input clk_div4_top_head_0] $delay_master clk_div4_top_delay] \
+  $target(clk_div2)
 tune_arrival root_enable [list enable_register_arrival] \
-  [list insert_delay_before $enable_clock $delay_master root_enable_delay] $target
+  [list insert_delay_before $enable_clock $delay_master root_enable_delay] $target(clk_lane)
 detailed_placement
 global_connect
 

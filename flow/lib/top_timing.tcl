@@ -20,26 +20,62 @@ proc pin_arrival {pin clock corner} {
 # ============================================================================
 # Lane insertion
 # ============================================================================
-# The latest internal insertion that a lane view gives a clock pin, in ps.
-# A view written before the lane's tree gives none.
-proc view_insertion {view pin} {
+# The internal insertion that a lane view gives a clock pin for a rising
+# edge of the given slew, midway between its earliest and latest register,
+# in ps. A view written before the lane's tree gives none.
+proc view_insertion {view pin slew} {
   set channel [open $view r]
   set text [read $channel]
   close $channel
   set start [string first "pin(\"$pin\")" $text]
   if {$start < 0} {
-    set start [string first "pin($pin)" $text]
-  }
-  if {$start < 0} {
     error "no pin $pin in $view"
   }
   set end [string first "pin(" $text [expr {$start + 4}]]
   set body [string range $text $start $end]
-  set at [string first max_clock_tree_path $body]
-  if {$at < 0 || ![regexp {values\s*\(\s*"([-0-9.eE]+)} [string range $body $at end] -> value]} {
-    return 0.0
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $kind $body]
+    if {$at < 0} {
+      return 0.0
+    }
+    set rest [string range $body $at end]
+    if {[regexp {cell_rise\s*\(\s*scalar\s*\)[^"]*"([-0-9.eE]+)"} $rest -> value]} {
+      lappend times $value
+      continue
+    }
+    if {![regexp {cell_rise\s*\(\s*(\w+)\s*\)[^"]*"([^"]+)"} $rest -> template values]} {
+      error "no table of $kind at $pin in $view"
+    }
+    set table [string first "lu_table_template($template)" $text]
+    if {$table < 0 || ![regexp {index_1\s*\(\s*"([^"]+)"} [string range $text $table end] -> index]} {
+      error "no template $template in $view"
+    }
+    lappend times [table_at [split $index ,] [split $values ,] $slew]
   }
-  return $value
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# The lane's insertion for both of its clocks, as the top balances to it.
+proc lane_view_insertion {view slew} {
+  return [expr {([view_insertion $view clk_lane $slew] + [view_insertion $view clk_div2 $slew]) / 2.0}]
+}
+
+# Linear reading of a one-dimensional table, held at its ends.
+proc table_at {index values at} {
+  if {$at <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set point 1} {$point < [llength $index]} {incr point} {
+    set low  [lindex $index [expr {$point - 1}]]
+    set high [lindex $index $point]
+    if {$at <= $high} {
+      set share [expr {($at - $low) / ($high - $low)}]
+      set first [lindex $values [expr {$point - 1}]]
+      return [expr {$first + $share * ([lindex $values $point] - $first)}]
+    }
+  }
+  return [lindex $values end]
 }
 
 # ============================================================================
