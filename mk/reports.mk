@@ -60,20 +60,24 @@ reports:
 # ============================================================================
 # Estimated parasitics of the placed levels
 # ============================================================================
+# No report names a layout file as a prerequisite, since that would rebuild
+# the layout stages. Content stamps of the files as they stand redo a step
+# when they change.
 report-estimates: $(REPORTS)/estimated/dpd_lane.spef $(REPORTS)/estimated/dpd_top.spef
 
-$(REPORTS)/estimated/dpd_lane.spef: $(REPORT_LANE_DEF) scripts/estimate_parasitics.tcl
-	mkdir -p $(@D)
-	REPORT_DEF=$< REPORT_OUT=$@ $(timer) scripts/estimate_parasitics.tcl > $@.log 2>&1 \
+$(REPORTS)/estimated/inputs.sha256: FORCE
+	@$(call content_stamp,$@,$(wildcard $(REPORT_LANE_DEF) $(REPORT_TOP_DEF) $(REPORT_LANE_LEF) $(REPORT_LANE).SS.lib) scripts/estimate_parasitics.tcl,$(REPORT_STAGE))
+
+$(REPORTS)/estimated/dpd_lane.spef: $(REPORTS)/estimated/inputs.sha256
+	REPORT_DEF=$(REPORT_LANE_DEF) REPORT_OUT=$@ $(timer) scripts/estimate_parasitics.tcl > $@.log 2>&1 \
 	  || { tail -n 20 $@.log; exit 1; }
 
-$(REPORTS)/estimated/dpd_top.spef: $(REPORT_TOP_DEF) $(REPORT_LANE_LEF) scripts/estimate_parasitics.tcl
-	mkdir -p $(@D)
-	REPORT_DEF=$< REPORT_BLOCK_LEF=$(REPORT_LANE_LEF) REPORT_BLOCK_LIB=$(REPORT_LANE).SS.lib REPORT_OUT=$@ \
+$(REPORTS)/estimated/dpd_top.spef: $(REPORTS)/estimated/inputs.sha256
+	REPORT_DEF=$(REPORT_TOP_DEF) REPORT_BLOCK_LEF=$(REPORT_LANE_LEF) REPORT_BLOCK_LIB=$(REPORT_LANE).SS.lib REPORT_OUT=$@ \
 	  $(timer) scripts/estimate_parasitics.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 ifeq ($(REPORT_STAGE),place)
-$(REPORTS)/arrivals.%.stamp: $(REPORTS)/estimated/dpd_lane.spef $(REPORTS)/estimated/dpd_top.spef
+$(REPORTS)/arrivals.inputs.sha256: $(REPORTS)/estimated/dpd_lane.spef $(REPORTS)/estimated/dpd_top.spef
 report-flat-timing: report-estimates
 endif
 
@@ -101,8 +105,10 @@ report-flat-timing:
 # file that the reports below print as their failure.
 report-arrivals: $(foreach corner,$(REPORT_CORNERS),$(REPORTS)/arrivals.$(corner).stamp)
 
-$(REPORTS)/arrivals.%.stamp: $(call flat_inputs) scripts/clock_arrivals.tcl $(REPORT_SCRIPTS) flow/constraints/dpd_top.func.sdc
-	mkdir -p $(@D)
+$(REPORTS)/arrivals.inputs.sha256: FORCE
+	@$(call content_stamp,$@,$(call flat_inputs) scripts/clock_arrivals.tcl $(REPORT_SCRIPTS) flow/constraints/dpd_top.func.sdc,$(REPORT_STAGE) $(REPORT_LEAF_FANOUT) $(REPORT_LANES) $(REPORT_LANE_CLOCKS))
+
+$(REPORTS)/arrivals.%.stamp: $(REPORTS)/arrivals.inputs.sha256
 	rm -f $(addprefix $(REPORTS)/arrivals.$*.,registers.tsv pairs.tsv error)
 	$(call flat_settings,$*,func) REPORT_OUT=$(REPORTS)/arrivals.$* \
 	  $(timer) scripts/clock_arrivals.tcl > $(REPORTS)/arrivals.$*.log 2>&1 \

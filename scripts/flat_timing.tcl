@@ -98,7 +98,7 @@ if {[llength $failures]} {
 } else {
   set verdict PASS
 }
-set lines [linsert $lines 1 "result        $verdict"]
+set lines [linsert $lines 1 "result        $verdict" "written by    scripts/flat_timing.tcl"]
 foreach failure $failures {
   lappend lines "failure       $failure"
 }

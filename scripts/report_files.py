@@ -28,7 +28,8 @@ class Report:
 
     def finish(self):
         verdict = "FAIL" if self.failures else "PASS"
-        text = [self.title, f"{'result':<13} {verdict}"] + self.lines
+        writer = os.path.relpath(os.path.abspath(sys.argv[0]))
+        text = [self.title, f"{'result':<13} {verdict}", f"{'written by':<13} {writer}"] + self.lines
         text += [f"{'failure':<13} {failure}" for failure in self.failures]
         os.makedirs(os.path.dirname(self.path) or ".", exist_ok=True)
         with open(self.path + ".new", "w") as stream:
