@@ -1,0 +1,151 @@
+=====================================
+Rishiri-DPD layout reports
+=====================================
+
+1. Reports
+==========
+
+The engine is signed off one level at a time, so the sign-off command judges
+the lane and the top each on its own. Several targets of the implementation
+plan span both levels or are not judged there at all. The project's own
+reports measure them from the layout results of both levels. Each report
+writes a few lines into ``runs/reports`` with its figures, its limit and the
+worst items, and exits non-zero when a figure is over its limit or cannot be
+read. A missing file, a missing report section or a line that is not parsed
+is a failure.
+
+The reports are listed below. ``make reports`` runs them all and fails if any
+of them fails, and each make target also runs alone.
+
+======================  ==========================================  ====================================  =====================================  =========================  ==========================
+Make target             Measures                                    Limit                                 Source of the limit                    Report file                Script
+======================  ==========================================  ====================================  =====================================  =========================  ==========================
+report-flat-timing      worst setup and hold slack of both levels   0 ps                                  sign-off timing limits of each level   ``flat_timing.txt``        ``flat_timing.tcl``
+                        linked flat, and the worst paths across a
+                        lane boundary, in func and shift at SS and
+                        FF
+report-crossing-spread  clock arrival difference between launch     50 ps                                 implementation plan, section 5.2       ``crossing_spread.txt``    ``crossing_spread.py``
+                        and capture flop of every crossing pair,
+                        worst per lane instance and corner
+report-clock-skew       latest minus earliest clock arrival over    100 ps                                implementation plan, section 5.2       ``clock_skew.txt``         ``clock_skew.py``
+                        the registers of both levels, per clock
+report-insertion        latest clock arrival at the registers       595 ps (clk_lane, crossing and        implementation plan, section 5.2       ``clock_insertion.txt``    ``clock_insertion.py``
+                                                                    boundary sinks), 714 ps (other
+                                                                    divided-clock sinks)
+report-slvt             SLVT cells as a share of each level's       32%                                   implementation plan, section 5.5       ``slvt_share.txt``         ``slvt_share.py``
+                        standard cells
+report-utilization      utilization of each level by the plan's     58% (lane) and 52% (top), within      implementation plan, section 3.1;      ``utilization.txt``        ``utilization.py``
+                        definition                                  6 points                              tolerance from the floorplan settings
+report-ir-drop          static drop of lane and top added, per      3% of the supply                      implementation plan, section 5.4       ``ir_drop.txt``            ``ir_drop_sum.py``
+                        rail
+======================  ==========================================  ====================================  =====================================  =========================  ==========================
+
+The implementation plan gives the starting utilizations but no tolerance. The
+reports take the 6 points that the floorplan settings and the floorplan check
+use.
+
+2. Inputs
+=========
+
+The reports read the final products of both levels by default. Until those
+exist, ``REPORT_STAGE=place`` reads the placed levels, and each level's
+parasitics are then estimated from its placement and used at both corners.
+The files are read as they stand, and no report rebuilds a layout stage.
+Every input is a make variable, listed below with its default.
+
+=======================  =================================================  =============================================
+Variable                 Default                                            Read by
+=======================  =================================================  =============================================
+``REPORT_STAGE``         ``final``                                          every default below
+``REPORT_LANE_V``        ``build/dpd_lane/STAGE/dpd_lane.v``                timing reports
+``REPORT_TOP_V``         ``build/dpd_top/STAGE/dpd_top.v``                  timing reports
+``REPORT_LANE_SPEF``     ``build/dpd_lane/final/dpd_lane.CORNER.spef``      timing reports, by lane instance
+``REPORT_TOP_SPEF``      ``build/dpd_top/final/dpd_top.CORNER.spef``        timing reports
+``REPORT_LANE_DEF``      ``build/dpd_lane/STAGE/dpd_lane.def``              SLVT share, utilization
+``REPORT_TOP_DEF``       ``build/dpd_top/STAGE/dpd_top.def``                SLVT share, utilization
+``REPORT_LANE_LEF``      ``build/dpd_lane/STAGE/dpd_lane.lef``              SLVT share, utilization
+``REPORT_LANE_SIGNOFF``  ``build/so_lane_full/report.json``                 IR drop
+``REPORT_TOP_SIGNOFF``   ``build/so_top_full/report.json``                  IR drop
+=======================  =================================================  =============================================
+
+3. Method
+=========
+
+3.1 Flat design
+---------------
+
+The timing reports link the top's netlist with the lane's netlist as a
+hierarchy, read the lane's parasitics once for each lane instance and the
+top's parasitics, and read the top's constraints of the mode. Every mode and
+corner is timed in a session of its own, with the SS or FF views of the kit.
+The SRAM has its typical view at both corners.
+
+3.2 Clock tree
+--------------
+
+Clock arrivals are only figures once the trees are built. Before any other
+step, the timing reports count the register clock pins on each driver. A
+driver with more than 64 of them means that no tree is built, and the report
+fails with "no clock tree". The flat timing report then still times the
+design with ideal clocks and prints those figures, marked as not sign-off
+figures.
+
+3.3 Clock arrival
+-----------------
+
+The arrival of a register is the late arrival of the rising clock edge at its
+clock pin, with propagated clocks and the 5% derates of the constraints, from
+that clock's own rising edge. Flip-flops count as registers. Clock gates,
+lockup latches and SRAM clock pins are left out.
+
+A crossing pair is a capture register of one clock of a crossing and each
+register of the other clock in its fan-in. Both directions are taken between
+clk_lane and clk_div2 and between clk_div2 and clk_div4. A pair counts for the
+lane instance that holds either of its flops, and for the top otherwise.
+
+A boundary register is in the fan-in or fan-out of a lane instance's data
+pins. The lane clock pins are left out. A divided-clock register on a
+crossing pair or at a lane boundary is held to the 595 ps limit.
+
+4. Bad cases
+============
+
+Each report is seen to fail on a bad input. ``make test-reports`` runs the
+cases below and checks that each report fails and names every failure.
+
+=========================  =========================================  =================================================
+Make target                Case                                       Failure named
+=========================  =========================================  =================================================
+test-report-flat-timing    a lane between two top registers, with a   setup slack across a lane boundary
+                           50 ps clock
+test-report-no-tree        the same design with a leaf limit of one   no clock tree
+                           register
+test-report-arrivals       arrival tables with a 60 ps crossing,      spread over 50 ps, skew over 100 ps, insertion
+                           172 ps of skew and 622 ps of insertion,    over 595 ps, a line that is not parsed
+                           and one table with a short line
+test-report-layout         a lane of four cells, three of them SLVT,  SLVT share over 32%, utilization off the plan,
+                           and a top with a cell that no LEF names    an unknown master
+test-report-ir-drop        lane and top drops of 3.25% on VDD, and    VDD over 3%, VSS not readable
+                           a VSS item with no figure
+=========================  =========================================  =================================================
+
+5. Limitations
+==============
+
+The following points are not covered by the reports.
+
+* The crossing pairs and boundary registers are found by tracing the netlist,
+  so a pair that the constraints make false still counts. The lane's reset
+  and scan enable pins reach every lane register, so every divided-clock
+  register of a lane counts as a boundary register.
+* The spread of a pair compares the late arrivals at both flops. Early
+  arrival at one flop against late arrival at the other is not taken.
+* hclk has no insertion limit and is reported for skew only.
+* The flat link reads the lane's parasitics by instance. The timer does not
+  join the two halves of a net that crosses a lane boundary, and the flat
+  timing report prints how many drivers are left without parasitics.
+* The no-clock-tree rule is a count of register clock pins on one driver. The
+  bad case proves the rule acts, with a leaf limit lowered to fit the small
+  design, and not the value of 64.
+* The IR drop report adds the figures of the two sign-off runs as they stand.
+  It does not check that both runs judged the current layouts.
