@@ -481,6 +481,21 @@ module dpd_top_tb;
       return set;
     endfunction
 
+    // random parts over the whole range, so that every Booth digit of the products is used
+    function automatic cset_t wide_set(int seed);
+      cset_t       set;
+      logic [63:0] state;
+      state = 64'h9E37_79B9_7F4A_7C15 * 64'(seed + 1);
+      set   = identity_set();
+      for (int a = 0; a < coefs; a++) begin
+        state  = state ^ (state << 13);
+        state  = state ^ (state >> 7);
+        state  = state ^ (state << 17);
+        set[a] = state[47:16];
+      end
+      return set;
+    endfunction
+
     // ==========================================================================
     // Lanes and swaps
     // ==========================================================================
@@ -2019,6 +2034,25 @@ module dpd_top_tb;
       u_radio.source[3] = u_radio.SOURCE_FULL_SCALE;
       group_end();
 
+      // At amplitude 2600 no output saturates with parts up to 2, and at 9000 some do.
+      group_begin("full-range sets on every lane");
+      for (int round = 0; round < 3; round++) begin
+        for (int l = 0; l < LANES; l++)
+          host_load(l, 4 + round, wide_set(4 * round + l), 1, 1, swapped, status);
+        for (int l = 0; l < LANES; l++) begin
+          u_radio.source[l]    = u_radio.SOURCE_RANDOM;
+          u_radio.amplitude[l] = 2600;
+        end
+        lane_cycles(1500);
+        for (int l = 0; l < LANES; l++)
+          u_radio.amplitude[l] = 9000;
+        lane_cycles(1500);
+      end
+      stream_all(12000);
+      u_radio.source[0] = u_radio.SOURCE_FULL_SCALE;
+      u_radio.source[3] = u_radio.SOURCE_FULL_SCALE;
+      group_end();
+
       group_begin("saturating actuator");
       extreme = make_set(32'h7FFF_7FFF, 32'h7FFF_8000, 32'h8000_7FFF, 32'h8000_8000, 32'h4000_4000, 32'hC000_C000);
       loud    = make_set(pack(24576, 4096), pack(2048, -1024), pack(-512, 256), pack(256, 0), pack(64, -64), 0);
@@ -2187,6 +2221,10 @@ module dpd_top_tb;
     // ==========================================================================
     task automatic run_first_update();
       logic [31:0] status;
+      logic [31:0] data;
+      logic [31:0] energy;
+      int          lane;
+      bit          swapped;
       cset_t       set;
       cset_t       stale;
       int          entry;
@@ -2245,6 +2283,23 @@ module dpd_top_tb;
         active_bank[l]  = bank;
       end
       wait_idle(100000.0, status);
+      lane_cycles(1000);
+      group_end();
+
+      // Sums this small are normalised without rounding, so the first residual is exactly
+      // zero and every bit of every sum counts in the solve.
+      group_begin("exact update at low amplitude");
+      stream_all(1200);
+      lane_cycles(200);
+      one_turn(100000.0, lane, status, swapped);
+      check(status[S_TURN_DONE] && !status[S_SKIP_ENERGY] && !status[S_SKIP_STEP] && swapped,
+            $sformatf("turn of lane %0d at amplitude 1200: STATUS %08h, swap %0d", lane, status, swapped));
+      check(same_set(u_radio.lane_check[lane].active, identity_set()),
+            $sformatf("lane %0d update at amplitude 1200:%s, expected the identity set", lane,
+                      hex_set(u_radio.lane_check[lane].active, coefs)));
+      rd(A_SOLVE_INFO, data);
+      rd(A_ENERGY_O, energy);
+      $display("  amplitude 1200: STATUS %08h, %0d CG updates, ENERGY_O %0d", status, data[3:0], energy);
       lane_cycles(1000);
       group_end();
     endtask
