@@ -18,7 +18,13 @@ proc fail {text} {
 proc path_line {end} {
   set start [get_full_name [[[$end path] start_path] pin]]
   set stop  [get_full_name [$end pin]]
-  set clock [get_name [$end target_clk]]
+  # A set_max_delay end has no capture clock.
+  set clock [$end target_clk]
+  if {$clock eq "NULL" || $clock eq ""} {
+    set clock "no capture clock"
+  } else {
+    set clock [get_name $clock]
+  }
   return [format "  %9.1f ps  %s -> %s (%s)" [picoseconds [$end slack]] $start $stop $clock]
 }
 
