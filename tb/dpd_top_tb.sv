@@ -1806,6 +1806,9 @@ module dpd_top_tb;
       real         started;
       real         length;
       real         stopped;
+      cset_t       marker;
+      logic [31:0] energy;
+      logic [31:0] energy_before;
 
       group_begin("lane_disable set-up");
       power_on(0);
@@ -1910,6 +1913,53 @@ module dpd_top_tb;
       clear_status(status);
       set_ctrl(4'hF, 0);
       lane_cycles(2000);
+      group_end();
+
+      // ENERGY_O changes when the correlation ends, so a switch-off right after that
+      // change meets the solve. The entry after the active one holds a pattern that an
+      // abandoned solve must leave alone.
+      group_begin("lane off in its settle, correlation and solve");
+      marker = make_set(32'h1357_2468, 32'h0246_8ACE, 32'h1111_EEEE, 32'h7531_8642, 32'h0F0F_F0F0, 32'h3C3C_C3C3);
+      for (int k = 0; k < 3; k++) begin
+        for (int l = 0; l < LANES; l++)
+          write_set(l, (active_entry[l] + 1) % 16, marker);
+        wr(A_SETTLE, (k == 0) ? 4000 : 16);
+        rd(A_ENERGY_O, energy_before);
+        defer_lanes(lanes_on);
+        set_ctrl(lanes_on, 1);
+        wait_busy(20000.0, status);
+        lane = int'(status[9:8]);
+        set_ctrl(lanes_on, 0);
+        started = $realtime;
+        if (k == 1)
+          lane_cycles(2000);
+        if (k == 2)
+          do
+            rd(A_ENERGY_O, energy);
+          while (energy == energy_before && $realtime < started + 40000.0);
+        stopped = $realtime;
+        set_ctrl(lanes_on & ~(4'b0001 << lane), 0);
+        wait_turn_end(40000.0, status);
+        check($realtime - stopped < 2000.0 && status[S_TURN_DONE],
+              $sformatf("lane %0d switched off %0.0f ns into its turn: STATUS %08h after %0.0f ns", lane,
+                        stopped - started, status, $realtime - stopped));
+        resolve_turn(lane, swapped);
+        check(!swapped, $sformatf("lane %0d switched off %0.0f ns into its turn still swapped", lane,
+                                  stopped - started));
+        for (int l = 0; l < LANES; l++)
+          if (u_radio.lane_check[l].deferred)
+            u_radio.lane_check[l].resolve(u_radio.lane_check[l].active, 0);
+        clear_status(status);
+        read_set(lane, (active_entry[lane] + 1) % 16, set);
+        check(same_set(set, marker),
+              $sformatf("lane %0d switched off %0.0f ns into its turn: entry %0d written:%s", lane,
+                        stopped - started, (active_entry[lane] + 1) % 16, hex_set(set, coefs)));
+        $display("  lane %0d switched off %0.0f ns into its turn, turn ended %0.0f ns later", lane,
+                 stopped - started, $realtime - stopped);
+        set_ctrl(4'hF, 0);
+        lane_cycles(500);
+      end
+      wr(A_SETTLE, 16);
       group_end();
     endtask
 
