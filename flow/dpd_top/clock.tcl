@@ -41,6 +41,10 @@ foreach bit $chain_bits {
 set chains [stitch_top_chains $scan_inputs $scan_outputs $chain_trees $port_buffer $lockup_latch]
 write_scan_chains $stage_dir/$design.scan_chains.tsv $chains
 
+# Every port that switches gets a buffer of its own. Clock ports and the
+# static scan_mode are left out.
+buffer_ports
+
 # ============================================================================
 # Root
 # ============================================================================
@@ -203,12 +207,37 @@ tune_arrival clk_div4_registers [list register_mean clk_div4] \
   $target(clk_div2)
 tune_arrival root_enable [list enable_register_arrival] \
   [list insert_delay_before $enable_clock $delay_master root_enable_delay] $target(clk_lane)
+
+# In scan shift every tree carries scan_clk, and the paths from the hclk
+# registers into the engine, which function mode leaves without a hold
+# check, are timed as one clock. hclk keeps its own short tree in function,
+# and the delay that brings its registers level with clk_div2 in shift goes
+# on the scan_clk input of the hclk mux alone. A probe clock on scan_clk
+# measures that input while function mode holds the muxes.
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+set hclk_mux  u_clock_root.u_hclk_mux.u_mux
+set lane_mux  u_clock_root.u_lane_mux.u_mux
+set hclk_tree [expr {[register_mean hclk] - [pin_arrival $hclk_mux/A1 hclk $corner]}]
+set shift_target [expr {[pin_arrival $lane_mux/B1 scan_probe $corner] + $target(clk_div2) \
+  - [pin_arrival $lane_mux/A1 clk_lane $corner]}]
+
+proc shift_hclk_arrival {} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [expr {[pin_arrival $::hclk_mux/B1 scan_probe $::corner] + $::hclk_tree}]
+}
+
+tune_arrival hclk_in_shift [list shift_hclk_arrival] \
+  [list insert_delay_before [[find_inst $hclk_mux] findITerm B1] $delay_master scan_clk_hclk_delay] \
+  $shift_target
+delete_clock [get_clocks scan_probe]
 detailed_placement
 global_connect
 
 # The hand-built parts of the trees keep their cells through repair.
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk_lane_|clk_div2_|clk_div4_|scan_clk_feed|root_enable_delay)} [$inst getName]]} {
+  if {[regexp {^(clk_lane_|clk_div2_|clk_div4_|scan_clk_|root_enable_delay)} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -216,7 +245,7 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # Repair with the tree built
 # ============================================================================
-set hold_margin 5.0
+set hold_margin 20.0
 load_tree_constraints $sdc scan_en
 estimate_parasitics -placement
 report_lane_clocks $stage_dir/$design.tree.clocks.rpt {clk_lane clk_div2 clk_div4 hclk} \

@@ -184,7 +184,7 @@ proc build_lane_branch {label gate_net lanes lane_pin root taps tap_x root_maste
   set index 0
   foreach iterm $lane_pins {
     set tap [expr {$index / 2}]
-    set tap_net [net_named ${label}_tap$tap]
+    set tap_net [net_named ${label}_pins$tap]
     if {$index % 2 == 0} {
       new_buffer $tap_master ${label}_tap$tap $tap_x [lindex $taps $tap] $trunk_net $tap_net
     }
