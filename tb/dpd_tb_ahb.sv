@@ -166,6 +166,7 @@ module dpd_tb_ahb
   logic [1:0]  request_trans;
   bit          request_release;
   int          request_abort;
+  int          request_foreign;
   bit          request_pending;
   logic [31:0] answer_rdata;
   int          answer_resp;
@@ -173,6 +174,7 @@ module dpd_tb_ahb
 
   initial begin
     request_pending = 0;
+    request_foreign = -1;
     forever begin
       wait (request_pending);
       serve();
@@ -181,6 +183,10 @@ module dpd_tb_ahb
   end
 
   task automatic serve();
+    if (request_foreign >= 0) begin
+      serve_behind_foreign();
+      return;
+    end
     @(negedge hclk);
     if (request_release)
       hresetn = 1;
@@ -213,6 +219,7 @@ module dpd_tb_ahb
     request_trans   = trans;
     request_release = release_reset;
     request_abort   = abort_after;
+    request_foreign = -1;
     request_pending = 1;
     wait (!request_pending);
     rdata = answer_rdata;
@@ -278,9 +285,25 @@ module dpd_tb_ahb
   // ==========================================================================
   // A transfer to another slave holds ahb_hready low while ours waits in its address phase
   // ==========================================================================
+  // The foreign transfer runs in the serving process too, because the simulator may not
+  // update ahb_hready in time when another module's process drives foreign_ready.
   task automatic behind_foreign(input int foreign_waits, input logic [15:0] addr, input bit is_write,
                                 input logic [31:0] wdata, output logic [31:0] rdata, output int resp);
-    int waits;
+    request_addr    = addr;
+    request_write   = is_write;
+    request_wdata   = wdata;
+    request_size    = WORD;
+    request_trans   = NONSEQ;
+    request_release = 0;
+    request_abort   = -1;
+    request_foreign = foreign_waits;
+    request_pending = 1;
+    wait (!request_pending);
+    rdata = answer_rdata;
+    resp  = answer_resp;
+  endtask
+
+  task automatic serve_behind_foreign();
     @(negedge hclk);
     ahb_hsel   = 0;
     ahb_haddr  = 16'hFFF0;
@@ -291,15 +314,15 @@ module dpd_tb_ahb
     foreign       = 1;
     foreign_ready = 0;
     ahb_hsel      = 1;
-    ahb_haddr     = addr;
+    ahb_haddr     = request_addr;
     ahb_htrans    = NONSEQ;
-    ahb_hwrite    = is_write;
-    for (int k = 0; k < foreign_waits; k++)
+    ahb_hwrite    = request_write;
+    for (int k = 0; k < request_foreign; k++)
       @(negedge hclk);
     foreign_ready = 1;
     @(negedge hclk);
     foreign = 0;
-    data_phase(wdata, -1, rdata, resp, waits);
+    data_phase(request_wdata, -1, answer_rdata, answer_resp, answer_waits);
   endtask
 
   // ==========================================================================
