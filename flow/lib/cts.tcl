@@ -158,10 +158,16 @@ proc layout_hook {step} {
 # ============================================================================
 # The port budgets count from the mean arrival at the registers once the
 # tree stands, so the constraints are read again. Scan shift is then left
-# free, so that the chains' short paths get hold repair too.
-proc load_tree_constraints {sdc scan_enable} {
+# free, so that the chains' short paths get hold repair too. Given a clock,
+# the scan enable gets an early arrival on it at the mean clock arrival, as
+# in shift, so that its own short paths to the flops get hold repair as
+# well. Its setup matters in shift alone, at a tenth of the speed.
+proc load_tree_constraints {sdc scan_enable {scan_clock ""}} {
   set ::clock_tree_built 1
   load_constraints $sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports $scan_enable]
+  if {$scan_clock ne ""} {
+    set_input_delay {*}[at_mean_arrival $scan_clock] -min 0 [get_ports $scan_enable]
+  }
 }

@@ -92,3 +92,55 @@ proc write_view_constraints {sdc view_sdc} {
   close $source_channel
   close $view_channel
 }
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# Inputs that port buffering passed by, with loads other than one buffer,
+# get a buffer after the port. Clock ports are left to the tree. Returns
+# the count.
+proc buffer_loose_inputs {cell} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND CLOCK}
+        || [$port getName] in $clock_ports} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : [[[$iterm getInst] getMaster] getName]}}]
+    if {[llength $loads] == 0 || ([llength $loads] == 1 && [regexp {^BUF} [lindex $loads 0]])} {
+      continue
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name [$port getName]_port
+    incr added
+  }
+  return $added
+}
+
+# The lone buffer on each signal port is kept from later repair, which may
+# otherwise take it out to gain time on a port path. Returns the count.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set iterms [lmap iterm [$net getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  return $kept
+}

@@ -110,10 +110,16 @@ proc port_location {port} {
   error "port [$port getName] has no pin"
 }
 
-# A net's driver, if it is a buffer or a tie cell, goes with the net's old
-# driving tree: used to free a scan output that synthesis tied low.
+# Frees a scan output that synthesis tied low: the buffers and tie cells
+# that drive the port's net, and nothing else, are removed back to their
+# source.
 proc free_output_port {port} {
   set net [$port getNet]
+  remove_driving_tree $net
+  return $net
+}
+
+proc remove_driving_tree {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -121,14 +127,28 @@ proc free_output_port {port} {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|TIE)} $master]} {
-      error "scan output [$port getName] is driven by [$inst getName] ($master)"
+      error "net [$net getName] is driven by [$inst getName] ($master)"
     }
-    foreach other [$inst getITerms] {
-      $other disconnect
+    set input_net "NULL"
+    if {[$inst findITerm A] ne "NULL"} {
+      set input_net [[$inst findITerm A] getNet]
     }
     odb::dbInst_destroy $inst
+    if {$input_net ne "NULL" && [llength [$input_net getBTerms]] == 0 && [load_count $input_net] == 0} {
+      remove_driving_tree $input_net
+      odb::dbNet_destroy $input_net
+    }
   }
-  return $net
+}
+
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 # Tie cells whose net has no load left, and their nets.
