@@ -100,3 +100,15 @@ $(LANE_FINAL).gds: $(LANE_FINAL).gds.sha256
 	  -rd def_file=$(LANE_FINAL).def -rd top=dpd_lane -rd gds_file=$@ -r flow/lib/stream.py \
 	  > $(LANE_BACKEND)/final/stream.log 2>&1 || { tail -n 20 $(LANE_BACKEND)/final/stream.log; exit 1; }
 	grep -E '^vias placed' $(LANE_BACKEND)/final/stream.log
+
+# ============================================================================
+# Picture
+# ============================================================================
+# A full-size picture stays in the build folder, and a small copy goes to
+# the documents.
+.PHONY: picture-lane-route
+
+picture-lane-route: $(LANE_FINAL).def
+	mkdir -p $(PICTURES) doc/images
+	$(call draw,$<,$(PICTURES)/dpd_lane_route.png,2400,,)
+	$(call draw,$<,doc/images/dpd_lane_route.png,800,,)

@@ -14,6 +14,18 @@ set_routing_layers -signal [join $signal_layers -]
 set stage_dir $build_dir/cts
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Every port that switches meets a buffer first. The scan enable is under
+# case analysis here, which port buffering passes by, so it is freed for
+# the call. The scan ports get theirs as the chains are linked, and all are
+# kept from repair.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+puts "buffered [buffer_loose_inputs $port_buffer] inputs that port buffering left"
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 # Five chains take the gated datapath flops in bands from north to south.
@@ -45,6 +57,7 @@ puts "removed [remove_idle_ties] tie cells left without load"
 
 file mkdir $stage_dir
 write_scan_chains $stage_dir/$design.scan_chains.tsv [scan_chain_ports $scan_chains]
+puts "kept [keep_port_buffers] port buffers from repair"
 detailed_placement
 
 # ============================================================================
@@ -76,6 +89,7 @@ while {$lane_mean + $step / 2.0 < $lane_insertion} {
   set mean      [lindex [arrival_summary [clock_arrivals clk_lane SS]] 2]
   set step      [expr {$mean - $lane_mean}]
   set lane_mean $mean
+  puts [format "clk_lane: root buffer added, mean arrival %.1f ps at SS" $mean]
 }
 
 set div2_mean [lindex [arrival_summary [clock_arrivals clk_div2 SS]] 2]
@@ -88,6 +102,7 @@ while {$div2_mean + $step / 2.0 < $lane_mean} {
   set mean      [lindex [arrival_summary [clock_arrivals clk_div2 SS]] 2]
   set step      [expr {$mean - $div2_mean}]
   set div2_mean $mean
+  puts [format "clk_div2: root buffer added, mean arrival %.1f ps at SS" $mean]
 }
 if {$last ne ""} {
   match_clock_root clk_div2 clk_lane [get_name $last] $clock_trim_buffers $repair_corners
@@ -99,7 +114,7 @@ set padded_arrivals [report_clock_arrivals {clk_lane clk_div2} $repair_corners $
 # ============================================================================
 # Repair at both corners
 # ============================================================================
-load_tree_constraints $sdc scan_en
+load_tree_constraints $sdc scan_en clk_lane
 estimate_parasitics -placement
 report_corner_slack $stage_dir $design.tree $repair_corners
 

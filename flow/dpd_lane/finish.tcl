@@ -9,7 +9,7 @@ foreach library {cts stitch route} {
 
 read_corners $repair_corners
 load_stage $build_dir/route/$design.eco.odb
-load_tree_constraints $sdc scan_en
+load_tree_constraints $sdc scan_en clk_lane
 set stage_dir $build_dir/finish
 set final_dir $build_dir/final
 

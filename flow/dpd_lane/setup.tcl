@@ -35,6 +35,7 @@ set repair_corners   {SS FF}
 set view_corners     {SS TT FF}
 set scan_chains      6
 set scan_port_buffer BUFx2_ASAP7_75t_R
+set port_buffer      BUFx3_ASAP7_75t_SL
 set lockup_latch     DLLx1_ASAP7_75t_R
 
 #   setting               value
