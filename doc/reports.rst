@@ -123,6 +123,8 @@ test-report-no-tree        the same design with a leaf limit of one   no clock t
 test-report-arrivals       arrival tables with a 60 ps crossing,      spread over 50 ps, skew over 100 ps, insertion
                            172 ps of skew and 622 ps of insertion,    over 595 ps, a line that is not parsed
                            and one table with a short line
+test-report-crossing       a small lane whose clk_div2 flop is six    spread over 50 ps, measured by the timer
+                           buffers behind its clk_lane flop
 test-report-layout         a lane of four cells, three of them SLVT,  SLVT share over 32%, utilization off the plan,
                            and a top with a cell that no LEF names    an unknown master
 test-report-ir-drop        lane and top drops of 3.25% on VDD, and    VDD over 3%, VSS not readable
@@ -141,6 +143,13 @@ The following points are not covered by the reports.
 * The spread of a pair compares the late arrivals at both flops. Early
   arrival at one flop against late arrival at the other is not taken.
 * hclk has no insertion limit and is reported for skew only.
+* The timer passes no rising clock edge through a clock gate whose test
+  enable is held at 1. In shift mode every register behind the root gates is
+  therefore untimed, and the flat timing report fails in shift mode and
+  names the number of such registers. Shift timing across the levels is
+  left to this report's failure until the timer or the constraints change.
+* The flat timing report fails when any register gets no rising clock edge,
+  and the arrival tables fail the same way.
 * The flat link reads the lane's parasitics by instance. The timer does not
   join the two halves of a net that crosses a lane boundary, and the flat
   timing report prints how many drivers are left without parasitics.

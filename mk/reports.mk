@@ -158,9 +158,10 @@ REPORT_TESTS := $(REPORTS)/tests
 CI_TESTS     += test-reports
 
 .PHONY: test-reports test-report-flat-timing test-report-no-tree test-report-arrivals \
-        test-report-layout test-report-ir-drop
+        test-report-crossing test-report-layout test-report-ir-drop
 
-test-reports: test-report-flat-timing test-report-no-tree test-report-arrivals test-report-layout test-report-ir-drop
+test-reports: test-report-flat-timing test-report-no-tree test-report-arrivals test-report-crossing \
+              test-report-layout test-report-ir-drop
 
 small_settings = REPORT_CORNER=SS REPORT_MODE=func REPORT_TOP=small_top REPORT_LANES=u_lane0 \
   REPORT_TOP_NETLIST=tests/cases/flat_small_top.v REPORT_LANE_NETLIST=tests/cases/flat_small_lane.v \
@@ -193,6 +194,22 @@ test-report-arrivals:
 	scripts/expect_report.sh $(REPORT_TESTS)/clock_insertion.txt 'clk_lane: insertion 622.0 ps over 595 ps'
 	! $(PYTHON) scripts/clock_skew.py --arrivals SS=tests/cases/arrivals_broken --report $(REPORT_TESTS)/arrivals_broken.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/arrivals_broken.txt 'line 4 is not parsed'
+
+# From a small design through the timer: the capture clock runs through six
+# more buffers than the launch clock.
+crossing_settings = REPORT_CORNER=SS REPORT_MODE=func REPORT_TOP=crossing_top REPORT_LANES=u_lane0 \
+  REPORT_TOP_NETLIST=tests/cases/crossing_small_top.v REPORT_LANE_NETLIST=tests/cases/crossing_small_lane.v \
+  REPORT_TOP_SPEF=none REPORT_LANE_SPEF=none REPORT_SDC=tests/cases/crossing_small.sdc \
+  REPORT_LANE_CLOCKS='clk_lane clk_div2' REPORT_LEAF_FANOUT=$(REPORT_LEAF_FANOUT)
+
+test-report-crossing:
+	mkdir -p $(REPORT_TESTS)
+	rm -f $(REPORT_TESTS)/crossing_small.*
+	$(crossing_settings) REPORT_OUT=$(REPORT_TESTS)/crossing_small \
+	  $(timer) scripts/clock_arrivals.tcl > $(REPORT_TESTS)/crossing_small.log 2>&1
+	! $(PYTHON) scripts/crossing_spread.py --arrivals SS=$(REPORT_TESTS)/crossing_small --lanes u_lane0 \
+	  --report $(REPORT_TESTS)/crossing_small.txt
+	scripts/expect_report.sh $(REPORT_TESTS)/crossing_small.txt 'u_lane0: spread .* over 50 ps'
 
 test_lefs = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   tests/cases/layout_small_block.lef

@@ -77,6 +77,16 @@ if {[catch {
   if {![llength $rows]} {
     error "no register has a clock"
   }
+  set untimed [lmap pin [all_registers -edge_triggered -clock_pins] {
+    set instance [instance_name $pin]
+    if {[dict exists $clock_of $instance] || [string match ICG* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set instance
+  }]
+  if {[llength $untimed]} {
+    error "[llength $untimed] registers get no rising clock edge, such as [lindex $untimed 0]"
+  }
 
   # Crossing pairs: every capture register of one clock of a crossing and
   # each register of the other clock in its fan-in.

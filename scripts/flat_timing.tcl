@@ -66,6 +66,22 @@ if {[catch {
     }
   }
 
+  # A register that no rising clock edge reaches is untimed, and its paths
+  # are missing from every figure below. The timer passes no rising edge
+  # through a clock gate whose test enable is held at 1, as in shift mode.
+  set registers [all_registers -clock_pins -edge_triggered]
+  set untimed   {}
+  foreach pin $registers {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      lappend untimed [get_full_name $pin]
+    }
+  }
+  lappend lines "untimed       [llength $untimed] of [llength $registers] register clock pins get no rising clock edge"
+  if {[llength $untimed]} {
+    fail "[llength $untimed] of [llength $registers] register clock pins get no rising clock edge in $mode mode, such as [lindex $untimed 0]"
+  }
+
   # Paths across a lane boundary
   set boundary {}
   foreach lane [setting REPORT_LANES] {
