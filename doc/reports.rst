@@ -134,7 +134,7 @@ test-report-ir-drop        lane and top drops of 3.25% on VDD, and    VDD over 3
 5. Limitations
 ==============
 
-The following points are not covered by the reports.
+The reports have the following limits.
 
 * The crossing pairs and boundary registers are found by tracing the netlist,
   so a pair that the constraints make false still counts. The lane's reset
@@ -144,15 +144,15 @@ The following points are not covered by the reports.
   arrival at one flop against late arrival at the other is not taken.
 * hclk has no insertion limit and is reported for skew only.
 * The timer passes no rising clock edge through a clock gate whose test
-  enable is held at 1. In shift mode every register behind the root gates is
-  therefore untimed, and the flat timing report fails in shift mode and
-  names the number of such registers. Shift timing across the levels is
-  left to this report's failure until the timer or the constraints change.
+  enable is held at 1. In shift mode the flat timing report therefore moves
+  the constant of ``scan_mode`` from the port to its other loads (the clock
+  mux selects) and leaves the gates' test enables free. The gates' enable
+  checks are then timed in shift too, which the constraints do not ask for.
 * The flat timing report fails when any register gets no rising clock edge,
   and the arrival tables fail the same way.
-* The flat link reads the lane's parasitics by instance. The timer does not
-  join the two halves of a net that crosses a lane boundary, and the flat
-  timing report prints how many drivers are left without parasitics.
+* The flat link reads the lane's parasitics by instance. Drivers of nets
+  that cross a lane boundary come out as not or only partly annotated, and
+  the flat timing report prints their count without failing on it.
 * The no-clock-tree rule is a count of register clock pins on one driver. The
   bad case proves the rule acts, with a leaf limit lowered to fit the small
   design, and not the value of 64.

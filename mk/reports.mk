@@ -10,6 +10,7 @@ REPORT_MODES       := func shift
 REPORT_LANES       := u_lane0 u_lane1 u_lane2 u_lane3
 REPORT_LANE_CLOCKS := clk_lane clk_div2
 REPORT_LEAF_FANOUT := 64
+REPORT_TEST_PORT   := scan_mode
 REPORT_SCRIPTS     := $(wildcard scripts/flat_design.tcl scripts/report_files.py scripts/layout_files.py)
 
 # ============================================================================
@@ -43,7 +44,7 @@ flat_settings = REPORT_CORNER=$1 REPORT_MODE=$2 REPORT_TOP=dpd_top REPORT_LANES=
   REPORT_TOP_NETLIST=$(REPORT_TOP_V) REPORT_LANE_NETLIST=$(REPORT_LANE_V) \
   REPORT_TOP_SPEF=$(subst CORNER,$1,$(REPORT_TOP_SPEF)) REPORT_LANE_SPEF=$(subst CORNER,$1,$(REPORT_LANE_SPEF)) \
   REPORT_SDC=flow/constraints/dpd_top.$2.sdc REPORT_LEAF_FANOUT=$(REPORT_LEAF_FANOUT) \
-  REPORT_LANE_CLOCKS='$(REPORT_LANE_CLOCKS)'
+  REPORT_LANE_CLOCKS='$(REPORT_LANE_CLOCKS)' REPORT_TEST_PORT=$(REPORT_TEST_PORT)
 flat_inputs = $(wildcard $(REPORT_TOP_V) $(REPORT_LANE_V) \
   $(foreach corner,$(REPORT_CORNERS),$(subst CORNER,$(corner),$(REPORT_TOP_SPEF) $(REPORT_LANE_SPEF))))
 timer = openroad -exit -no_splash -threads $(REPORT_THREADS)

@@ -94,6 +94,30 @@ proc has_clock_tree {} {
 }
 
 # ============================================================================
+# Clock gates held open
+# ============================================================================
+# The timer passes no rising clock edge through a clock gate whose test
+# enable is held at 1, so in shift mode every register behind the root gates
+# would go untimed. The port's constant is moved to its other loads (the
+# clock mux selects), and the gates' test enables are left free.
+proc release_gate_tests {port} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  if {![llength $loads]} {
+    error "the test port $port has no load"
+  }
+  unset_case_analysis [get_ports $port]
+  set released {}
+  foreach pin $loads {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+      lappend released [get_full_name $pin]
+      continue
+    }
+    set_case_analysis 1 $pin
+  }
+  return $released
+}
+
+# ============================================================================
 # Helpers
 # ============================================================================
 proc picoseconds {seconds} {

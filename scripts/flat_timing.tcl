@@ -45,12 +45,19 @@ if {[catch {
     fail $tree_text
   }
   read_sdc [input_file REPORT_SDC]
+  set released {}
+  if {$mode eq "shift"} {
+    set released [release_gate_tests [setting REPORT_TEST_PORT]]
+  }
   if {$built} {
     set_propagated_clock [all_clocks]
   }
   set clocks [expr {$built ? "propagated" : "ideal, not a sign-off figure"}]
 
   lappend lines {*}[input_lines] "constraints   [setting REPORT_SDC]" "clocks        $clocks" "clock tree    $tree_text"
+  if {[llength $released]} {
+    lappend lines "gates open    [llength $released] test enables left free instead of held at 1 by [setting REPORT_TEST_PORT]"
+  }
 
   # Whole design
   foreach side {max min} check {setup hold} {
