@@ -42,6 +42,8 @@ def judge(report, arguments):
     report.line("limit", f"{LIMIT_PCT:.0f} % of the supply on each rail, lane and top added")
     lane_name, lane = rail_drops(arguments.lane)
     top_name, top = rail_drops(arguments.top)
+    if lane_name == top_name:
+        raise Unreadable(f"both sign-off reports are of {lane_name}")
     report.line("input", f"{lane_name}: {arguments.lane}")
     report.line("input", f"{top_name}: {arguments.top}")
     for rail in RAILS:
