@@ -502,23 +502,29 @@ module dpd_top_tb;
     // Disabled lanes may finish their last samples or freeze for a few cycles, then read zero;
     // enabled lanes stay zero until a sample taken after the enable arrives.
     task automatic set_ctrl(input logic [3:0] enables, input bit run);
-      logic [3:0] was;
-      was = lanes_on;
+      rules_before_ctrl(enables);
+      wr(A_CTRL, {24'h0, enables, 3'b000, run});
+      rules_after_ctrl(enables);
+    endtask
+
+    function automatic void rules_before_ctrl(input logic [3:0] enables);
       for (int l = 0; l < LANES; l++) begin
-        if (was[l] && !enables[l])
+        if (lanes_on[l] && !enables[l])
           u_radio.lane_check[l].set_rule(RULE_STOPPING);
-        if (!was[l] && enables[l])
+        if (!lanes_on[l] && enables[l])
           u_radio.lane_check[l].set_rule(RULE_WAKE_ENABLE);
       end
-      wr(A_CTRL, {24'h0, enables, 3'b000, run});
+    endfunction
+
+    function automatic void rules_after_ctrl(input logic [3:0] enables);
       for (int l = 0; l < LANES; l++) begin
-        if (was[l] && !enables[l])
+        if (lanes_on[l] && !enables[l])
           u_radio.lane_check[l].set_rule_from(RULE_ZERO, now_edge() + 8);
-        if (!was[l] && enables[l])
+        if (!lanes_on[l] && enables[l])
           u_radio.lane_check[l].set_deadline(now_edge() + 48);
       end
       lanes_on = enables;
-    endtask
+    endfunction
 
     task automatic host_load(input int lane, input int entry, input cset_t set, input bit write_history,
                              input bit expect_taken, output bit swapped, output logic [31:0] status);
@@ -1402,6 +1408,16 @@ module dpd_top_tb;
       wr(W_HISTORY + 16'(8 * history_word(3, 12, 0) + 4), 32'h5555_6666);
       mem_read(W_HISTORY, history_word(3, 12, 0), word);
       check(word == 64'h5555_6666_CCCC_DDDD, $sformatf("word after low and high writes: %016h", word));
+
+      // every capture window, each at its own word, while the engine is idle
+      for (int k = 0; k < 8; k++)
+        mem_write((k < 4) ? W_CAP_OBS + 16'(16'h0800 * k) : W_CAP_LANE + 16'(16'h0800 * (k - 4)), 37 * k + 5,
+                  {32'hC0DE_0000 | 32'(k), 32'h0000_ACE0 | (32'(k) << 16)});
+      for (int k = 0; k < 8; k++) begin
+        mem_read((k < 4) ? W_CAP_OBS + 16'(16'h0800 * k) : W_CAP_LANE + 16'(16'h0800 * (k - 4)), 37 * k + 5, word);
+        check(word == {32'hC0DE_0000 | 32'(k), 32'h0000_ACE0 | (32'(k) << 16)},
+              $sformatf("capture window %0d word %0d read back %016h", k, 37 * k + 5, word));
+      end
       group_end();
 
       group_begin("memories and LOAD while busy");
@@ -1809,6 +1825,9 @@ module dpd_top_tb;
       cset_t       marker;
       logic [31:0] energy;
       logic [31:0] energy_before;
+      logic [31:0] data;
+      int          resp;
+      int          resp_b;
 
       group_begin("lane_disable set-up");
       power_on(0);
@@ -1861,6 +1880,54 @@ module dpd_top_tb;
         host_load(1, 9 + k % 6, mild_set(50 + k), 1, 1, swapped, status);
       end
       $display("  lane switched off with a load armed: %0d swapped before the disarm, %0d withdrawn", taken, withdrawn);
+      group_end();
+
+      // The switch-off follows the LOAD write back to back, then after 0 to 14 idle
+      // hclk cycles, so that it meets the load in its history reads and shadow writes.
+      group_begin("lane off while its host load writes the shadow bank");
+      taken     = 0;
+      withdrawn = 0;
+      for (int k = 0; k < 16; k++) begin
+        set   = mild_set(60 + k);
+        entry = 1 + k % 8;
+        write_set(1, entry, set);
+        u_radio.lane_check[1].expect_swap(set);
+        rules_before_ctrl(lanes_on & 4'b1101);
+        if (k == 0) begin
+          u_ahb.transfer_pair(A_LOAD, 1, 32'h8000_0000 | (32'(entry) << 4) | 32'd1, A_CTRL, 1,
+                              {24'h0, lanes_on & 4'b1101, 4'b0000}, data, resp, data, resp_b);
+          check(resp == OKAY && resp_b == OKAY, $sformatf("LOAD then CTRL back to back: %s, %s", resp_name(resp),
+                                                         resp_name(resp_b)));
+        end else begin
+          wr(A_LOAD, 32'h8000_0000 | (32'(entry) << 4) | 32'd1);
+          bus_cycles(k - 1);
+          wr(A_CTRL, {24'h0, lanes_on & 4'b1101, 4'b0000});
+        end
+        stopped = $realtime;
+        rules_after_ctrl(lanes_on & 4'b1101);
+        wait_status(32'h1 << S_LOAD_DONE, 40000.0, status);
+        check($realtime - stopped < 2000.0,
+              $sformatf("host load of a lane switched off %0d cycles after its write ended %0.0f ns later", k,
+                        $realtime - stopped));
+        clear_status(status);
+        lane_cycles(60);
+        read_active(1, lane, bank);
+        swapped = bank != active_bank[1];
+        check(lane == (swapped ? entry : active_entry[1]),
+              $sformatf("lane 1 off %0d cycles after its LOAD: ACTIVE1.ENTRY %0d, bank %0d -> %0d", k, lane,
+                        active_bank[1], bank));
+        u_radio.lane_check[1].resolve(set, swapped);
+        active_entry[1] = lane;
+        active_bank[1]  = bank;
+        if (swapped)
+          taken++;
+        else
+          withdrawn++;
+        set_ctrl(lanes_on | 4'b0010, 0);
+        lane_cycles(100);
+      end
+      host_load(1, 15, mild_set(80), 1, 1, swapped, status);
+      $display("  lane switched off early in its host load: %0d swapped, %0d withdrawn", taken, withdrawn);
       group_end();
 
       group_begin("lane off after its turn armed");
