@@ -85,16 +85,15 @@ $(TOP_FINAL_FILES) &: $(TOP_FINISHED).inputs.sha256
 # The lanes come from the lane's own GDS, so the lane must have one. The
 # SRAMs have no layout in the kit and stay empty cells.
 TOP_STREAM_LEFS  = $(filter-out $(SRAM_LEF),$(LEFS)) $(SRAM_LEF) $(TOP_LANE_DIR)/dpd_lane.lef
-TOP_STREAM_CELLS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-                   $(TOP_LANE_GDS)
+TOP_STREAM_CELLS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_STREAM_TECH  = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 $(TOP_FINAL).gds.sha256: $(TOP_FINAL).def FORCE
 	@test -f $(TOP_LANE_GDS) || { echo "the lane has no GDS yet ($(TOP_LANE_GDS))"; exit 1; }
-	@$(call content_stamp,$@,$(TOP_FINAL).def flow/lib/top_stream.py $(TOP_STREAM_TECH) $(TOP_STREAM_LEFS) $(TOP_STREAM_CELLS),)
+	@$(call content_stamp,$@,$(TOP_FINAL).def flow/lib/top_stream.py $(TOP_STREAM_TECH) $(TOP_STREAM_LEFS) $(TOP_STREAM_CELLS) $(TOP_LANE_GDS),)
 
 $(TOP_FINAL).gds: $(TOP_FINAL).gds.sha256
-	klayout -zz -rd tech=$(TOP_STREAM_TECH) -rd lefs='$(TOP_STREAM_LEFS)' -rd cells='$(TOP_STREAM_CELLS)' \
+	klayout -zz -rd tech=$(TOP_STREAM_TECH) -rd lefs='$(TOP_STREAM_LEFS)' -rd cells='$(TOP_STREAM_CELLS)' -rd blocks=$(TOP_LANE_GDS) \
 	  -rd def_file=$(TOP_FINAL).def -rd top=dpd_top -rd empty='fakeram_.*' -rd gds_file=$@ \
 	  -r flow/lib/top_stream.py > $(TOP_BACKEND)/final/stream.log 2>&1 \
 	  || { tail -n 20 $(TOP_BACKEND)/final/stream.log; exit 1; }
@@ -106,4 +105,4 @@ $(TOP_FINAL).gds: $(TOP_FINAL).gds.sha256
 picture-top-route: $(TOP_FINAL).def
 	mkdir -p $(PICTURES) doc/images
 	$(call draw,$<,$(PICTURES)/dpd_top_route.png,2400,$(TOP_LANE_DIR)/dpd_lane.lef,)
-	$(call draw,$<,doc/images/dpd_top_route.png,900,$(TOP_LANE_DIR)/dpd_lane.lef,)
+	$(call draw,$<,doc/images/dpd_top_route.png,760,$(TOP_LANE_DIR)/dpd_lane.lef,)

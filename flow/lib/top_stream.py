@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # top_stream.py : top GDS merged with cell, lane and via layouts
 # ----------------------------------------------------------------------------
-# Run as: klayout -zz -rd tech=LYT -rd lefs='A.lef B.lef' -rd cells='C.gds L.gds'
-#         -rd def_file=X.def -rd top=NAME -rd empty=REGEX -rd gds_file=X.gds
-#         -r top_stream.py
+# Run as: klayout -zz -rd tech=LYT -rd lefs='A.lef B.lef' -rd cells='C.gds'
+#         -rd blocks='L.gds' -rd def_file=X.def -rd top=NAME -rd empty=REGEX
+#         -rd gds_file=X.gds -r top_stream.py
 import os
 import re
 import sys
@@ -30,13 +30,21 @@ top_index = layout.cell(top).cell_index()
 # Cell layouts
 # ============================================================================
 # The DEF reader leaves outlines of the cells, which are cleared so that the
-# GDS files fill them in: the kit's cells and each hardened block. Macros
+# GDS files fill them in: the kit's cells, then each hardened block. Macros
 # that have no layout (the SRAMs) stay empty cells, as black boxes.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA"):
         cell.clear()
 for path in cells.split():
     layout.read(path)
+
+# A block's GDS holds its own copies of the kit's cells and of the vias,
+# which would add a second set of shapes to each cell of the same name. Its
+# cells replace those instead, and they are equal to the kit's.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in blocks.split():
+    layout.read(path, block_options)
 
 stream = pya.Layout()
 stream.dbu = layout.dbu
