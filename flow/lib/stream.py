@@ -4,6 +4,7 @@
 # Run as: klayout -zz -rd tech=LYT -rd lefs='A.lef B.lef' -rd cells='C.gds'
 #         -rd def_file=X.def -rd top=NAME -rd gds_file=X.gds -r stream.py
 import os
+import re
 import sys
 
 import pya
@@ -49,12 +50,34 @@ for cell in stream.each_cell():
         print(f"error: cell {cell.name} is not placed")
         errors += 1
 
-# Routed vias come in as cells of their own, placed in the top cell.
-vias = sum(1 for instance in stream.cell(top).each_inst() if instance.cell.name.startswith("VIA"))
-print(f"vias placed in {top}: {vias}")
-if vias == 0:
-    print("error: the layout has no via, so the LEF vias were not found")
-    errors += 1
+# Each via that the DEF's wiring names must come in as a cell of its own,
+# with shapes, placed in the top cell. A via whose LEF was not read is
+# dropped by the reader with a warning only.
+KEYWORDS = {"NEW", "RECT", "MASK", "VIRTUAL", "SHAPE", "STYLE", "TAPER", "TAPERRULE",
+            "ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD"}
+named = set()
+wiring = False
+with open(def_file) as channel:
+    for line in channel:
+        words = line.split()
+        if words[:1] in (["NETS"], ["SPECIALNETS"]):
+            wiring = True
+        elif words[:2] in (["END", "NETS"], ["END", "SPECIALNETS"]):
+            wiring = False
+        elif wiring:
+            for name in re.findall(r"\)\s+([A-Za-z_]\w*)", line):
+                if name not in KEYWORDS:
+                    named.add(name)
+placed = {}
+for instance in stream.cell(top).each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_") and not instance.cell.is_empty():
+        placed[name[4:]] = placed.get(name[4:], 0) + 1
+for name in sorted(named):
+    if name not in placed:
+        print(f"error: via {name} of the DEF's wiring is missing from the layout")
+        errors += 1
+print(f"vias placed in {top}: {sum(placed.values())} of {len(placed)} kinds, {len(named)} kinds named in the DEF")
 
 if errors:
     sys.exit(1)
