@@ -4,6 +4,10 @@
 include = "signoff/dpd_lane.limits.toml"
 design  = "designs/dpd_lane.json"
 
+# clk_div2 is the root's clock-gate division of clk_lane, and both reach the
+# lane's two clock ports from one source with aligned rising edges.
+related_clocks = [["clk_lane", "clk_div2"]]
+
 # ============================================================================
 # Layout
 # ============================================================================
@@ -86,3 +90,11 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk_lane tree to the clk_div2 tree"
