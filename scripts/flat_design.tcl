@@ -101,7 +101,7 @@ proc has_clock_tree {} {
 # would go untimed. The port's constant is moved to its other loads (the
 # clock mux selects), and the gates' test enables are left free.
 proc release_gate_tests {port} {
-  set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"]
   if {![llength $loads]} {
     error "the test port $port has no load"
   }
