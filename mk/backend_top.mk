@@ -24,6 +24,8 @@ TOP_LANE_GDS    := $(LANE_FINAL_DIR)/dpd_lane.gds
 # The top's own options of the layout program, by step.
 TOP_LAYOUT_HOOKS := tools/layout_hooks_top.tcl
 
+TOP_CONSTRAINTS := flow/constraints/dpd_top.func.sdc flow/constraints/dpd_top.shift.sdc
+
 # Every stage reads the settings, the library, the constraints and the
 # Liberty of both repair corners, with the lane's views.
 TOP_CORNER_VIEWS    = $(foreach corner,SS FF,$(subst _SS_,_$(corner)_,$(LIBS))) $(SRAM_LIB)
@@ -60,11 +62,28 @@ $(TOP_ROUTED).inputs.sha256: $(TOP_CTS).def FORCE
 $(TOP_ROUTED).odb $(TOP_ROUTED).def &: $(TOP_ROUTED).inputs.sha256
 	$(call run_top_stage,flow/dpd_top/route.tcl,$(TOP_BACKEND)/route/route.log)
 
+# Hold is repaired one mode at one corner a pass, as sign-off times it, each
+# pass on the last one's layout.
+TOP_ECO_PASSES := func.FF shift.FF shift.SS
+TOP_ECO_CHAIN   = $(TOP_ROUTED) $(foreach pass,$(TOP_ECO_PASSES),$(TOP_ECO).$(pass))
+
+define newline
+
+
+endef
+
+# $(call eco_pass,INDEX,PASS)
+eco_pass = $(call run_layout,flow/dpd_top/eco.tcl,$(TOP_BACKEND)/route/eco.$2.log,LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) \
+  LANE_VIEWS=$(TOP_LANE_DIR) ECO_MODE=$(basename $2) ECO_CORNER=$(subst .,,$(suffix $2)) \
+  ECO_INPUT=$(word $1,$(TOP_ECO_CHAIN)).odb ECO_OUTPUT=$(word $(words x $(wordlist 1,$1,$(TOP_ECO_CHAIN))),$(TOP_ECO_CHAIN)))
+
 $(TOP_ECO).inputs.sha256: $(TOP_ROUTED).def FORCE
-	@$(call content_stamp,$@,$(TOP_ROUTED).def $(TOP_BACKEND_INPUTS) flow/dpd_top/eco.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS) $(TOP_LANE_DIR))
+	@$(call content_stamp,$@,$(TOP_ROUTED).def $(TOP_BACKEND_INPUTS) flow/dpd_top/eco.tcl $(TOP_CONSTRAINTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS) $(TOP_LANE_DIR) $(TOP_ECO_PASSES))
 
 $(TOP_ECO).odb $(TOP_ECO).def &: $(TOP_ECO).inputs.sha256
-	$(call run_top_stage,flow/dpd_top/eco.tcl,$(TOP_BACKEND)/route/eco.log)
+	$(foreach index,$(shell seq $(words $(TOP_ECO_PASSES))),$(call eco_pass,$(index),$(word $(index),$(TOP_ECO_PASSES)))$(newline))
+	cp $(lastword $(TOP_ECO_CHAIN)).odb $(TOP_ECO).odb
+	cp $(lastword $(TOP_ECO_CHAIN)).def $(TOP_ECO).def
 
 # ============================================================================
 # Finish: fill check, final layout, netlist and parasitics

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : top repairs on the routed and extracted layout
+# eco.tcl : top hold repairs on the routed, extracted layout
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
@@ -7,15 +7,31 @@ foreach library {cts route stitch} {
   source $flow_dir/lib/$library.tcl
 }
 
-set corners {SS FF}
-read_corners $corners [list $lane_views/dpd_lane.@CORNER@.lib]
-load_stage $build_dir/route/$design.odb
-load_tree_constraints $sdc scan_en
-set stage_dir $build_dir/route
+# One pass reads one mode at one corner, as sign-off times them. With both
+# corners in one session the port budgets count from a reference register
+# chosen over both, and hold at the lanes' inputs read 13 ps better than in
+# sign-off's session of the fast corner alone.
+set eco_mode   [env_or ECO_MODE func]
+set eco_corner [env_or ECO_CORNER FF]
+set eco_input  [env_or ECO_INPUT $build_dir/route/$design.odb]
+set eco_output [env_or ECO_OUTPUT $build_dir/route/$design.eco]
+set stage_dir  $build_dir/route
+set pass       $design.eco.$eco_mode.$eco_corner
+
+read_corners [list $eco_corner] [list $lane_views/dpd_lane.@CORNER@.lib]
+load_stage $eco_input
+if {$eco_mode eq "func"} {
+  load_tree_constraints $sdc scan_en
+} else {
+  set ::clock_tree_built 1
+  load_constraints $repo_dir/flow/constraints/$design.$eco_mode.sdc
+  set_propagated_clock [all_clocks]
+}
 
 #   setting            value
 set clock_route_layers {M4 M7}
 set route_adjustment   0.25
+set hold_margin        25.0
 set extraction_rules   $platform_dir/rcx_patterns.rules
 set_route_layers $signal_layers $clock_route_layers $route_adjustment
 
@@ -29,29 +45,29 @@ foreach vt_tag {R L SL} {
 # ============================================================================
 # Slack on extracted wires
 # ============================================================================
-extract_for_corners $extraction_rules $stage_dir/$design.spef $corners
-report_corner_slack $stage_dir $design.extracted $corners
-set misses [routed_misses $corners]
+extract_for_corners $extraction_rules $stage_dir/$pass.spef [list $eco_corner]
+report_corner_slack $stage_dir $pass.before [list $eco_corner]
 
 # ============================================================================
-# Repair and incremental routing
+# Hold repair and incremental routing
 # ============================================================================
-# Only where setup or hold still fails. Fillers make way for the new cells,
-# and only the nets whose pins changed are routed again.
-if {$misses > 0} {
+# Only where hold is short of the margin. Fillers make way for the new
+# cells, and only the nets whose pins changed are routed again.
+set worst_hold [worst_slack -min -scene $eco_corner]
+if {$worst_hold < $hold_margin} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
   fill_rows $filler_cells
-  detailed_route -output_drc $stage_dir/$design.eco.drc.rpt \
+  detailed_route -output_drc $stage_dir/$pass.drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
-  extract_for_corners $extraction_rules $stage_dir/$design.eco.spef $corners
-  report_corner_slack $stage_dir $design.eco $corners
+  save_stage [file dirname $eco_output] [file tail $eco_output]
+  extract_for_corners $extraction_rules $stage_dir/$pass.spef [list $eco_corner]
+  report_corner_slack $stage_dir $pass.after [list $eco_corner]
 } else {
-  puts "setup and hold are met at both corners on extracted wires, so nothing is changed"
+  puts [format "hold in %s at %s is %.1f ps, within the margin, so nothing is changed" \
+    $eco_mode $eco_corner $worst_hold]
+  save_stage [file dirname $eco_output] [file tail $eco_output]
 }
-
-save_stage $stage_dir $design.eco
