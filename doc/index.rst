@@ -16,4 +16,5 @@ Rishiri-DPD implementation plan      plan.rst                sizes, floorplan, c
 Rishiri-DPD integration notes        integration.rst         hand-off views and requirements at the boundary
 Rishiri-DPD design review            design_review.rst       review findings, fixes and the runs that cover them
 Rishiri-DPD verification             verification.rst        testbench runs and what each covers
+Rishiri-DPD layout reports           reports.rst             the project's own reports beside the sign-off
 ===================================  ======================  ==================================================
