@@ -53,8 +53,19 @@ Time zero until reset acts      not judged
 ``lane_en`` cleared             reference, zero or the previous output until
                                 eight cycles after the write, then zero
 ``lane_en`` set                 zero until the first new sample arrives, the
-                                next ``2(B-1)`` outputs are not judged
+                                next ``2(B-1)`` outputs as held samples allow
 ==============================  ===============================================
+
+The first ``2(B-1)`` outputs after an enable may take their delayed terms from
+samples that the lane held since the stop (specification, section 3.4). They
+are judged together. The lane must have accepted, as its last sample before
+the stop, one input sample from 4 cycles before to 80 cycles after the start
+of the CTRL write that switched it off, such that every one of these outputs
+equals the reference with the held samples in the delayed terms and the new
+samples in all others. For a CTRL write issued alone, the last held sample
+was found 14 to 16 cycles after its start. With the identity set the delayed terms
+carry no weight, so only lanes that hold a full set at the enable test the
+held samples themselves (lane_disable and host_load).
 
 1.2 Amplifier and observation
 -----------------------------
@@ -88,7 +99,12 @@ BUSY transfers. Every ERROR response must take two cycles. A transfer whose
 ``ahb_hreadyout`` stays low for 4,000 hclk cycles is reported as hung. The
 master also drives ``hresetn``, asserted and released on a falling hclk edge,
 and can raise it together with an address phase or drop it a chosen number of
-cycles into a data phase.
+cycles into a data phase. Single transfers and the transfer held behind
+another slave are driven by the master's own process, because a build with
+coverage did not update ``ahb_hready`` in time when the caller's process set
+the other slave's ready. In every hclk cycle of a bus reset after its first
+rising edge, ``ahb_hreadyout`` must be high and ``ahb_hresp`` low, as AHB-Lite
+requires of a slave in reset.
 
 1.4 Output
 ----------
@@ -127,24 +143,31 @@ engine_meet     ERROR and no change for the ten memories while busy and for     
                 ``LOAD`` while busy, settings rewritten mid-turn (read back at
                 once, used from the next turn: capture offset and phase, energy
                 floor), ``CTRL.RUN`` cleared mid-turn, memory traffic and STATUS
-                clears across turn starts (no ``TURN_DONE`` lost, ``BUSY`` not
-                low before the turn's end is flagged), byte and halfword sizes, unmapped
-                addresses, IDLE and BUSY, register masks, read-only registers,
-                back-to-back pairs, foreign wait states, low-half staging
+                clears across a back-to-back turn start and on after the run of
+                turns is stopped (no ``TURN_DONE`` lost, ``BUSY`` not low before
+                the turn's end is flagged, reads meet busy and idle engine), a
+                read swept over 16 points across a turn start placed by a strobe
+                (one point completes in the single idle cycle), byte and halfword
+                sizes, unmapped addresses, IDLE and BUSY, register masks,
+                read-only registers, back-to-back pairs, foreign wait states,
+                low-half staging, every capture window written and read back
 swap            host loads at strobes, with a strobe every cycle, back-to-back      R7
                 loads, and strobes every 4 to 37 cycles around the arm
 timeout         host load and learning turn with a silent strobe (``TIMEOUT``,      R7
                 no later swap, other lanes still served), 32 strobes swept
                 around the time-out so that both outcomes occur
 lane_disable    lane switched off with a host load armed (8 strobe positions),      R7, S2
-                with a turn armed, and during its capture: the turn ends within
-                2 us, ``ACTIVEn`` agrees with the outputs, no swap afterwards,
-                a later load goes live whole
+                during the load's history reads and shadow writes (16 points),
+                with a turn armed, and in the settle, capture, correlation and
+                solve of a turn: the turn ends within 2 us, ``ACTIVEn`` agrees
+                with the outputs, no swap afterwards, an abandoned solve writes
+                no entry, a later load goes live whole
 energy          zero input and zero observation (``SKIP_ENERGY``, energy            R6
                 registers, no swap, outputs unchanged, ``ahb_irq``), a single
                 tone (``EARLY_STOP``, step within ``STEP_BOUND``, error does not
                 grow, output power kept)
-gram            saturating coefficient sets on full-scale input, 2,048-sample      R1, R13
+gram            random full-range sets on every lane at two amplitudes,             R1, R13
+                saturating coefficient sets on full-scale input, 2,048-sample
                 capture with ``OBS_GAIN`` 1.5 and ``TAP_PHASE`` 1, all sums and
                 both energies against the testbench's own sums, and a 256-sample
                 capture of the compressing amplifier
@@ -154,7 +177,8 @@ sync            lanes and registers before the first sync, first sync at the    
                 STATUS clear against a ``SYNC_ERR`` event swept over 40 points
 first_update    identity in entry 0 after power-on and after a reset over stale     R3
                 entries, the first update of every lane gives the identity set
-                in entry 1 and unchanged outputs
+                in entry 1 and unchanged outputs, and an exact update at
+                amplitude 1200 leaves the identity set
 host_load       known set into a disabled lane (swap completes, outputs use it      S2
                 on enable), ``LOAD`` fields, entry 15 then a turn wraps to 0
 ==============  ==================================================================  ================
@@ -170,38 +194,47 @@ the first sync after the release.
 
 The runs were built with Verilator 5.046 (``--binary --timing``) by
 ``make bench`` and also run in the team's simulator on the same sources. The
-results on the RTL at the time of this revision are given below. Wall times are from one
-machine shared with other jobs and vary by up to half.
+results below were taken on commit 9a96fc2, whose RTL drops ``BUSY`` one
+clk_div2 cycle after the end event of a turn. The wall times are those of one
+pass of ``make bench`` on four build threads, with the machine at a load
+average of 13 on 15 cores, and they vary by up to half with the load.
 
-==============  =========  ==========  ==============  ================
+==============  =========  ==========  ==============  ==============
 Run             Verilator  Simulator   Simulated time  Verilator wall
-==============  =========  ==========  ==============  ================
-workload        pass       pass        148 us          4.8 to 7.7 s
-reset_engine    pass       pass        96 us           2.6 to 4.4 s
-reset_fabric    pass       pass        61 us           1.9 to 3.5 s
-engine_meet     FAIL       FAIL        72 us           2.9 to 5.4 s
-swap            pass       pass        10 us           0.2 to 0.3 s
-timeout         pass       pass        36 us           0.6 to 1.2 s
-lane_disable    pass       pass        54 us           1.4 to 3.0 s
-energy          pass       pass        54 us           0.9 to 1.9 s
-gram            pass       pass        95 us           1.1 to 1.9 s
-sync            pass       pass        50 us           1.4 to 3.4 s
-first_update    pass       pass        53 us           2.8 to 3.7 s
-host_load       pass       pass        22 us           0.9 to 1.0 s
-==============  =========  ==========  ==============  ================
+==============  =========  ==========  ==============  ==============
+workload        pass       pass        148 us          5.4 s
+reset_engine    pass       pass        96 us           3.9 s
+reset_fabric    pass       pass        61 us           2.0 s
+engine_meet     pass       pass        63 us           2.5 s
+swap            pass       pass        10 us           0.3 s
+timeout         pass       pass        36 us           1.1 s
+lane_disable    pass       pass        74 us           2.9 s
+energy          pass       pass        54 us           1.4 s
+gram            pass       pass        108 us          1.9 s
+sync            pass       pass        50 us           2.1 s
+first_update    pass       pass        88 us           5.9 s
+host_load       pass       pass        22 us           1.1 s
+==============  =========  ==========  ==============  ==============
 
-All twelve runs together took 25 s in Verilator on a quiet machine and up to
-39 s while other jobs ran. The build takes about a minute on two threads.
+All twelve runs together took 31.7 s in that pass. Earlier versions of this
+testbench took 21 s at a lower load and 46 s while a mutant check ran beside
+them.
+The sign-off's bench check passed in both levels' runs. The build takes about
+35 s on four threads.
 
-The engine_meet run fails on one check. After ``CTRL.RUN`` was cleared during
-the second turn, the first STATUS read with ``BUSY`` low returned
-``00000110`` (lane 1, ``EARLY_STOP``) at 71,887.870 ns, and the read 40
-clk_lane cycles later returned ``00000130``, with ``TURN_DONE`` set. ``BUSY``
-therefore falls before step 9 of the turn has set ``TURN_DONE``, where the
-specification (section 6.1) keeps ``BUSY`` high for the whole turn. A host
-that waits for ``BUSY`` to fall and then reads ``TURN_DONE`` can miss the end
-of the turn. Every run that ends a turn makes the same check, and the others
-pass only because their STATUS reads did not fall into the gap.
+The previous revision of the RTL let ``BUSY`` fall before step 9 of a turn had
+set ``TURN_DONE``, which engine_meet reported as a miss. With ``BUSY`` now
+falling one cycle after the end event, the continuous traffic of engine_meet
+no longer landed in the single idle clk_div2 cycle between two turns, and its
+check that reads met both a busy and an idle engine failed on poll timing
+alone. The group now stops the run of turns once the second turn has started
+and keeps the traffic going until the engine has been idle for eight rounds,
+so reads meet an idle engine on every run. A separate group places the end of
+a host load with a frame strobe, puts a waiting turn of another lane behind
+it, and starts a read 8 cycles before to 7 cycles after the strobe. The reads
+that reach the clk_div2 end in the idle cycle complete and the turn follows
+them, and the others end with ERROR. The pattern printed on commit 9a96fc2
+was ``0000000011100000``.
 
 3.2 Figures
 -----------
@@ -221,6 +254,97 @@ The rate is one sample per cycle at 0.9042 ns, which is 1.10595 GS/s. The
 nominal 1.10592 GS/s corresponds to a period of 0.904225 ns. The amplifier
 error against the linear output fell from -20.4 dB to -48 dB in every lane
 after one turn.
+
+3.3 Mutants
+-----------
+
+The sign-off's mutant check ran the twelve runs against 30 mutants drawn over
+all modules and 20 drawn in control logic, once for each level, on commit
+9a96fc2. The lane's mutants sit in the lane module and are run through the
+top testbench. The results are given below against the bars of 26 of 30 and
+14 of 20.
+
+=========  =======  ======  ========  ==========  =========  ========
+Level      Draw     Caught  Survived  Equivalent  Set aside  Bar
+=========  =======  ======  ========  ==========  =========  ========
+dpd_top    all      28      2         2           1          26 of 30
+dpd_top    control  18      2         4           0          14 of 20
+dpd_lane   all      29      1         0           0          26 of 30
+dpd_lane   control  16      4         0           0          14 of 20
+=========  =======  ======  ========  ==========  =========  ========
+
+A run that hangs counts as caught. The first draws, on commit 70cc9c8 for the
+top and d42d9e2 for the lane, left five and six survivors. Two of them were
+caught by the full-range sets added to gram, first in a rebuild of the mutated
+design with the new testbench and then in the draws on commit 9a96fc2. The
+others cannot be caught from the top ports, for the reasons given below,
+which were read from the RTL and are not proved.
+
+==========================================  ======  ===============================================
+Mutant                                      Level   Answer
+==========================================  ======  ===============================================
+carry bit 27 of a product row stuck at 1,   top     caught by the full-range sets of gram, lane 1
+branch 0 weight product of lane 1                   mismatch at sample 10437
+``coefficients[182]`` stuck at 0 (a Booth   lane    caught by the full-range sets of gram, lane 2
+flag of digit 6 of ``c[1][1]``)                     mismatch at sample 1575
+Gram word bit 14 stuck at 0 on the hold     top     not reachable: the solver takes the word at the
+path of the solver's read                           clk_div4 edge one clk_div2 cycle after the
+                                                    acknowledge, before the hold path acts, and the
+                                                    clock root fixes that phase
+``swap_busy`` stuck at 0 in the             top     not reachable from the top: the scheduler never
+coefficient bank                                    writes a shadow bank while its lane is armed
+                                                    or a swap travels
+``tag_valid`` stuck at 1 as the enable of   top     no effect: every sum restarts at its first term,
+the imaginary accumulator                           and the stored part is taken one edge after
+                                                    the last term
+divider state constant in the logic of      top     needs the divider reset on its last step and
+``done``                                            then a division with a nonzero numerator
+first root stage ``digits >= 9``            lane    not reachable: ``I^2 + Q^2`` is at most 2^31,
+                                                    so the top radicand digit never exceeds 8
+write event, write toggle and arm toggle    lane    not reachable from the top: the scheduler
+stuck (three mutants)                               writes all coefficients of a set before every
+                                                    arm, and a second arm event finds the lane
+                                                    armed or a swap in flight
+``coef_bank`` register without its          lane    no effect at the ports: it follows the bank,
+clk_div2 reset                                      which ``rst_n`` resets, within one cycle
+==========================================  ======  ===============================================
+
+The low-amplitude update of first_update was written against the Gram word
+survivor and did not catch it, which led to the reading above. It stays as a
+check that the first residual is exactly zero when every bit of every sum
+counts.
+
+3.4 Coverage
+------------
+
+The sign-off's coverage check merges all twelve runs. The figures on commit
+9a96fc2 are given below against the bar of 90%.
+
+=========  ====================  ==================
+Level      Lines                 Branches
+=========  ====================  ==================
+dpd_top    98.2% (1704 of 1735)  96.6% (677 of 701)
+dpd_lane   97.3% (180 of 185)    95.7% (45 of 47)
+=========  ====================  ==================
+
+No code is excluded. The branches still not reached are listed below by
+reason.
+
+* Not reachable with ``BRANCHES = 2``: the basis terms of branch 2 in the
+  correlator.
+* Not reachable by any input: the square root's top digit above 8, the
+  correction rows of the unsigned square, the negative observation energy,
+  the units' own refusal of a memory access while the engine owns it (the
+  register block refuses first, and a turn cannot start while an access is
+  in progress), the scheduler's default state, a shadow write found armed,
+  an arm that falls with no swap and no disarm, and the wait arms of
+  handshakes between clk_div2 and clk_div4 whose other side always answers
+  in time.
+* Reachable, not reached: a scheduler stop in its one-cycle ``OWN`` and
+  ``CHECK`` states,
+  a refusal at the clk_div2 end of the handshake, the loss of the link while
+  a transfer waits in its ``START`` cycle, a division of zero and a negative
+  quotient in the solver.
 
 4. Checks seen to fail
 ======================
@@ -242,6 +366,22 @@ bit 0 of read data inverted in the Gram window   gram           all 14 sums diff
 ``ahb_hreadyout`` held low from 5 us             swap           transfer hung after 4,000 cycles
 ===============================================  =============  ==============================================
 
+The checks added in this revision were shown to fail by temporary edits of
+the testbench, listed below. None of these edits is kept.
+
+===============================================  =============  ==============================================
+Edit                                             Run            Failure reported
+===============================================  =============  ==============================================
+bit 16 of the early outputs after an enable      lane_disable   no held sample gives the outputs of samples
+inverted at the checker                                         1097 and 1098
+``ahb_hresp`` expected high in bus reset         swap           ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 in the
+                                                                bus reset
+reads started 20 to 35 cycles after the strobe   engine_meet    no read completed between the load and the
+                                                                turn
+lane switched off 30,000 cycles after its        lane_disable   lane 1 still swapped, entry 14 written
+solve began
+===============================================  =============  ==============================================
+
 5. Limits
 =========
 
@@ -257,8 +397,8 @@ The following points are not checked, or checked only in part.
 * ``coef_arm`` while armed, ``coef_we`` while armed and the disarm against a
   swapping strobe in the same cycle are lane-port meetings. They are judged
   only through their effect on the outputs and on ``ACTIVEn``.
-* The first ``2(B-1)`` outputs after a lane enable are not judged, because
-  the specification allows held samples in their delayed terms.
+* The held samples of the first ``2(B-1)`` outputs after an enable are
+  judged only in lanes that hold a set with a nonzero second branch.
 * The learned sets are not compared with a bit-exact solver. A learning turn
   is judged by the set it leaves in the history SRAM, by the outputs that use
   it, by the error against the linear output, by ``STEP_BOUND`` and by the
@@ -268,12 +408,14 @@ The following points are not checked, or checked only in part.
   clk_lane cycles), not against the internal ``lane_en`` edge.
 * An access that meets a host load at its start is refused in every swept
   point, because the load starts within the handshake time of its own write.
-  The meeting with an automatic turn start is covered by continuous traffic,
-  where one read of about 170 completed between turns.
-* Whether ``BUSY`` falls before ``TURN_DONE`` is set is seen only when a STATUS
-  read lands in the gap, which STATUS polling through the handshake hits by
-  chance.
-* ``ahb_hreadyout`` during ``hresetn`` is not judged.
+  The meeting with an automatic turn start is judged by the strobe-placed
+  sweep of engine_meet, where only one clk_div2 edge lets a read complete.
+  The outcome of a memory write in that cycle is not swept.
+* Every STATUS read with ``BUSY`` low must hold the end of the turn, but the
+  read lands in the cycle where ``BUSY`` has just fallen only by chance.
+* Several lane-port meetings (a write or a second arm while armed, a swap
+  without a full write) are not reachable from the top, so the mutants in
+  that logic survive at both levels.
 * Scan shift is not exercised (scan_en and scan_mode stay 0).
 
 6. Readings of the specification
