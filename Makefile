@@ -195,5 +195,28 @@ ci-function-top:
 ci-layout: $(CI_LAYOUT_TARGETS)
 	@test -n '$(CI_LAYOUT_TARGETS)' || { echo 'no layout targets are named for CI (CI_LAYOUT_TARGETS)'; exit 1; }
 
+CI_TESTS += test-lane test-model test-learning
+
 ci-tests: $(CI_TESTS)
 	@test -n '$(CI_TESTS)' || { echo 'no unit tests are named in mk/*.mk (CI_TESTS)'; exit 1; }
+
+# ============================================================================
+# Sign-off of every level from a clean checkout
+# ============================================================================
+# Each level's whole run writes where the top's check 'levels' and the
+# reports read it. The lane runs first, since the top's run needs its pass.
+.PHONY: signoff signoff-lane signoff-top signoff-scripts
+
+SIGNOFF_LANE_OUT := $(BUILD)/so_lane_full
+SIGNOFF_TOP_OUT  := $(BUILD)/so_top_full
+
+signoff: signoff-lane signoff-top signoff-scripts
+
+signoff-lane: backend-lane
+	signoff run signoff/dpd_lane.toml --out $(SIGNOFF_LANE_OUT)
+
+signoff-top: backend-top | signoff-lane
+	signoff run signoff/dpd_top.toml --out $(SIGNOFF_TOP_OUT)
+
+signoff-scripts: | signoff-top
+	$(MAKE) -k reports scan-sim-lane scan-sim-top xsim-top
