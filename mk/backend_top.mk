@@ -62,9 +62,10 @@ $(TOP_ROUTED).inputs.sha256: $(TOP_CTS).def FORCE
 $(TOP_ROUTED).odb $(TOP_ROUTED).def &: $(TOP_ROUTED).inputs.sha256
 	$(call run_top_stage,flow/dpd_top/route.tcl,$(TOP_BACKEND)/route/route.log)
 
-# Hold is repaired one mode at one corner a pass, as sign-off times it, each
-# pass on the last one's layout.
-TOP_ECO_PASSES := func.FF shift.FF shift.SS
+# One check in one mode at one corner a pass, as sign-off times it, each
+# pass on the last one's layout: hold in function and shift, then setup in
+# function, which shift's hold buffers on the scan inputs can cost.
+TOP_ECO_PASSES := func.FF.hold shift.FF.hold shift.SS.hold func.SS.setup
 TOP_ECO_CHAIN   = $(TOP_ROUTED) $(foreach pass,$(TOP_ECO_PASSES),$(TOP_ECO).$(pass))
 
 define newline
@@ -74,7 +75,8 @@ endef
 
 # $(call eco_pass,INDEX,PASS)
 eco_pass = $(call run_layout,flow/dpd_top/eco.tcl,$(TOP_BACKEND)/route/eco.$2.log,LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) \
-  LANE_VIEWS=$(TOP_LANE_DIR) ECO_MODE=$(basename $2) ECO_CORNER=$(subst .,,$(suffix $2)) \
+  LANE_VIEWS=$(TOP_LANE_DIR) ECO_MODE=$(word 1,$(subst ., ,$2)) ECO_CORNER=$(word 2,$(subst ., ,$2)) \
+  ECO_CHECK=$(word 3,$(subst ., ,$2)) \
   ECO_INPUT=$(word $1,$(TOP_ECO_CHAIN)).odb ECO_OUTPUT=$(word $(words x $(wordlist 1,$1,$(TOP_ECO_CHAIN))),$(TOP_ECO_CHAIN)))
 
 $(TOP_ECO).inputs.sha256: $(TOP_ROUTED).def FORCE

@@ -57,12 +57,13 @@ set root_cells {u_clock_root.u_lane_mux.* u_clock_root.u_root_gate.* u_clock_roo
                 u_clock_root.started* u_clock_root.aligned* u_clock_root.sync_seen*
                 u_clock_root.error_* u_clock_root.sync_error* u_clock_root.u_lane_reset.*
                 u_clock_root.u_div2_reset.* u_clock_root.u_div4_reset.*}
-#   setting      value
-set tap_gap      2.0
-set port_step    40.0
-set root_master  BUFx12f_ASAP7_75t_R
-set tap_master   BUFx16f_ASAP7_75t_R
-set gate_master  ICGx3_ASAP7_75t_R
+#   setting           value
+set tap_gap           2.0
+set port_step         40.0
+set root_master       BUFx12f_ASAP7_75t_R
+set tap_master        BUFx16f_ASAP7_75t_R
+set gate_master       ICGx3_ASAP7_75t_R
+set sram_clock_master BUFx8_ASAP7_75t_R
 
 set lanes [instances_of $lane_master]
 set lane_east 0.0
@@ -124,7 +125,7 @@ estimate_parasitics -placement
 clock_tree_synthesis \
   -clk_nets [list [$lane_top getName] [$div2_top getName] [$div4_top getName] [$hclk_root getName]] \
   {*}[layout_hook clock_tree]
-attach_clock_pins $detached clk
+attach_clock_pins $detached clk $sram_clock_master
 detailed_placement
 
 # ============================================================================
@@ -213,14 +214,18 @@ tune_arrival root_enable [list enable_register_arrival] \
 # check, are timed as one clock. hclk keeps its own short tree in function,
 # and the delay that brings its registers level with clk_div2 in shift goes
 # on the scan_clk input of the hclk mux alone. A probe clock on scan_clk
-# measures that input while function mode holds the muxes.
+# measures that input while function mode holds the muxes. hclk comes a
+# little after clk_div2 there, since the fast corner brings the run of
+# buffers in sooner than the tree, and most shift paths between the two run
+# from hclk into the engine.
+set shift_lead 25.0
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 set hclk_mux  u_clock_root.u_hclk_mux.u_mux
 set lane_mux  u_clock_root.u_lane_mux.u_mux
 set hclk_tree [expr {[register_mean hclk] - [pin_arrival $hclk_mux/A1 hclk $corner]}]
 set shift_target [expr {[pin_arrival $lane_mux/B1 scan_probe $corner] + $target(clk_div2) \
-  - [pin_arrival $lane_mux/A1 clk_lane $corner]}]
+  - [pin_arrival $lane_mux/A1 clk_lane $corner] + $shift_lead}]
 
 proc shift_hclk_arrival {} {
   detailed_placement
@@ -235,17 +240,25 @@ delete_clock [get_clocks scan_probe]
 detailed_placement
 global_connect
 
-# The hand-built parts of the trees keep their cells through repair.
+# The hand-built parts of the trees keep their cells and nets through
+# repair, which would otherwise buffer the branches to the lanes as signals.
 foreach inst [$block getInsts] {
   if {[regexp {^(clk_lane_|clk_div2_|clk_div4_|scan_clk_|root_enable_delay)} [$inst getName]]} {
     $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        $net setSigType CLOCK
+        $net setDoNotTouch 1
+      }
+    }
   }
 }
 
 # ============================================================================
 # Repair with the tree built
 # ============================================================================
-set hold_margin 20.0
+set hold_margin 10.0
 load_tree_constraints $sdc scan_en
 estimate_parasitics -placement
 report_lane_clocks $stage_dir/$design.tree.clocks.rpt {clk_lane clk_div2 clk_div4 hclk} \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : top hold repairs on the routed, extracted layout
+# eco.tcl : top repairs on the routed, extracted layout
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
@@ -7,16 +7,17 @@ foreach library {cts route stitch} {
   source $flow_dir/lib/$library.tcl
 }
 
-# One pass reads one mode at one corner, as sign-off times them. With both
-# corners in one session the port budgets count from a reference register
-# chosen over both, and hold at the lanes' inputs read 13 ps better than in
-# sign-off's session of the fast corner alone.
+# One pass repairs one check in one mode at one corner, as sign-off times
+# them. With both corners in one session the port budgets count from a
+# reference register chosen over both, and hold at the lanes' inputs read
+# 13 ps better than in sign-off's session of the fast corner alone.
 set eco_mode   [env_or ECO_MODE func]
 set eco_corner [env_or ECO_CORNER FF]
+set eco_check  [env_or ECO_CHECK hold]
 set eco_input  [env_or ECO_INPUT $build_dir/route/$design.odb]
 set eco_output [env_or ECO_OUTPUT $build_dir/route/$design.eco]
 set stage_dir  $build_dir/route
-set pass       $design.eco.$eco_mode.$eco_corner
+set pass       $design.eco.$eco_mode.$eco_corner.$eco_check
 
 read_corners [list $eco_corner] [list $lane_views/dpd_lane.@CORNER@.lib]
 load_stage $eco_input
@@ -28,10 +29,12 @@ if {$eco_mode eq "func"} {
   set_propagated_clock [all_clocks]
 }
 
+# Shift takes a small margin: its hold buffers sit on paths that function
+# mode bounds too (the hresetn crossing, the lanes' scan inputs).
 #   setting            value
 set clock_route_layers {M4 M7}
 set route_adjustment   0.25
-set hold_margin        25.0
+set hold_margin        [expr {$eco_mode eq "func" ? 15.0 : 5.0}]
 set extraction_rules   $platform_dir/rcx_patterns.rules
 set_route_layers $signal_layers $clock_route_layers $route_adjustment
 
@@ -49,15 +52,21 @@ extract_for_corners $extraction_rules $stage_dir/$pass.spef [list $eco_corner]
 report_corner_slack $stage_dir $pass.before [list $eco_corner]
 
 # ============================================================================
-# Hold repair and incremental routing
+# Repair and incremental routing
 # ============================================================================
-# Only where hold is short of the margin. Fillers make way for the new
+# Only where the check is short of its margin. Fillers make way for the new
 # cells, and only the nets whose pins changed are routed again.
-set worst_hold [worst_slack -min -scene $eco_corner]
-if {$worst_hold < $hold_margin} {
+set side  [expr {$eco_check eq "setup" ? "max" : "min"}]
+set worst [worst_slack -$side -scene $eco_corner]
+set goal  [expr {$eco_check eq "setup" ? 0.0 : $hold_margin}]
+if {$worst < $goal} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  if {$eco_check eq "setup"} {
+    repair_timing -setup -setup_margin 0
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   detailed_placement
   global_route -end_incremental
   fill_rows $filler_cells
@@ -67,7 +76,7 @@ if {$worst_hold < $hold_margin} {
   extract_for_corners $extraction_rules $stage_dir/$pass.spef [list $eco_corner]
   report_corner_slack $stage_dir $pass.after [list $eco_corner]
 } else {
-  puts [format "hold in %s at %s is %.1f ps, within the margin, so nothing is changed" \
-    $eco_mode $eco_corner $worst_hold]
+  puts [format "%s in %s at %s is %.1f ps, within its margin, so nothing is changed" \
+    $eco_check $eco_mode $eco_corner $worst]
   save_stage [file dirname $eco_output] [file tail $eco_output]
 }

@@ -120,9 +120,11 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Hangs each detached pin on the nearest leaf of the tree that its clock
-# had, so it is clocked like the registers around it.
-proc attach_clock_pins {detached pin} {
+# Gives each detached pin a buffer of its own beside the nearest leaf of the
+# tree that its clock had, fed from the net that feeds that leaf, so it is
+# clocked like the registers around it. On the leaf itself the macro's pin
+# load would slow the edge at the leaf's registers.
+proc attach_clock_pins {detached pin master} {
   set block [ord::get_db_block]
   foreach entry $detached {
     lassign $entry inst net_name
@@ -146,7 +148,11 @@ proc attach_clock_pins {detached pin} {
     if {$best eq ""} {
       error "no leaf of $net_name for [$inst getName]"
     }
-    $iterm connect $best
+    set name  [unique_name macro_clock_]
+    set net   [net_named ${name}_out]
+    set input [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    new_buffer $master $name $x $y $input $net
+    $iterm connect $net
     puts [format "%-36s on %-28s %6.1f um away" [$inst getName]/$pin [$best getName] $nearest]
   }
 }

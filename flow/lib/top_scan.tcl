@@ -69,6 +69,38 @@ proc cut_chains {units count} {
   return $chains
 }
 
+# A chain runs the other way when its far end lies nearer its scan input,
+# so that the port's wire to the first flop stays short. Units keep their
+# order inside, so a synchroniser's second stage still follows its first.
+proc head_near_port {chain input} {
+  lassign [port_location [[ord::get_db_block] findBTerm $input]] port_x port_y
+  set units {}
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    set inst [lindex $chain $index]
+    set next [lindex $chain [expr {$index + 1}]]
+    if {$next ne "" && ![catch {second_stage_of [$inst getName] [list $next]} partner] &&
+        $partner eq $next} {
+      lappend units [list $inst $next]
+      incr index
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set distance {}
+  foreach end [list [lindex $chain 0] [lindex $chain end]] {
+    lassign [inst_centre $end] x y
+    lappend distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  }
+  if {[lindex $distance 1] >= [lindex $distance 0]} {
+    return $chain
+  }
+  set reversed {}
+  foreach unit [lreverse $units] {
+    lappend reversed {*}$unit
+  }
+  return $reversed
+}
+
 # ============================================================================
 # Chains
 # ============================================================================
@@ -102,7 +134,8 @@ proc stitch_top_chains {inputs outputs tree_order buffer_master latch_master} {
 
   set listed {}
   set index 0
-  foreach flops [cut_chains $units [llength $inputs]] input $inputs output $outputs {
+  foreach chain [cut_chains $units [llength $inputs]] input $inputs output $outputs {
+    set flops [head_near_port $chain $input]
     set segments {}
     set segment  {}
     set clock    ""
