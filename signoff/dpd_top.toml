@@ -4,6 +4,11 @@
 include = "signoff/dpd_top.limits.toml"
 design  = "designs/dpd_top.json"
 
+[files]
+synth = "build/dpd_top/synth/dpd_top.v"
+def   = "build/dpd_top/final/dpd_top.def"
+gds   = "build/dpd_top/final/dpd_top.gds"
+
 # ============================================================================
 # Modes
 # ============================================================================
@@ -26,8 +31,9 @@ model = ["sim/fakeram_256x64.sv"]
 # the placed ones once the lane is routed.
 [[macro]]
 name = "dpd_lane"
-lef  = "build/dpd_lane/place/dpd_lane.lef"
-lib  = { slow = "build/dpd_lane/place/dpd_lane.SS.lib", typical = "build/dpd_lane/place/dpd_lane.TT.lib", fast = "build/dpd_lane/place/dpd_lane.FF.lib" }
+lef  = "build/dpd_lane/final/dpd_lane.lef"
+gds  = "build/dpd_lane/final/dpd_lane.gds"
+lib  = { slow = "build/dpd_lane/final/dpd_lane.SS.lib", typical = "build/dpd_lane/final/dpd_lane.TT.lib", fast = "build/dpd_lane/final/dpd_lane.FF.lib" }
 
 # ============================================================================
 # Scan, added after synthesis
