@@ -209,14 +209,15 @@ ci-tests: $(CI_TESTS)
 
 SIGNOFF_LANE_OUT := $(BUILD)/so_lane_full
 SIGNOFF_TOP_OUT  := $(BUILD)/so_top_full
+SIGNOFF_FLAGS    ?=
 
 signoff: signoff-lane signoff-top signoff-scripts
 
 signoff-lane: backend-lane
-	signoff run signoff/dpd_lane.toml --out $(SIGNOFF_LANE_OUT)
+	signoff run signoff/dpd_lane.toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
 
 signoff-top: backend-top | signoff-lane
-	signoff run signoff/dpd_top.toml --out $(SIGNOFF_TOP_OUT)
+	signoff run signoff/dpd_top.toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
 
 signoff-scripts: | signoff-top
 	$(MAKE) -k reports scan-sim-lane scan-sim-top xsim-top
