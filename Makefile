@@ -163,7 +163,7 @@ early-lane: $(LANE_EARLY_LAYOUT)
 	signoff run signoff/dpd_lane.toml --early $<
 
 early-top: $(TOP_EARLY_LAYOUT) $(LANE_VIEWS)
-	signoff run signoff/dpd_top.toml --early $(TOP_EARLY_LAYOUT)
+	signoff run signoff/dpd_top.toml --early $(TOP_EARLY_LAYOUT) -D lane_views=$(patsubst %/,%,$(dir $(LANE_PLACED)))
 
 # ============================================================================
 # Cell counts at both memory depths

@@ -28,6 +28,7 @@ lint-lane:
 # ============================================================================
 test-lane: lint-lane
 	rm -rf $(LANE_BUILD)/test
+	mkdir -p $(LANE_BUILD)
 	$(LANE_VERILATE) --Mdir $(LANE_BUILD)/test -o dpd_lane_tb \
 	  $(LANE_LINT) $(LANE_RTL) $(LANE_SIM) $(LANE_TB) > $(LANE_BUILD)/test.log 2>&1 \
 	  || { tail -n 30 $(LANE_BUILD)/test.log; exit 1; }

@@ -4,6 +4,11 @@
 include = "signoff/dpd_top.limits.toml"
 design  = "designs/dpd_top.json"
 
+# The lane's views: the routed lane's by default, and the placed lane's in the
+# early run of CI, which places the lane but does not route it.
+[vars]
+lane_views = "build/dpd_lane/final"
+
 [files]
 synth = "build/dpd_top/synth/dpd_top.v"
 def   = "build/dpd_top/final/dpd_top.def"
@@ -31,9 +36,9 @@ model = ["sim/fakeram_256x64.sv"]
 # the placed ones once the lane is routed.
 [[macro]]
 name = "dpd_lane"
-lef  = "build/dpd_lane/final/dpd_lane.lef"
+lef  = "$lane_views/dpd_lane.lef"
 gds  = "build/dpd_lane/final/dpd_lane.gds"
-lib  = { slow = "build/dpd_lane/final/dpd_lane.SS.lib", typical = "build/dpd_lane/final/dpd_lane.TT.lib", fast = "build/dpd_lane/final/dpd_lane.FF.lib" }
+lib  = { slow = "$lane_views/dpd_lane.SS.lib", typical = "$lane_views/dpd_lane.TT.lib", fast = "$lane_views/dpd_lane.FF.lib" }
 
 # ============================================================================
 # Scan, added after synthesis

@@ -1,0 +1,16 @@
+name,figure,value
+dpd_lane,bench_tx_gsps,1.10595
+dpd_lane,bench_tx_latency_cycles,16
+dpd_lane,bench_tx_latency_spread,0
+dpd_lane,cell_area_um2,3481.53
+dpd_lane,core_area_um2,5731.69
+dpd_lane,die_area_um2,5943.97
+dpd_lane,excepted_endpoints,0
+dpd_lane,exceptions,1
+dpd_lane,hold_slack_ns,0.004443
+dpd_lane,period_ns,0.9042
+dpd_lane,power_mw,15.0589
+dpd_lane,setup_slack_ns,0.036137
+dpd_lane,synth_cells,20923
+dpd_lane,timed_endpoints,17120
+dpd_lane,wire_length_um,107263
