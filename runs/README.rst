@@ -56,7 +56,7 @@ the kit's typical-only SRAM view and are estimates.
      - +32.0
      - 0
      - not run
-     - 0.0998
+     - 0 (estimate)
      - not run
      - 3,437
      - placement_trial.rst
@@ -66,7 +66,17 @@ the kit's typical-only SRAM view and are estimates.
      - +90.4
      - 0
      - not run
-     - 0.0998
+     - 0 (estimate)
      - not run
      - 13,918
      - placement_trial.rst
+   * - lane sign-off, clean checkout
+     - 1ed31f3
+     - GDS, whole sign-off
+     - +36.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,482
+     - lane_signoff_1.rst
