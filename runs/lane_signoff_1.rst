@@ -50,5 +50,6 @@ Mutants caught, all / control          96.7%, 80.0%        85%, 70%
 
 The lane's figures inside the top (flat timing across the levels, the
 crossing spread in each instance, skew across levels) belong to the top's
-run and the project's own reports. The hold margin of 4.4 ps is below the 4
-to 6 ps by which flat timing has been seen to read worse than a block alone.
+run and the project's own reports. The hold margin of 4.4 ps lies within the
+4 to 6 ps by which flat timing has been seen to read worse than a block
+alone, so the flat hold report is the one to watch.
