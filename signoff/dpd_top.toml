@@ -39,6 +39,7 @@ name = "dpd_lane"
 lef  = "$lane_views/dpd_lane.lef"
 gds  = "build/dpd_lane/final/dpd_lane.gds"
 lib  = { slow = "$lane_views/dpd_lane.SS.lib", typical = "$lane_views/dpd_lane.TT.lib", fast = "$lane_views/dpd_lane.FF.lib" }
+report = "build/so_lane_full/report.json"
 
 # ============================================================================
 # Scan, added after synthesis
@@ -80,3 +81,46 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_top*_lockup_*"]
+reason = "lockup latches where a top scan chain passes from one clock tree to another"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves bursts beat by beat and ignores the protection type (interface description, section 3), and tells a transfer from IDLE or BUSY by the upper bit of the transfer type alone"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_front.request", "u_ahb_regs.u_regs.acknowledge", "u_ahb_regs.u_regs.engine_ready_q", "u_ahb_regs.u_regs.handshake_ready", "u_ahb_regs.u_regs.interrupt"]
+reason = "the handshake's request and acknowledge levels, the engine-ready and handshake-ready flags and the interrupt level, each into a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_front.request_address", "u_ahb_regs.u_front.request_wdata", "u_ahb_regs.u_front.request_write"]
+reason = "address and data of a request, held unchanged from the request until its acknowledge and taken in clk_div2 only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_regs.response_error", "u_ahb_regs.u_regs.response_rdata"]
+reason = "response of a request, held unchanged while the acknowledge is high and taken in hclk only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the engine reset: asynchronous assertion and synchronous release into clk_lane, clk_div2 and clk_div4, and both edges synchronised into hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_clock_root.u_hreset_div2.meta"]
+modes  = ["func"]
+reason = "the bus reset, both edges synchronised into clk_div2 for the far end of the handshake; in hclk it is a synchronous input"
