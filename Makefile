@@ -179,7 +179,7 @@ branch-trial:
 # ============================================================================
 .PHONY: ci ci-function ci-function-lane ci-function-top ci-layout ci-tests
 
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # Every part runs under make -k, so one run reports all that fails.
 ci: ci-function ci-layout eqcheck-lane-placed early-lane early-top ci-tests

@@ -80,3 +80,103 @@ the kit's typical-only SRAM view and are estimates.
      - 0
      - 3,482
      - lane_signoff_1.rst
+   * - lane clock trees, layout 1
+     - 7040152
+     - clock tree
+     - +8.9
+     - 0
+     - +5.7
+     - n/a
+     - n/a
+     - not kept
+     - lane_cts_1.rst
+   * - lane routing, layout 1
+     - 7040152
+     - detailed route, extracted
+     - +10.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 3,477
+     - lane_route_1.rst
+   * - lane sign-off, layout 1
+     - 7040152
+     - whole sign-off (FAIL)
+     - +32.5
+     - 0
+     - -30.7 (shift)
+     - n/a
+     - 0
+     - 3,477
+     - lane_route_1.rst
+   * - lane clock trees, layout 2
+     - 12bc948
+     - clock tree
+     - +6.3
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 3,490
+     - lane_cts_1.rst
+   * - lane routing, layout 2
+     - 12bc948
+     - detailed route, extracted
+     - +28.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,500
+     - lane_route_1.rst
+   * - top placement
+     - a545777
+     - placement
+     - +108.4
+     - 0
+     - not run
+     - 0 (estimate)
+     - n/a
+     - 13,845
+     - top_cts_1.rst
+   * - top clock trees
+     - 65cc138
+     - clock tree
+     - 0.0
+     - 0
+     - +10.2
+     - n/a
+     - n/a
+     - 14,097
+     - top_cts_1.rst
+   * - top routing
+     - 65cc138
+     - detailed route
+     - 0.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 38,169 with macros
+     - top_route_2.rst
+   * - top ECO
+     - 65cc138
+     - ECO on the routed top
+     - 0.0
+     - 0
+     - +17.5
+     - n/a
+     - 0
+     - n/a
+     - top_eco_1.rst
+   * - top sign-off
+     - 52ae846
+     - whole sign-off (FAIL: structure, crossings, levels, record)
+     - 0.000
+     - 0
+     - +2.2
+     - n/a
+     - 0 beyond stock
+     - 7,336 cells
+     - top_signoff_1.rst
