@@ -14,3 +14,19 @@ dpd_lane,setup_slack_ns,0.036137
 dpd_lane,synth_cells,20923
 dpd_lane,timed_endpoints,17120
 dpd_lane,wire_length_um,107263
+dpd_top,bench_tx_gsps,1.10595
+dpd_top,bench_tx_latency_cycles,16
+dpd_top,bench_tx_latency_spread,0
+dpd_top,cell_area_um2,7335.65
+dpd_top,core_area_um2,48370.6
+dpd_top,die_area_um2,50409.5
+dpd_top,excepted_endpoints,904
+dpd_top,exceptions,11
+dpd_top,hold_slack_ns,0.002158
+dpd_top,max_delays_ns,2.712
+dpd_top,period_ns,0.9042
+dpd_top,power_mw,108.611
+dpd_top,setup_slack_ns,0
+dpd_top,synth_cells,37825
+dpd_top,timed_endpoints,36177
+dpd_top,wire_length_um,355180
