@@ -180,3 +180,13 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 7,336 cells
      - top_signoff_1.rst
+   * - top sign-off, clean checkout
+     - 52a9930
+     - GDS, whole sign-off (PASS)
+     - 0.0
+     - 0
+     - +2.2
+     - n/a
+     - 0
+     - 7,336 cells, 55,990 placed
+     - top_signoff_2.rst
