@@ -99,7 +99,8 @@ proc has_clock_tree {} {
 # The timer passes no rising clock edge through a clock gate whose test
 # enable is held at 1, so in shift mode every register behind the root gates
 # would go untimed. The port's constant is moved to its other loads (the
-# clock mux selects), and the gates' test enables are left free.
+# clock mux selects), and the gates' test enables are left free. The port's
+# net is followed through the buffers and inverters that layout puts on it.
 proc release_gate_tests {port} {
   set loads [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"]
   if {![llength $loads]} {
@@ -107,12 +108,28 @@ proc release_gate_tests {port} {
   }
   unset_case_analysis [get_ports $port]
   set released {}
+  set pending {}
   foreach pin $loads {
-    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+    lappend pending [list $pin 1]
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] pin value
+    set pending [lrange $pending 1 end]
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match ICG* $cell]} {
       lappend released [get_full_name $pin]
       continue
     }
-    set_case_analysis 1 $pin
+    if {[regexp {^(BUF|HB|INV)} $cell]} {
+      set next [expr {[string match INV* $cell] ? 1 - $value : $value}]
+      set output [get_pins -quiet -of_objects [$pin instance] -filter "direction == output"]
+      set fanout [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+      foreach load $fanout {
+        lappend pending [list $load $next]
+      }
+      continue
+    }
+    set_case_analysis $value $pin
   }
   return $released
 }
