@@ -190,3 +190,13 @@ the kit's typical-only SRAM view and are estimates.
      - 0
      - 7,336 cells, 55,990 placed
      - top_signoff_2.rst
+   * - own reports and simulations
+     - 52a9930
+     - flat timing, crossing spread, skew, insertion, SLVT, utilization, IR sum, scan shift, four-state
+     - 0.0 (flat, func SS)
+     - 0
+     - +9.3 (flat, func FF)
+     - n/a
+     - n/a
+     - n/a
+     - reports/*.txt

@@ -43,6 +43,11 @@ rest on the kit's typical-only SRAM view and are estimates.
 | Coverage, lines / branches | 90% | 98.2% / 96.6% (top bench) | top sign-off, 52a9930 |
 | Mutants, all / control | 26 of 30, 14 of 20 | 28 / 18 (top), 29 / 16 (lane) | sign-off runs above |
 
+The review findings R1 to R15 and the cases S1 to S3 (doc/design_review.rst)
+each name the run that covers them. Those runs pass at the commits above,
+except that finding R8 is met in every lane instance but not at the top's
+Gram SRAM clock pin (`signoff/pending`).
+
 ## RTL freeze
 
 The RTL is frozen at commit 2fd6281. Later RTL changes need a reason from a
