@@ -195,7 +195,7 @@ the kit's typical-only SRAM view and are estimates.
      - flat timing, crossing spread, skew, insertion, SLVT, utilization, IR sum, scan shift, four-state
      - 0.0 (flat, func SS)
      - 0
-     - +9.3 (flat, func FF)
+     - +9.3 (flat, func FF); -3.9 (flat, shift FF)
      - n/a
      - n/a
      - n/a

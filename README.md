@@ -30,7 +30,7 @@ rest on the kit's typical-only SRAM view and are estimates.
 | Setup, lane / top | met | +36.1 ps / 0.0 ps | whole sign-off, 1ed31f3 / 52a9930 |
 | Hold, lane / top | met | +4.4 ps / +2.2 ps | same runs |
 | Flat timing across levels, func | met at SS and FF | setup 0.0 ps, hold +23.9 ps (SS) and +9.3 ps (FF) | own report, 52a9930 |
-| Flat timing across levels, shift | met at SS and FF | setup +766 ps, hold +26.9 ps (SS) | own report, 52a9930 (script at 157bb75) |
+| Flat timing across levels, shift | met at SS and FF | setup +766 ps; hold +26.9 ps at SS, -3.9 ps at FF on sample inputs into the lanes (pending) | own report, 52a9930 (script at 157bb75) |
 | Crossing spread, every lane instance | 50 ps | 11.5 ps SS, 7.1 ps FF in the lanes; 54.4 ps SS at the top's Gram SRAM (pending) | own report, 52a9930 |
 | Skew per domain across levels | 100 ps | 47.9 / 67.1 / 28.0 / 2.9 ps (clk_lane, clk_div2, clk_div4, hclk, SS) | own report, 52a9930 |
 | Insertion delay | 595 ps clk_lane, 714 ps divided | 606.9 ps clk_lane, 619.0 ps at a clk_div2 SRAM pin (pending) | own report, 52a9930 |
