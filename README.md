@@ -78,7 +78,8 @@ Closed:
   levels, and the whole sign-off run of each level.
 - CI (`make ci`): lock, design, bench, mutants and coverage at both levels,
   the flow through placement, equivalence, early sign-off, floorplan checks
-  and unit tests (27 minutes on a clean checkout at 88e50b9).
+  and unit tests (green on clean checkouts at 88e50b9 in 27 minutes and at
+  66affa9 in 18 minutes).
 
 Open (each with its reason in `signoff/pending` or below):
 
