@@ -132,10 +132,10 @@ $(LANE_SYNTH)/cells.txt $(TOP_SYNTH)/cells.txt: %/cells.txt: %/usage.txt
 # ============================================================================
 # Equivalence
 # ============================================================================
-.PHONY: eqcheck-lane eqcheck-lane-placed
+.PHONY: equiv-lane equiv-lane-placed
 
-eqcheck-lane: $(EQUIV)/dpd_lane.synth.pass
-eqcheck-lane-placed: $(EQUIV)/dpd_lane.placed.pass
+equiv-lane: $(EQUIV)/dpd_lane.synth.pass
+equiv-lane-placed: $(EQUIV)/dpd_lane.placed.pass
 
 $(EQUIV)/dpd_lane.synth.sha256: $(LANE_NETLIST) FORCE
 	@$(call content_stamp,$@,$(LANE_NETLIST) $(LANE_FILES) $(TOOL_FILES) $(LIBS),$(TOOL_VERSIONS) $(LANE_CLOCKS))
@@ -182,7 +182,7 @@ branch-trial:
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # Every part runs under make -k, so one run reports all that fails.
-ci: ci-function ci-layout eqcheck-lane-placed early-lane early-top ci-tests
+ci: ci-function ci-layout equiv-lane-placed early-lane early-top ci-tests
 
 ci-function: ci-function-lane ci-function-top
 
