@@ -28,13 +28,13 @@ All values are two's complement unless stated. A complex sample occupies one
 32-bit word with the real part (I) in bits 31:16 and the imaginary part (Q) in
 bits 15:0. The formats in the table below are used throughout.
 
-=============================  ==========  =============  ===============
-Quantity                       Bits/part   Format         Full scale
-=============================  ==========  =============  ===============
-Sample x, output y, obs, o, z  16          Q1.15          [-1, 1)
-Coefficient c                  16          Q2.14          [-2, 2)
-Envelope e                     16 unsigned U1.15          [0, 2)
-=============================  ==========  =============  ===============
+=============================  ============  =============  ===============
+Quantity                       Bits/part     Format         Full scale
+=============================  ============  =============  ===============
+Sample x, output y, obs, o, z  16            Q1.15          [-1, 1)
+Coefficient c                  16            Q2.14          [-2, 2)
+Envelope e                     16 unsigned   U1.15          [0, 2)
+=============================  ============  =============  ===============
 
 ``round14(v)`` is ``(v + 2^13) >> 14`` and ``round15(v)`` is
 ``(v + 2^14) >> 15``, where ``>>`` is an arithmetic shift (floor).
