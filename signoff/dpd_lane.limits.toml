@@ -29,3 +29,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Die outline at RTL freeze, from the starting utilization of 58% in the partition
+[[goal]]
+figure = "die_area_um2"
+max = 5943.98

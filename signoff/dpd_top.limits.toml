@@ -93,3 +93,8 @@ max = 16
 [[goal]]
 figure = "bench_tx_latency_spread"
 max = 0
+
+# Die outline at RTL freeze, from the starting utilization of 52% at the top
+[[goal]]
+figure = "die_area_um2"
+max = 50409.48
