@@ -77,10 +77,10 @@ $(TOP_FLOORPLAN).odb $(TOP_FLOORPLAN).def &: $(TOP_FLOORPLAN).inputs.sha256
 	$(call run_layout,flow/dpd_top/floorplan.tcl,$(TOP_LAYOUT)/floorplan/floorplan.log,NETLIST=$(TOP_NETLIST))
 
 $(TOP_PLACED).inputs.sha256: $(TOP_FLOORPLAN).def $(LANE_PLACED).SS.lib FORCE
-	@$(call content_stamp,$@,$(TOP_FLOORPLAN).def $(LANE_PLACED).SS.lib $(TOP_SDC) $(LAYOUT_LIBRARY) flow/dpd_top/setup.tcl flow/dpd_top/place.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
+	@$(call content_stamp,$@,$(TOP_FLOORPLAN).def $(LANE_PLACED).SS.lib $(TOP_SDC) $(LAYOUT_LIBRARY) $(TOP_LAYOUT_HOOKS) flow/dpd_top/setup.tcl flow/dpd_top/place.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
 $(TOP_PLACED).odb $(TOP_PLACED).def $(TOP_PLACED).v &: $(TOP_PLACED).inputs.sha256
-	$(call run_layout,flow/dpd_top/place.tcl,$(TOP_LAYOUT)/place/place.log,)
+	$(call run_layout,flow/dpd_top/place.tcl,$(TOP_LAYOUT)/place/place.log,LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS))
 
 # ============================================================================
 # Floorplan check

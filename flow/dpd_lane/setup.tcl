@@ -45,8 +45,8 @@ set clock_buffers         {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_
 set clock_cluster_size    32
 set clock_cluster_diameter 20
 set lane_insertion        250.0
-set setup_margin          10.0
-set hold_margin           5.0
+set setup_margin          15.0
+set hold_margin           15.0
 set clock_delay_buffer    BUFx4_ASAP7_75t_SL
 set clock_delay_step      10.0
 set clock_trim_buffers    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}

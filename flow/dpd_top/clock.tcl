@@ -64,6 +64,7 @@ set root_master       BUFx12f_ASAP7_75t_R
 set tap_master        BUFx16f_ASAP7_75t_R
 set gate_master       ICGx3_ASAP7_75t_R
 set sram_clock_master BUFx8_ASAP7_75t_R
+set phase_master      BUFx4_ASAP7_75t_SL
 
 set lanes [instances_of $lane_master]
 set lane_east 0.0
@@ -116,6 +117,19 @@ lassign [build_lane_branch clk_lane_branch $lane_gate $lanes clk_lane [list $roo
 lassign [build_lane_branch clk_div2_branch $div2_gate $lanes clk_div2 [list $root_x $root_y] \
   $taps $tap_x $root_master $tap_master] div2_top div2_trunk
 set div4_top [insert_delay_after $div4_gate $root_master clk_div4_top_head 1]
+
+# The divider's phase registers drive only the gates beside them. A leaf of
+# their own, fed ahead of the branches, brings them to the target exactly,
+# where the top's tree left the counter 12 ps past the insertion limit.
+set phase_net [net_named clk_lane_phase]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_root\.(count|started|aligned)} [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $phase_net
+  }
+}
+new_buffer $phase_master clk_lane_phase_head $root_x $root_y $lane_gate $phase_net
 detailed_placement
 
 # ============================================================================
@@ -137,11 +151,14 @@ detailed_placement
 # no lane and follows clk_div2. The register of the root gate's enable sits
 # on the ungated clock and gets a delay of its own. A view written before
 # the lane's tree gives no insertion, and the plan's share stands for it.
+# Delay stages are SLVT buffers like the trees' own, so that a tuned branch
+# keeps its place among the others at the fast corner too.
 #   setting               value
 set planned_target         550.0
 set planned_lane_insertion 250.0
 set lane_pin_slew          40.0
-set delay_master           BUFx2_ASAP7_75t_R
+set delay_master           BUFx2_ASAP7_75t_SL
+set sram_lead              20.0
 
 set lane_view $lane_views/dpd_lane.$corner.lib
 foreach clock {clk_lane clk_div2} {
@@ -209,6 +226,26 @@ tune_arrival clk_div4_registers [list register_mean clk_div4] \
 tune_arrival root_enable [list enable_register_arrival] \
   [list insert_delay_before $enable_clock $delay_master root_enable_delay] $target(clk_lane)
 
+proc phase_register_arrival {} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [pin_arrival u_clock_root.started\$_DFFE_PP_/CLK clk_lane $::corner]
+}
+
+tune_arrival divider_phase [list phase_register_arrival] \
+  [list insert_delay_before [head_input clk_lane_phase_head] $delay_master clk_lane_phase_delay] \
+  $target(clk_lane)
+
+# Each SRAM's clock pin comes a little ahead of its domain's registers. Its
+# inputs need 50 ps of hold, which the lead spares hold buffers for, and
+# its read data gain the same. A pin that comes late takes its feed from
+# one level further up the tree.
+foreach entry $detached {
+  set sram  [lindex $entry 0]
+  set clock [expr {[string match *history* [$sram getName]] ? "clk_div4" : "clk_div2"}]
+  tune_macro_clock $sram clk $clock [expr {$target(clk_div2) - $sram_lead}] $delay_master
+}
+
 # In scan shift every tree carries scan_clk, and the paths from the hclk
 # registers into the engine, which function mode leaves without a hold
 # check, are timed as one clock. hclk keeps its own short tree in function,
@@ -243,7 +280,7 @@ global_connect
 # The hand-built parts of the trees keep their cells and nets through
 # repair, which would otherwise buffer the branches to the lanes as signals.
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk_lane_|clk_div2_|clk_div4_|scan_clk_|root_enable_delay)} [$inst getName]]} {
+  if {[regexp {^(clk_lane_|clk_div2_|clk_div4_|scan_clk_|root_enable_delay|macro_clock_)} [$inst getName]]} {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -21,6 +21,22 @@ set pass       $design.eco.$eco_mode.$eco_corner.$eco_check
 
 read_corners [list $eco_corner] [list $lane_views/dpd_lane.@CORNER@.lib]
 load_stage $eco_input
+
+# Shift takes a smaller hold margin: its hold buffers sit on paths that
+# function mode bounds too (the hresetn crossing, the lanes' scan inputs).
+# The margins are derived in the plan from the flow's last slack against
+# sign-off's.
+#   setting            value
+set clock_route_layers {M4 M7}
+set route_adjustment   0.25
+set setup_margin       15.0
+set hold_margin        [expr {$eco_mode eq "func" ? 20.0 : 10.0}]
+set extraction_rules   $platform_dir/rcx_patterns.rules
+set_route_layers $signal_layers $clock_route_layers $route_adjustment
+
+# The constraints are read on extracted wires, so that the port budgets
+# count from the reference register that sign-off picks.
+extract_for_corners $extraction_rules $stage_dir/$pass.spef [list $eco_corner]
 if {$eco_mode eq "func"} {
   load_tree_constraints $sdc scan_en
 } else {
@@ -28,15 +44,6 @@ if {$eco_mode eq "func"} {
   load_constraints $repo_dir/flow/constraints/$design.$eco_mode.sdc
   set_propagated_clock [all_clocks]
 }
-
-# Shift takes a small margin: its hold buffers sit on paths that function
-# mode bounds too (the hresetn crossing, the lanes' scan inputs).
-#   setting            value
-set clock_route_layers {M4 M7}
-set route_adjustment   0.25
-set hold_margin        [expr {$eco_mode eq "func" ? 15.0 : 5.0}]
-set extraction_rules   $platform_dir/rcx_patterns.rules
-set_route_layers $signal_layers $clock_route_layers $route_adjustment
 
 set filler_cells {}
 foreach vt_tag {R L SL} {
@@ -48,7 +55,6 @@ foreach vt_tag {R L SL} {
 # ============================================================================
 # Slack on extracted wires
 # ============================================================================
-extract_for_corners $extraction_rules $stage_dir/$pass.spef [list $eco_corner]
 report_corner_slack $stage_dir $pass.before [list $eco_corner]
 
 # ============================================================================
@@ -58,12 +64,12 @@ report_corner_slack $stage_dir $pass.before [list $eco_corner]
 # cells, and only the nets whose pins changed are routed again.
 set side  [expr {$eco_check eq "setup" ? "max" : "min"}]
 set worst [worst_slack -$side -scene $eco_corner]
-set goal  [expr {$eco_check eq "setup" ? 0.0 : $hold_margin}]
+set goal  [expr {$eco_check eq "setup" ? $setup_margin : $hold_margin}]
 if {$worst < $goal} {
   remove_fillers
   global_route -start_incremental
   if {$eco_check eq "setup"} {
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
   } else {
     repair_timing -hold -hold_margin $hold_margin
   }

@@ -93,6 +93,14 @@ foreach lane $lanes y $lane_y {
 }
 set lane_east [expr {$margin + $lane_width}]
 
+# The channels between lanes keep rows only at their west end, for the
+# buffers of the sample inputs. Placement otherwise parks the learning
+# path's delay lines there, between lane pins that they do not serve.
+set channel_rows 20.0
+foreach lower_y [lrange [lsort -real $lane_y] 0 end-1] upper_y [lrange [lsort -real $lane_y] 1 end] {
+  cut_rows_in [expr {$margin + $channel_rows}] [expr {$lower_y + $lane_height}] $lane_east $upper_y
+}
+
 # ============================================================================
 # SRAMs
 # ============================================================================

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/lib/cts.tcl
 
 read_timing $corner [list $lane_lib]
 load_stage $build_dir/floorplan/$design.odb
@@ -13,11 +14,14 @@ set_routing_layers -signal [join $signal_layers -]
 # Global placement
 # ============================================================================
 # The lanes and SRAMs are fixed. The target density sits a little above the
-# utilization of the free core.
+# utilization of the free core. The placer adds no buffers of its own: on
+# this netlist they came to 11,700 in 7,900 nets, most of them single loads
+# within 10 um, and placed timing was better without them. The repair
+# below buffers what the limits ask for.
 lassign [plan_utilization $keepout_area] used free share
 set density [expr {min(0.90, $share + 0.08)}]
 puts [format "global placement at density %.2f" $density]
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $density {*}[layout_hook global_placement]
 save_stage $build_dir/place $design.global
 
 # ============================================================================

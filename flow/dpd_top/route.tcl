@@ -23,8 +23,8 @@ set lanes [instances_of $lane_master]
 #   setting            value
 set clock_route_layers {M4 M7}
 set route_adjustment   0.25
-set setup_margin       10.0
-set hold_margin        10.0
+set setup_margin       15.0
+set hold_margin        15.0
 set_route_layers $signal_layers $clock_route_layers $route_adjustment
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing

@@ -63,12 +63,13 @@ proc extract_for_corners {rules spef corners} {
   }
 }
 
-# Checks (setup or hold at one corner) whose worst slack is negative.
-proc routed_misses {corners} {
+# Checks (setup or hold at one corner) whose worst slack is short of its
+# margin.
+proc routed_misses {corners {setup_margin 0.0} {hold_margin 0.0}} {
   set misses 0
   foreach corner $corners {
-    foreach side {max min} {
-      if {[worst_slack -$side -scene $corner] < 0} {
+    foreach side {max min} margin [list $setup_margin $hold_margin] {
+      if {[worst_slack -$side -scene $corner] < $margin} {
         incr misses
       }
     }

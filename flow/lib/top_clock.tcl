@@ -157,6 +157,38 @@ proc attach_clock_pins {detached pin master} {
   }
 }
 
+# Brings a macro's clock pin to the target: while it comes late, its buffer
+# takes its input from the net one tree level up, and then delay stages go
+# in ahead of the buffer until it is within half a stage.
+proc macro_clock_arrival {pin clock} {
+  detailed_placement
+  estimate_parasitics -placement
+  return [pin_arrival $pin $clock $::corner]
+}
+
+proc tune_macro_clock {inst pin clock target delay_master} {
+  set pin_name [$inst getName]/$pin
+  set buffer [[[$inst findITerm $pin] getNet] getFirstOutput]
+  if {$buffer eq "NULL"} {
+    error "$pin_name has no driver"
+  }
+  set input [[$buffer getInst] findITerm A]
+  set climbed 0
+  while {[macro_clock_arrival $pin_name $clock] > $target} {
+    set upper [[$input getNet] getFirstOutput]
+    if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]} {
+      break
+    }
+    set parent [[[$upper getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    incr climbed
+  }
+  puts [format "%-36s fed %d levels further up" $pin_name $climbed]
+  tune_arrival $pin_name [list macro_clock_arrival $pin_name $clock] \
+    [list insert_delay_before $input $delay_master macro_clock_delay] $target
+}
+
 # ============================================================================
 # Lane branches
 # ============================================================================
