@@ -35,14 +35,16 @@ report-insertion        latest clock arrival at the registers       595 ps (clk_
 report-slvt             SLVT cells as a share of each level's       32%                                   implementation plan, section 5.5       ``slvt_share.txt``         ``slvt_share.py``
                         standard cells
 report-utilization      utilization of each level by the plan's     58% (lane) and 52% (top), within      implementation plan, section 3.1;      ``utilization.txt``        ``utilization.py``
-                        definition                                  6 points                              tolerance from the floorplan settings
+                        definition at the start of layout, and      6 points, at the start of layout      tolerance from the floorplan settings
+                        after routing
 report-ir-drop          static drop of lane and top added, per      3% of the supply                      implementation plan, section 5.4       ``ir_drop.txt``            ``ir_drop_sum.py``
                         rail
 ======================  ==========================================  ====================================  =====================================  =========================  ==========================
 
 The implementation plan gives the starting utilizations but no tolerance. The
 reports take the 6 points that the floorplan settings and the floorplan check
-use.
+use. The start of layout is the floorplan after the scan swap. The routed
+figure is printed beside it and is not judged.
 
 2. Inputs
 =========
@@ -64,6 +66,8 @@ Variable                 Default                                            Read
 ``REPORT_LANE_DEF``      ``build/dpd_lane/STAGE/dpd_lane.def``              SLVT share, utilization
 ``REPORT_TOP_DEF``       ``build/dpd_top/STAGE/dpd_top.def``                SLVT share, utilization
 ``REPORT_LANE_LEF``      ``build/dpd_lane/STAGE/dpd_lane.lef``              SLVT share, utilization
+``REPORT_LANE_START``    ``build/dpd_lane/floorplan/dpd_lane.def``          utilization at the start of layout
+``REPORT_TOP_START``     ``build/dpd_top/floorplan/dpd_top.def``            utilization at the start of layout
 ``REPORT_LANE_SIGNOFF``  ``build/so_lane_full/report.json``                 IR drop
 ``REPORT_TOP_SIGNOFF``   ``build/so_top_full/report.json``                  IR drop
 =======================  =================================================  =============================================

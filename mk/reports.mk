@@ -26,6 +26,8 @@ REPORT_LANE_DEF    ?= $(REPORT_LANE).def
 REPORT_LANE_V      ?= $(REPORT_LANE).v
 REPORT_LANE_LEF    ?= $(REPORT_LANE).lef
 REPORT_TOP_DEF     ?= $(REPORT_TOP).def
+REPORT_LANE_START  ?= $(BUILD)/dpd_lane/floorplan/dpd_lane.def
+REPORT_TOP_START   ?= $(BUILD)/dpd_top/floorplan/dpd_top.def
 REPORT_TOP_V       ?= $(REPORT_TOP).v
 ifeq ($(REPORT_STAGE),place)
 REPORT_LANE_SPEF   ?= $(REPORTS)/estimated/dpd_lane.spef
@@ -140,9 +142,11 @@ report-slvt:
 	$(PYTHON) scripts/slvt_share.py --level dpd_lane=$(REPORT_LANE_DEF) dpd_top=$(REPORT_TOP_DEF) \
 	  --lef $(REPORT_LEFS) --report $(REPORT_RUNS)/slvt_share.txt
 
+# The start of layout is the floorplan after the scan swap.
 report-utilization:
 	mkdir -p $(REPORT_RUNS)
-	$(PYTHON) scripts/utilization.py --lane-def $(REPORT_LANE_DEF) --top-def $(REPORT_TOP_DEF) \
+	$(PYTHON) scripts/utilization.py --lane-def $(REPORT_LANE_START) $(REPORT_LANE_DEF) \
+	  --top-def $(REPORT_TOP_START) $(REPORT_TOP_DEF) \
 	  --lef $(REPORT_LEFS) --sram $(notdir $(basename $(SRAM_LEF))) --plan flow/lib/plan.tcl \
 	  --report $(REPORT_RUNS)/utilization.txt
 
@@ -220,9 +224,11 @@ test-report-layout:
 	! $(PYTHON) scripts/slvt_share.py --level dpd_lane=tests/cases/layout_bad_lane.def dpd_top=tests/cases/layout_bad_top.def \
 	  --lef $(test_lefs) --report $(REPORT_TESTS)/slvt_share.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/slvt_share.txt 'dpd_lane: 75.0 % SLVT over 32 %' 'no LEF names the master MYSTERY_CELL'
-	! $(PYTHON) scripts/utilization.py --lane-def tests/cases/layout_bad_lane.def --top-def tests/cases/layout_bad_top.def \
+	! $(PYTHON) scripts/utilization.py --lane-def tests/cases/layout_bad_lane.def tests/cases/layout_bad_lane.def \
+	  --top-def tests/cases/layout_bad_top.def tests/cases/layout_bad_top.def \
 	  --lef $(test_lefs) --sram fakeram_256x64 --plan flow/lib/plan.tcl --report $(REPORT_TESTS)/utilization.txt
-	scripts/expect_report.sh $(REPORT_TESTS)/utilization.txt 'dpd_lane: 30.0 % is more than 6 points' 'cannot be read'
+	scripts/expect_report.sh $(REPORT_TESTS)/utilization.txt 'dpd_lane: 30.0 % at the start of layout is more than 6 points' \
+	  'cannot be read'
 
 test-report-ir-drop:
 	mkdir -p $(REPORT_TESTS)
