@@ -46,6 +46,10 @@ reports take the 6 points that the floorplan settings and the floorplan check
 use. The start of layout is the floorplan after the scan swap. The routed
 figure is printed beside it and is not judged.
 
+The crossing report names the worst pair of each lane instance and of the
+top. Every pair, with its spread, instance and corner, is listed worst first
+in ``build/reports/crossing_spread.pairs.tsv``.
+
 2. Inputs
 =========
 

@@ -124,7 +124,7 @@ arrival_tables = $(foreach corner,$(REPORT_CORNERS),$(corner)=$(REPORTS)/arrival
 report-crossing-spread: report-arrivals
 	mkdir -p $(REPORT_RUNS)
 	$(PYTHON) scripts/crossing_spread.py --arrivals $(arrival_tables) --lanes '$(REPORT_LANES)' \
-	  --report $(REPORT_RUNS)/crossing_spread.txt
+	  --pairs $(REPORTS)/crossing_spread.pairs.tsv --report $(REPORT_RUNS)/crossing_spread.txt
 
 report-clock-skew: report-arrivals
 	mkdir -p $(REPORT_RUNS)
@@ -213,8 +213,10 @@ test-report-crossing:
 	$(crossing_settings) REPORT_OUT=$(REPORT_TESTS)/crossing_small \
 	  $(timer) scripts/clock_arrivals.tcl > $(REPORT_TESTS)/crossing_small.log 2>&1
 	! $(PYTHON) scripts/crossing_spread.py --arrivals SS=$(REPORT_TESTS)/crossing_small --lanes u_lane0 \
-	  --report $(REPORT_TESTS)/crossing_small.txt
+	  --pairs $(REPORT_TESTS)/crossing_small.listing.tsv --report $(REPORT_TESTS)/crossing_small.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/crossing_small.txt 'u_lane0: spread .* over 50 ps'
+	grep -q '^every pair .*crossing_small.listing.tsv' $(REPORT_TESTS)/crossing_small.txt
+	grep -Pq '^\d+\.\d\tSS\tu_lane0\tclk_' $(REPORT_TESTS)/crossing_small.listing.tsv
 
 test_lefs = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
   tests/cases/layout_small_block.lef
