@@ -39,6 +39,9 @@ report-utilization      utilization of each level by the plan's     58% (lane) a
                         after routing
 report-ir-drop          static drop of lane and top added, per      3% of the supply                      implementation plan, section 5.4       ``ir_drop.txt``            ``ir_drop_sum.py``
                         rail
+report-cells            the top's cells by kind and by unit at      none                                                                         ``cells.txt``              ``cell_breakdown.py``
+                        each stage from the floorplan to the
+                        final layout
 ======================  ==========================================  ====================================  =====================================  =========================  ==========================
 
 The implementation plan gives the starting utilizations but no tolerance. The
@@ -49,6 +52,9 @@ figure is printed beside it and is not judged.
 The crossing report names the worst pair of each lane instance and of the
 top. Every pair, with its spread, instance and corner, is listed worst first
 in ``build/reports/crossing_spread.pairs.tsv``.
+
+The cell report judges no figure. It fails when a stage's netlist and DEF do
+not hold the same cells, or when a name matches patterns of two kinds.
 
 2. Inputs
 =========
@@ -69,7 +75,7 @@ Variable                 Default                                            Read
 ``REPORT_TOP_SPEF``      ``build/dpd_top/final/dpd_top.CORNER.spef``        timing reports
 ``REPORT_LANE_DEF``      ``build/dpd_lane/STAGE/dpd_lane.def``              SLVT share, utilization
 ``REPORT_TOP_DEF``       ``build/dpd_top/STAGE/dpd_top.def``                SLVT share, utilization
-``REPORT_LANE_LEF``      ``build/dpd_lane/STAGE/dpd_lane.lef``              SLVT share, utilization
+``REPORT_LANE_LEF``      ``build/dpd_lane/STAGE/dpd_lane.lef``              SLVT share, utilization, cells
 ``REPORT_LANE_START``    ``build/dpd_lane/floorplan/dpd_lane.def``          utilization at the start of layout
 ``REPORT_TOP_START``     ``build/dpd_top/floorplan/dpd_top.def``            utilization at the start of layout
 ``REPORT_LANE_SIGNOFF``  ``build/so_lane_full/report.json``                 IR drop
@@ -115,6 +121,29 @@ A boundary register is in the fan-in or fan-out of a lane instance's data
 pins. The lane clock pins are left out. A divided-clock register on a
 crossing pair or at a lane boundary is held to the 595 ps limit.
 
+3.4 Cells by kind and unit
+--------------------------
+
+The cell report reads each stage's DEF with the gate netlist of the same
+stage. The placement and final stages write a netlist. The floorplan, tree
+and route stages get one written from their DEF, because the tree and route
+stages write none and the synthesis netlist lacks the scan flops and the
+scan input tie of the floorplan. A DEF component that the netlist lacks is
+allowed only for taps, row ends and fill, which are counted from the DEF
+alone.
+
+The kind of a cell comes from its instance name, by the patterns in
+``tools/cell_kinds.tsv`` of the names that the layout program, synthesis and
+the flow's own scripts give. A name that matches no pattern counts as other
+and is listed by its stem. A buffer or inverter of the repair kinds or of the
+synthesis logic whose input traces back through buffers and inverters to the
+``scan_en`` port counts as scan.
+
+A register, SRAM, lane or named RTL cell takes its unit from its name
+(``u_solver``, ``u_lane0``). Every other cell takes the unit of the nearest of
+these in its fanout, searched breadth first, and of equally near ones the
+first. A cell that reaches only output ports is counted under ports.
+
 4. Bad cases
 ============
 
@@ -137,6 +166,9 @@ test-report-layout         a lane of four cells, three of them SLVT,  SLVT share
                            and a top with a cell that no LEF names    an unknown master
 test-report-ir-drop        lane and top drops of 3.25% on VDD, and    VDD over 3%, VSS not readable
                            a VSS item with no figure
+test-report-cells          a netlist that lacks a cell of its DEF,    cells missing from the netlist and from the DEF,
+                           holds a cell the DEF lacks and gives a     a cell of another master
+                           third cell another master
 =========================  =========================================  =================================================
 
 5. Limitations
@@ -166,3 +198,10 @@ The reports have the following limits.
   design, and not the value of 64.
 * The IR drop report adds the figures of the two sign-off runs as they stand.
   It does not check that both runs judged the current layouts.
+* Cell kinds follow the names, not the stage that added a cell. At the top,
+  the timing repair after the tree adds the remapped logic, which counts as
+  placement repair. The two tie cells of synthesis have plain names and count
+  as synthesis logic.
+* A cell whose fanout reaches several units at the same depth counts for the
+  first of them only, so a buffer that feeds all four lanes counts for one
+  lane.

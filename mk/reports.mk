@@ -52,7 +52,7 @@ flat_inputs = $(wildcard $(REPORT_TOP_V) $(REPORT_LANE_V) \
 timer = openroad -exit -no_splash -threads $(REPORT_THREADS)
 
 REPORT_TARGETS := report-flat-timing report-crossing-spread report-clock-skew report-insertion \
-                  report-slvt report-utilization report-ir-drop
+                  report-slvt report-utilization report-ir-drop report-cells
 
 .PHONY: reports $(REPORT_TARGETS) report-arrivals report-estimates
 
@@ -156,6 +156,36 @@ report-ir-drop:
 	  --report $(REPORT_RUNS)/ir_drop.txt
 
 # ============================================================================
+# Cells of the top by kind and unit, at each stage
+# ============================================================================
+# The tree and route stages write no netlist, and the floorplan holds the
+# scan flops and a scan input tie that the synthesis netlist lacks, so these
+# three stages get a netlist written from their DEF.
+REPORT_CELL_KINDS  := tools/cell_kinds.tsv
+REPORT_SCAN_ENABLE := scan_en
+REPORT_CELL_TOP    := $(BUILD)/dpd_top
+
+#   stage,DEF,netlist
+REPORT_CELL_STAGES := floorplan,$(REPORT_CELL_TOP)/floorplan/dpd_top.def,$(REPORTS)/cells/floorplan.v \
+                      place,$(REPORT_CELL_TOP)/place/dpd_top.def,$(REPORT_CELL_TOP)/place/dpd_top.v \
+                      tree,$(REPORT_CELL_TOP)/cts/dpd_top.def,$(REPORTS)/cells/tree.v \
+                      route,$(REPORT_CELL_TOP)/route/dpd_top.def,$(REPORTS)/cells/route.v \
+                      final,$(REPORT_CELL_TOP)/final/dpd_top.def,$(REPORT_CELL_TOP)/final/dpd_top.v
+cell_netlists_written = $(foreach stage,$(REPORT_CELL_STAGES),$(if $(filter $(REPORTS)/cells/%,$(lastword $(subst $(comma), ,$(stage)))),$(stage)))
+
+# A netlist that is not written is missing, which the report names.
+report-cells:
+	mkdir -p $(REPORTS)/cells $(REPORT_RUNS)
+	for entry in $(cell_netlists_written); do \
+	  IFS=, read -r stage def netlist <<< "$$entry"; rm -f $$netlist; \
+	  THREADS=$(REPORT_THREADS) REPORT_DEF=$$def REPORT_BLOCK_LEF=$(REPORT_LANE_LEF) REPORT_OUT=$$netlist \
+	    $(timer) scripts/def_netlist.tcl > $$netlist.log 2>&1 || echo "no $$stage netlist, log in $$netlist.log"; \
+	done
+	$(PYTHON) scripts/cell_breakdown.py $(foreach stage,$(REPORT_CELL_STAGES),--stage $(subst $(comma), ,$(stage))) \
+	  --lef $(REPORT_LEFS) --kinds $(REPORT_CELL_KINDS) --scan-enable $(REPORT_SCAN_ENABLE) \
+	  --report $(REPORT_RUNS)/cells.txt
+
+# ============================================================================
 # Bad cases
 # ============================================================================
 # Each case must make its report fail and name the failure.
@@ -163,10 +193,10 @@ REPORT_TESTS := $(REPORTS)/tests
 CI_TESTS     += test-reports
 
 .PHONY: test-reports test-report-flat-timing test-report-no-tree test-report-arrivals \
-        test-report-crossing test-report-layout test-report-ir-drop
+        test-report-crossing test-report-layout test-report-ir-drop test-report-cells
 
 test-reports: test-report-flat-timing test-report-no-tree test-report-arrivals test-report-crossing \
-              test-report-layout test-report-ir-drop
+              test-report-layout test-report-ir-drop test-report-cells
 
 small_settings = REPORT_CORNER=SS REPORT_MODE=func REPORT_TOP=small_top REPORT_LANES=u_lane0 \
   REPORT_TOP_NETLIST=tests/cases/flat_small_top.v REPORT_LANE_NETLIST=tests/cases/flat_small_lane.v \
@@ -237,3 +267,16 @@ test-report-ir-drop:
 	! $(PYTHON) scripts/ir_drop_sum.py --lane tests/cases/ir_lane_report.json --top tests/cases/ir_top_report.json \
 	  --report $(REPORT_TESTS)/ir_drop.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/ir_drop.txt 'VDD: 3.25 % over 3 %' 'VSS: the drop cannot be read'
+
+# One stage whose netlist matches and one whose netlist has lost a cell,
+# gained one and changed one. The matching stage must give the register's
+# unit to the logic before it and count its scan enable buffer as scan.
+test-report-cells:
+	mkdir -p $(REPORT_TESTS)
+	! $(PYTHON) scripts/cell_breakdown.py --stage good tests/cases/cells_small.def tests/cases/cells_small.v \
+	  --stage bad tests/cases/cells_small.def tests/cases/cells_bad.v --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --kinds $(REPORT_CELL_KINDS) --scan-enable scan_en --report $(REPORT_TESTS)/cells.txt
+	scripts/expect_report.sh $(REPORT_TESTS)/cells.txt 'missing from the netlist (1): mystery_7' \
+	  'missing from the DEF (1): lost_0' 'another master in the netlist (1): _11_'
+	grep -Eq '^  u_core +0 +0 +1 +1 +2 +0 +4 ' $(REPORT_TESTS)/cells.txt
+	grep -q '^  other: mystery_# (1, for example mystery_7)' $(REPORT_TESTS)/cells.txt

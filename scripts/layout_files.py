@@ -38,6 +38,37 @@ def read_macros(paths):
     return {name: tuple(entry) for name, entry in macros.items()}
 
 
+def read_pins(paths):
+    """{macro: {pin: [direction, use]}}, bus bits under the bus name."""
+    pins = {}
+    for path in paths:
+        if not os.path.exists(path):
+            raise Unreadable(f"{path} is missing")
+        macro = pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                    pins[macro] = {}
+                elif macro and words[0] == "PIN":
+                    pin = re.sub(r"\[\d+\]$", "", words[1])
+                    pins[macro][pin] = [None, "SIGNAL"]
+                elif pin and words[0] == "DIRECTION":
+                    pins[macro][pin][0] = words[1]
+                elif pin and words[0] == "USE":
+                    pins[macro][pin][1] = words[1]
+                elif pin and words[0] == "END" and re.sub(r"\[\d+\]$", "", words[-1]) == pin:
+                    if pins[macro][pin][0] is None:
+                        raise Unreadable(f"{path}: pin {pin} of {macro} has no DIRECTION")
+                    pin = None
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    return pins
+
+
 class Def:
     """Components, rows and hard placement blockages of one DEF."""
 
@@ -46,6 +77,7 @@ class Def:
             raise Unreadable(f"{path} is missing")
         self.path = path
         self.units = None
+        self.design = None
         self.components = []
         self.rows = []
         self.blockages = []
@@ -56,7 +88,9 @@ class Def:
             for line in stream:
                 text = line.strip()
                 if section is None:
-                    if text.startswith("UNITS DISTANCE MICRONS"):
+                    if text.startswith("DESIGN "):
+                        self.design = text.split()[1]
+                    elif text.startswith("UNITS DISTANCE MICRONS"):
                         self.units = int(text.split()[3])
                     elif text.startswith("ROW "):
                         self.rows.append(self._row(text))
