@@ -57,14 +57,15 @@ set root_cells {u_clock_root.u_lane_mux.* u_clock_root.u_root_gate.* u_clock_roo
                 u_clock_root.started* u_clock_root.aligned* u_clock_root.sync_seen*
                 u_clock_root.error_* u_clock_root.sync_error* u_clock_root.u_lane_reset.*
                 u_clock_root.u_div2_reset.* u_clock_root.u_div4_reset.*}
-#   setting           value
-set tap_gap           2.0
-set port_step         40.0
-set root_master       BUFx12f_ASAP7_75t_R
-set tap_master        BUFx16f_ASAP7_75t_R
-set gate_master       ICGx3_ASAP7_75t_R
-set sram_clock_master BUFx8_ASAP7_75t_R
-set phase_master      BUFx4_ASAP7_75t_SL
+#   setting               value
+set tap_gap               2.0
+set port_step             40.0
+set root_master           BUFx12f_ASAP7_75t_R
+set tap_master            BUFx16f_ASAP7_75t_R
+set gate_master           ICGx3_ASAP7_75t_R
+set sram_clock_master     BUFx8_ASAP7_75t_R
+set phase_master          BUFx4_ASAP7_75t_R
+set sram_clock_far_master BUFx16f_ASAP7_75t_R
 
 set lanes [instances_of $lane_master]
 set lane_east 0.0
@@ -151,13 +152,11 @@ detailed_placement
 # no lane and follows clk_div2. The register of the root gate's enable sits
 # on the ungated clock and gets a delay of its own. A view written before
 # the lane's tree gives no insertion, and the plan's share stands for it.
-# Delay stages are SLVT buffers like the trees' own, so that a tuned branch
-# keeps its place among the others at the fast corner too.
 #   setting               value
 set planned_target         550.0
 set planned_lane_insertion 250.0
 set lane_pin_slew          40.0
-set delay_master           BUFx2_ASAP7_75t_SL
+set delay_master           BUFx2_ASAP7_75t_R
 set sram_lead              20.0
 
 set lane_view $lane_views/dpd_lane.$corner.lib

@@ -184,6 +184,16 @@ proc tune_macro_clock {inst pin clock target delay_master} {
     $input connect $parent
     incr climbed
   }
+  # Still late at the head of the tree: the buffer moves halfway towards its
+  # feed and takes a stronger cell, so that the long wire is split.
+  if {[macro_clock_arrival $pin_name $clock] > $target} {
+    set feed [[$input getNet] getFirstOutput]
+    lassign [iterm_centre $feed] feed_x feed_y
+    lassign [iterm_centre [$inst findITerm $pin]] pin_x pin_y
+    put_cell [$buffer getInst] [expr {($feed_x + $pin_x) / 2}] [expr {($feed_y + $pin_y) / 2}]
+    [$buffer getInst] swapMaster [[ord::get_db] findMaster $::sram_clock_far_master]
+    puts [format "%-36s buffer moved halfway to its feed" $pin_name]
+  }
   puts [format "%-36s fed %d levels further up" $pin_name $climbed]
   tune_arrival $pin_name [list macro_clock_arrival $pin_name $clock] \
     [list insert_delay_before $input $delay_master macro_clock_delay] $target
@@ -322,7 +332,9 @@ proc unique_name {stem} {
 # Adds delay stages through the command given (which takes a count) until
 # the measure (a command giving ps) is within half a stage of the target.
 # One stage first tells what a stage gives, and each round after it counts
-# from the stages it has just added. Returns the stages added.
+# from the stages it has just added. A round adds at most three quarters of
+# what the gap seems to need, since a stage in a long run gives more than
+# the first one did. Returns the stages added.
 proc tune_arrival {what measure insert target {most 60}} {
   set before [uplevel #0 $measure]
   set now    $before
@@ -333,8 +345,11 @@ proc tune_arrival {what measure insert target {most 60}} {
     set added 1
     set now   [uplevel #0 $measure]
     set stage [expr {max(5.0, $now - $before)}]
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
       set count [expr {min($most - $added, int(round(($target - $now) / $stage)))}]
+      if {$count > 2} {
+        set count [expr {int(0.75 * $count)}]
+      }
       if {$count <= 0} {
         break
       }
