@@ -212,16 +212,10 @@ foreach clock {clk_lane clk_div2} {
   puts [format "%s: lane registers near %.1f ps, which the top's registers aim at" $clock $target($clock)]
 }
 
+# The root gate's enable register and the divider's phase registers come
+# first, since they stand apart from the top's tree and would otherwise
+# count early in its mean.
 set enable_clock [[find_inst u_clock_root.root_enable\$_DFF_P_] findITerm CLK]
-tune_arrival clk_lane_registers [list register_mean clk_lane] \
-  [list insert_delay_before [head_input clk_lane_branch_top_head] $delay_master clk_lane_top_delay] \
-  $target(clk_lane)
-tune_arrival clk_div2_registers [list register_mean clk_div2] \
-  [list insert_delay_before [head_input clk_div2_branch_top_head] $delay_master clk_div2_top_delay] \
-  $target(clk_div2)
-tune_arrival clk_div4_registers [list register_mean clk_div4] \
-  [list insert_delay_before [head_input clk_div4_top_head_0] $delay_master clk_div4_top_delay] \
-  $target(clk_div2)
 tune_arrival root_enable [list enable_register_arrival] \
   [list insert_delay_before $enable_clock $delay_master root_enable_delay] $target(clk_lane)
 
@@ -237,11 +231,28 @@ tune_arrival divider_phase [list phase_register_arrival] \
 
 # Each SRAM's clock pin comes a little ahead of its domain's registers. Its
 # inputs need 50 ps of hold, which the lead spares hold buffers for, and
-# its read data gain the same. A pin that comes late takes its feed from
-# one level further up the tree.
+# its read data gain the same. The feeds are settled before the registers
+# are tuned, since a feed taken higher up loads the upper tree.
+set sram_clocks {}
 foreach entry $detached {
   set sram  [lindex $entry 0]
   set clock [expr {[string match *history* [$sram getName]] ? "clk_div4" : "clk_div2"}]
+  lappend sram_clocks [list $sram $clock]
+  climb_macro_clock $sram clk $clock $sram_lead register_mean $sram_clock_far_master
+}
+
+tune_arrival clk_lane_registers [list register_mean clk_lane] \
+  [list insert_delay_before [head_input clk_lane_branch_top_head] $delay_master clk_lane_top_delay] \
+  $target(clk_lane)
+tune_arrival clk_div2_registers [list register_mean clk_div2] \
+  [list insert_delay_before [head_input clk_div2_branch_top_head] $delay_master clk_div2_top_delay] \
+  $target(clk_div2)
+tune_arrival clk_div4_registers [list register_mean clk_div4] \
+  [list insert_delay_before [head_input clk_div4_top_head_0] $delay_master clk_div4_top_delay] \
+  $target(clk_div2)
+
+foreach entry $sram_clocks {
+  lassign $entry sram clock
   tune_macro_clock $sram clk $clock [expr {$target(clk_div2) - $sram_lead}] $delay_master
 }
 

@@ -157,26 +157,39 @@ proc attach_clock_pins {detached pin master} {
   }
 }
 
-# Brings a macro's clock pin to the target: while it comes late, its buffer
-# takes its input from the net one tree level up, and then delay stages go
-# in ahead of the buffer until it is within half a stage.
+# Brings a macro's clock pin ahead of its domain's registers by the lead
+# given: while it comes later than that, its buffer takes its input from
+# the net one tree level up. If it is still late at the head of the tree,
+# the buffer moves halfway towards its feed and takes a stronger cell, so
+# that the long wire is split. The registers' mean comes from the caller's
+# measure, a command that takes the clock.
 proc macro_clock_arrival {pin clock} {
   detailed_placement
   estimate_parasitics -placement
   return [pin_arrival $pin $clock $::corner]
 }
 
-proc tune_macro_clock {inst pin clock target delay_master} {
-  set pin_name [$inst getName]/$pin
+proc macro_clock_buffer {inst pin} {
   set buffer [[[$inst findITerm $pin] getNet] getFirstOutput]
   if {$buffer eq "NULL"} {
-    error "$pin_name has no driver"
+    error "[$inst getName]/$pin has no driver"
   }
-  set input [[$buffer getInst] findITerm A]
+  return [$buffer getInst]
+}
+
+proc climb_macro_clock {inst pin clock lead register_measure far_master} {
+  set pin_name [$inst getName]/$pin
+  set input [[macro_clock_buffer $inst $pin] findITerm A]
   set climbed 0
-  while {[macro_clock_arrival $pin_name $clock] > $target} {
+  while {[macro_clock_arrival $pin_name $clock] - [uplevel #0 [list {*}$register_measure $clock]] > -$lead} {
     set upper [[$input getNet] getFirstOutput]
     if {$upper eq "NULL" || ![string match clkbuf_* [[$upper getInst] getName]]} {
+      set feed [[$input getNet] getFirstOutput]
+      lassign [iterm_centre $feed] feed_x feed_y
+      lassign [iterm_centre [$inst findITerm $pin]] pin_x pin_y
+      put_cell [$input getInst] [expr {($feed_x + $pin_x) / 2}] [expr {($feed_y + $pin_y) / 2}]
+      [$input getInst] swapMaster [[ord::get_db] findMaster $far_master]
+      puts [format "%-36s buffer moved halfway to its feed" $pin_name]
       break
     }
     set parent [[[$upper getInst] findITerm A] getNet]
@@ -184,17 +197,13 @@ proc tune_macro_clock {inst pin clock target delay_master} {
     $input connect $parent
     incr climbed
   }
-  # Still late at the head of the tree: the buffer moves halfway towards its
-  # feed and takes a stronger cell, so that the long wire is split.
-  if {[macro_clock_arrival $pin_name $clock] > $target} {
-    set feed [[$input getNet] getFirstOutput]
-    lassign [iterm_centre $feed] feed_x feed_y
-    lassign [iterm_centre [$inst findITerm $pin]] pin_x pin_y
-    put_cell [$buffer getInst] [expr {($feed_x + $pin_x) / 2}] [expr {($feed_y + $pin_y) / 2}]
-    [$buffer getInst] swapMaster [[ord::get_db] findMaster $::sram_clock_far_master]
-    puts [format "%-36s buffer moved halfway to its feed" $pin_name]
-  }
   puts [format "%-36s fed %d levels further up" $pin_name $climbed]
+}
+
+# Delay stages ahead of the macro's clock buffer, up to the target.
+proc tune_macro_clock {inst pin clock target delay_master} {
+  set pin_name [$inst getName]/$pin
+  set input [[macro_clock_buffer $inst $pin] findITerm A]
   tune_arrival $pin_name [list macro_clock_arrival $pin_name $clock] \
     [list insert_delay_before $input $delay_master macro_clock_delay] $target
 }
