@@ -21,7 +21,7 @@ STREAM_LEFS    := $(filter-out $(SRAM_LEF),$(LEFS))
 # Every stage reads the settings, the library, the constraints and the
 # Liberty of all corners.
 LANE_CORNER_VIEWS    := $(foreach corner,$(LANE_CORNERS),$(subst _SS_,_$(corner)_,$(LIBS))) $(SRAM_LIB)
-LANE_BACKEND_INPUTS   = flow/dpd_lane/setup.tcl $(LAYOUT_LIBRARY) $(LAYOUT_HOOKS) $(LANE_SDC) $(LANE_CORNER_VIEWS)
+LANE_BACKEND_INPUTS   = flow/dpd_lane/setup.tcl $(LANE_LAYOUT_LIBRARY) $(LAYOUT_HOOKS) $(LANE_SDC) $(LANE_CORNER_VIEWS)
 
 .PHONY: cts-lane route-lane eco-lane finish-lane views-lane-final gds-lane backend-lane
 

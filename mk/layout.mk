@@ -4,10 +4,12 @@
 
 include tools/layout.mk
 
-LAYOUT_THREADS := 4
-LAYOUT_LIBRARY := $(sort $(wildcard flow/lib/*.tcl))
-LAYOUT_VIEWS   := $(LEFS) $(SRAM_LEF) $(LIBS) $(SRAM_LIB)
-CORNERS        := SS TT FF
+# The top's own library files are no input of the lane's stages.
+LAYOUT_THREADS      := 4
+LAYOUT_LIBRARY      := $(sort $(wildcard flow/lib/*.tcl))
+LANE_LAYOUT_LIBRARY := $(filter-out flow/lib/top_%,$(LAYOUT_LIBRARY))
+LAYOUT_VIEWS        := $(LEFS) $(SRAM_LEF) $(LIBS) $(SRAM_LIB)
+CORNERS             := SS TT FF
 
 LANE_LAYOUT    := $(BUILD)/dpd_lane
 TOP_LAYOUT     := $(BUILD)/dpd_top
@@ -46,20 +48,20 @@ place-top:      $(TOP_PLACED).def
 # Lane
 # ============================================================================
 $(LANE_FLOORPLAN).inputs.sha256: $(LANE_NETLIST) FORCE
-	@$(call content_stamp,$@,$(LANE_NETLIST) $(LAYOUT_LIBRARY) flow/dpd_lane/setup.tcl flow/dpd_lane/floorplan.tcl $(LAYOUT_VIEWS),$(LAYOUT_VERSION) $(LAYOUT_THREADS))
+	@$(call content_stamp,$@,$(LANE_NETLIST) $(LANE_LAYOUT_LIBRARY) flow/dpd_lane/setup.tcl flow/dpd_lane/floorplan.tcl $(LAYOUT_VIEWS),$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
 $(LANE_FLOORPLAN).odb $(LANE_FLOORPLAN).def &: $(LANE_FLOORPLAN).inputs.sha256
 	$(call run_layout,flow/dpd_lane/floorplan.tcl,$(LANE_LAYOUT)/floorplan/floorplan.log,NETLIST=$(LANE_NETLIST))
 
 $(LANE_PLACED).inputs.sha256: $(LANE_FLOORPLAN).def FORCE
-	@$(call content_stamp,$@,$(LANE_FLOORPLAN).def $(LANE_SDC) $(LAYOUT_LIBRARY) flow/dpd_lane/setup.tcl flow/dpd_lane/place.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
+	@$(call content_stamp,$@,$(LANE_FLOORPLAN).def $(LANE_SDC) $(LANE_LAYOUT_LIBRARY) flow/dpd_lane/setup.tcl flow/dpd_lane/place.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
 $(LANE_PLACED).odb $(LANE_PLACED).def $(LANE_PLACED).v &: $(LANE_PLACED).inputs.sha256
 	$(call run_layout,flow/dpd_lane/place.tcl,$(LANE_LAYOUT)/place/place.log,)
 
 # Each corner's view comes from a session with that corner alone.
 $(LANE_PLACED).views.sha256: $(LANE_PLACED).def FORCE
-	@$(call content_stamp,$@,$(LANE_PLACED).def $(LANE_SDC) $(LAYOUT_LIBRARY) flow/dpd_lane/setup.tcl flow/dpd_lane/abstract.tcl,$(LAYOUT_VERSION))
+	@$(call content_stamp,$@,$(LANE_PLACED).def $(LANE_SDC) $(LANE_LAYOUT_LIBRARY) flow/dpd_lane/setup.tcl flow/dpd_lane/abstract.tcl,$(LAYOUT_VERSION))
 
 $(LANE_PLACED).lef $(LANE_PLACED).SS.lib &: $(LANE_PLACED).views.sha256
 	$(call run_layout,flow/dpd_lane/abstract.tcl,$(LANE_LAYOUT)/place/abstract.SS.log,CORNER=SS)
