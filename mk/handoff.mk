@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.mk : hand-off views of both levels
+# handoff.mk : hand-off views of both levels and their read-back
 # ----------------------------------------------------------------------------
 
 # The final databases of both levels, with the lane's own views beside its
@@ -22,7 +22,7 @@ HANDOFF_TECH_LEF  = $(filter $(KIT_LEF)/asap7_tech_%,$(LEFS))
 
 handoff_timer = sta -no_splash -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-lane handoff-top
+.PHONY: handoff handoff-lane handoff-top handoff-check test-handoff-check
 
 handoff: handoff-lane handoff-top
 	@ls -l $(HANDOFF)/dpd_lane $(HANDOFF)/dpd_top
@@ -108,4 +108,44 @@ HANDOFF_TOP_FILES  := $(addprefix $(HANDOFF_TOP).,$(HANDOFF_TOP_COPIES)) $(HANDO
 
 handoff-lane: $(HANDOFF_LANE_FILES)
 handoff-top:  $(HANDOFF_TOP_FILES)
+
+# ============================================================================
+# Read-back
+# ============================================================================
+# Each view is read by the tool that uses it: LEF and Liberty by place and
+# route and by the timer, netlist, SPEF and constraints by the timer, and the
+# GDS against the LEF in KLayout.
+HANDOFF_CHECKS := $(HANDOFF)/check
+HANDOFF_TECH    = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# $(call check_handoff,LEVEL,REPORT,OPTIONS)
+check_handoff = $(PYTHON_EXE) scripts/check_handoff.py --level $1 --views $(HANDOFF)/$1 \
+  --tech-lef $(HANDOFF_TECH_LEF) --technology $(HANDOFF_TECH) --slacks $(HANDOFF_WORK) \
+  --libs '$(HANDOFF_KIT_LIBS) $(call handoff_block_libs,$1)' --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+  --work $(HANDOFF_CHECKS) --threads $(HANDOFF_THREADS) --report $2 $3
+
+plan_keepout = $(shell sed -n 's/^set plan(keepout) *\([0-9.]*\).*/\1/p' flow/lib/plan.tcl)
+
+handoff-check:
+	@test -n '$(PYTHON_EXE)' || { echo 'PYTHON_EXE names no Python with the klayout module'; exit 1; }
+	mkdir -p $(HANDOFF_CHECKS)
+	status=0; \
+	$(call check_handoff,dpd_lane,$(HANDOFF_CHECKS)/dpd_lane.txt,) > $(HANDOFF_CHECKS)/dpd_lane.out 2>&1 || status=1; \
+	$(call check_handoff,dpd_top,$(HANDOFF_CHECKS)/dpd_top.txt,--keepout $(plan_keepout)) > $(HANDOFF_CHECKS)/dpd_top.out 2>&1 || status=1; \
+	cat $(HANDOFF_CHECKS)/dpd_lane.txt $(HANDOFF_CHECKS)/dpd_top.txt; exit $$status
+
+# The bad case spoils the lane's own abstract in four ways, and the
+# read-back must name each of them against the lane's other views.
+test-handoff-check:
+	mkdir -p $(HANDOFF_CHECKS)/tests
+	sed -f tests/cases/handoff_bad_lane.sed $(HANDOFF_LANE).lef > $(HANDOFF_CHECKS)/tests/bad_lane.lef
+	! $(call check_handoff,dpd_lane,$(HANDOFF_CHECKS)/tests/bad_lane.txt,--lef $(HANDOFF_CHECKS)/tests/bad_lane.lef --parts liberty$(comma)gds) \
+	  > $(HANDOFF_CHECKS)/tests/bad_lane.out 2>&1
+	scripts/expect_report.sh $(HANDOFF_CHECKS)/tests/bad_lane.txt \
+	  'LEF: 1 pin shape off the west edge or its layers (M4), such as tx_frame' \
+	  'pins: 1 in the SS Liberty in place and route only, such as coef_arm' \
+	  'obstructions on M1, M2, M3, M4, M5, M6, not' \
+	  'GDS: cell dpd_lane is .* SIZE 170.000 x' \
+	  'GDS: pin tx_frame has no pin shape' \
+	  'ports at SS: 1 in the timer.s Liberty only'
 
