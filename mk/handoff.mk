@@ -22,7 +22,7 @@ HANDOFF_TECH_LEF  = $(filter $(KIT_LEF)/asap7_tech_%,$(LEFS))
 
 handoff_timer = sta -no_splash -exit -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-lane handoff-top handoff-check test-handoff-check
+.PHONY: handoff handoff-lane handoff-top handoff-check handoff-timing test-handoff-check
 
 handoff: handoff-lane handoff-top
 	@ls -l $(HANDOFF)/dpd_lane $(HANDOFF)/dpd_top
@@ -149,3 +149,11 @@ test-handoff-check:
 	  'GDS: pin tx_frame has no pin shape' \
 	  'ports at SS: 1 in the timer.s Liberty only'
 
+# ============================================================================
+# Top netlist against its own view
+# ============================================================================
+handoff-timing:
+	mkdir -p $(HANDOFF)/timing
+	$(PYTHON_EXE) scripts/compare_view_timing.py --netlist $(HANDOFF_TOP).v --spef $(HANDOFF_TOP).CORNER.spef \
+	  --libs '$(HANDOFF_KIT_LIBS) $(HANDOFF_LANE).CORNER.lib' --view $(HANDOFF_TOP).CORNER.lib --corners SS FF \
+	  --work $(HANDOFF)/timing --threads $(HANDOFF_THREADS) --report $(HANDOFF)/timing/view_timing.txt
