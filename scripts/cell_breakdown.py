@@ -196,7 +196,7 @@ class Netlist:
         if len(left) != len(right):
             raise Unreadable(f"{self.path}: assign of {len(right)} bits to {len(left)}: {self._text(statement)}")
         for target, source in zip(left, right):
-            if target is not None and source is not None:
+            if target is not None and source is not None and self.net(target) != self.net(source):
                 self.alias[self.net(target)] = self.net(source)
 
     def net(self, bit):
