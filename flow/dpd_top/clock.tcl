@@ -287,6 +287,8 @@ delete_clock [get_clocks scan_probe]
 detailed_placement
 global_connect
 
+puts "[clock_lockups_from_launch scan_top*_lockup_*] lockup latches take their launching register's clock"
+
 # The hand-built parts of the trees keep their cells and nets through
 # repair, which would otherwise buffer the branches to the lanes as signals.
 foreach inst [$block getInsts] {

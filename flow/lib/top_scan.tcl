@@ -159,3 +159,34 @@ proc stitch_top_chains {inputs outputs tree_order buffer_master latch_master} {
   puts "removed [remove_idle_ties] idle tie cells"
   return $listed
 }
+
+# ============================================================================
+# Lockup latch clocks
+# ============================================================================
+# A lockup latch was stitched onto its launching tree's root net, which
+# opens it a whole tree ahead of the register that feeds it, so that the
+# shift path borrows time. Once the trees stand, each latch takes the clock
+# net of the register on its D input. Returns the count moved.
+proc clock_lockups_from_launch {pattern} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "lockup latch [$inst getName] has no driver"
+    }
+    set launch_clock [[$driver getInst] findITerm CLK]
+    if {$launch_clock eq "NULL"} {
+      error "lockup latch [$inst getName] is driven by [[$driver getInst] getName], no register"
+    }
+    set latch_clock [$inst findITerm CLK]
+    if {[$latch_clock getNet] ne [$launch_clock getNet]} {
+      $latch_clock disconnect
+      $latch_clock connect [$launch_clock getNet]
+      incr moved
+    }
+  }
+  return $moved
+}
