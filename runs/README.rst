@@ -200,3 +200,13 @@ the kit's typical-only SRAM view and are estimates.
      - n/a
      - n/a
      - reports/*.txt
+   * - hand-off views and read-back
+     - 66daae1 (layouts copied at f69f7fc)
+     - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back (PASS)
+     - 0.00 (top, func SS, flow's extraction)
+     - 0
+     - +4.90 (top, func FF); view outputs 40.6 ps optimistic without derate
+     - n/a
+     - n/a
+     - n/a
+     - handoff_1.rst
