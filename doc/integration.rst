@@ -7,36 +7,237 @@ Rishiri-DPD integration notes
 
 Rishiri-DPD is a four-lane digital predistortion engine in ASAP7. The radio
 ASIC places sixteen of them, one for each group of four antenna chains. Each
-engine is delivered as one hard block, ``dpd_top``, which contains four
-instances of the lane partition ``dpd_lane`` and ten SRAMs. Its ports and
-registers are defined in the interface description, and its function in the
-engine specification.
+engine is delivered as one hard block, ``dpd_top``, which holds four
+instances of the hardened lane ``dpd_lane``, the learning path, an AHB-Lite
+slave and ten 256x64 SRAMs. Its function is defined in the engine
+specification, and its ports and registers in the interface description.
 
-The block is a rectangle twice as wide as it is tall, about 296 x 148 um at the
-estimates. Its final size is fixed from the first synthesis, as the
-implementation plan describes in section 3.
+The figures below come from the views of run handoff_1 (runs/handoff_1.rst),
+made at commit 66daae1 from the final layouts as they stood at commit
+f69f7fc, unless another run is named.
 
-2. Hand-off views
-=================
+2. Outline
+==========
 
-The views below are built by ``make views`` from the routed database of each
-level and are written to ``build/views/``. The lane's netlist and parasitics
-are included for a flat timing run across the hierarchy.
+2.1 Size
+--------
 
-=======================  =======================================  ===============================
-View                     Files                                    Content
-=======================  =======================================  ===============================
-GDS                      ``dpd_top.gds``                          layout, lanes merged in
-LEF                      ``dpd_top.lef``                          abstract with pins, obstructions
-                                                                  and the M9 supply straps
-Liberty                  ``dpd_top_ss.lib``, ``dpd_top_tt.lib``,  timing model per corner
-                         ``dpd_top_ff.lib``
-Netlist                  ``dpd_top.v``, ``dpd_lane.v``            routed netlists of both levels
-SPEF                     ``dpd_top_<corner>.spef``,               parasitics per corner
-                         ``dpd_lane_<corner>.spef``
-SDC                      ``dpd_top.func.sdc``,                    constraints per mode
-                         ``dpd_top.shift.sdc``
-=======================  =======================================  ===============================
+The block is a rectangle with its origin at the south-west corner. Its outline
+is given below.
+
+=========================  ======================================
+Quantity                   Value
+=========================  ======================================
+Width x height             317.52 x 158.76 um
+Area                       50,409.48 um2
+Keep-out                   x = 297.52 to 317.52 um, y = 0 to 20 um
+Signal routing inside      M1 to M7
+Power routing inside       M1 to M9, with M8 and M9 for power only
+=========================  ======================================
+
+2.2 Pins
+--------
+
+Every signal pin lies on the block's edge, 24 nm wide on M4 and M5 and 32 nm
+wide on M6. The pins are grouped by edge as below, with their span along the
+edge.
+
+=====  ============================  =====  ==============================
+Edge   Ports                         Layer  Span along the edge (um)
+=====  ============================  =====  ==============================
+West   ``tx_in0_iq``                 M4     y = 136.608 to 141.096
+West   ``tx_in1_iq``                 M4     y = 96.864 to 101.352
+West   ``tx_in2_iq``                 M4     y = 57.120 to 61.608
+West   ``tx_in3_iq``                 M4     y = 17.376 to 21.864
+West   ``tx_in_frame``,              M4     y = 79.152 to 79.464
+       ``tx_in_sync``
+East   ``tx_out0_iq``                M6     y = 141.504 to 146.016
+East   ``tx_out1_iq``                M6     y = 101.760 to 106.272
+East   ``tx_out2_iq``                M6     y = 62.016 to 66.528
+East   ``tx_out3_iq``                M6     y = 22.272 to 26.784
+South  ``obs_iq``, ``fbsw_sel``      M5     x = 278.736 to 283.512
+North  clk_lane, hclk, scan_clk      M5     x = 177.408 to 178.584
+North  ``rst_n``, ``hresetn``        M5     x = 179.136 to 179.448
+North  ``scan_mode``, ``scan_en``,   M5     x = 180.000 to 189.384
+       ``scan_in``, ``scan_out``
+North  ``ahb_*``                     M5     x = 217.344 to 231.336
+=====  ============================  =====  ==============================
+
+Each lane's samples enter and leave at the height of that lane, lane 0 in the
+north. Lane 3's outputs are lifted above the keep-out.
+
+2.3 Keep-out
+------------
+
+The keep-out at the south-east corner is reserved for the radio's process and
+temperature monitor. The block places no cells and routes no wires there on
+any layer, and the LEF view leaves it free of obstructions on every layer.
+The nearest M9 straps stop at y = 21 um. The corner position lets the
+monitor's connections leave through the south and east edges.
+
+3. Clocks
+=========
+
+3.1 Clock pins
+--------------
+
+The block takes three clocks at its north edge, listed below. clk_div2 and
+clk_div4 are made inside from clk_lane by clock gates and reach no port.
+
+=========  ==========  ============  =============================================
+Clock      Period      Frequency     Source and use
+=========  ==========  ============  =============================================
+clk_lane   904.2 ps    1,105.92 MHz  the radio's sample PLL, clock of the sample
+                                     ports and of the divided clocks
+hclk       2,500 ps    400 MHz       fabric clock, asynchronous to clk_lane
+scan_clk   10,000 ps   100 MHz       scan shift only, need not run in function
+=========  ==========  ============  =============================================
+
+The block's constraints take 3% of each period as setup uncertainty (27.2 ps
+on clk_lane, 75.0 ps on hclk, 300 ps on scan_clk) and 8 ps for hold. Clock
+jitter at the pins must fit within that uncertainty.
+
+3.2 Clock insertion
+-------------------
+
+The Liberty views carry the block's clock insertion from each clock pin to
+its registers, so that the chip's tree can balance its own registers against
+it. The insertion at a clock slew of 0 ps is given below.
+
+=========  ======  ================  ================
+Clock      Corner  Shortest (ps)     Longest (ps)
+=========  ======  ================  ================
+clk_lane   SS      140.7             575.6
+clk_lane   FF      77.6              310.3
+hclk       SS      98.2              107.3
+hclk       FF      58.0              64.6
+=========  ======  ================  ================
+
+3.3 Divider phase
+-----------------
+
+The phase of clk_div2 and clk_div4 is set by ``tx_in_sync``, a one-cycle
+clk_lane pulse from the radio's timing that recurs at a multiple of four
+cycles. It is timed like a sample input. After the engine reset is released,
+the first pulse registered at clk_lane edge ``t0`` starts the divider, and
+clk_div2 then rises at the edges ``t0 + 4 + 2k`` and clk_div4 at
+``t0 + 4 + 4k``.
+
+The observation converter must receive the same pulse and launch ``obs_iq`` on
+the clk_div2 edges, and ``fbsw_sel`` is launched on them too. A later pulse at
+edge ``t1`` with ``(t1 - t0) mod 4`` not zero moves nothing and sets
+``STATUS.SYNC_ERR``. Until the first pulse the learning path stays in reset
+and the lanes pass their samples with the identity coefficients.
+
+4. Resets
+=========
+
+The block has two active-low resets, described below.
+
+=========  ============  =======================================================
+Reset      Timing        Requirement
+=========  ============  =======================================================
+rst_n      asynchronous  Engine reset. It may be asserted at any time and is
+                         released through synchronisers inside the block. Its
+                         wire to the root is bounded to 904 ps and has no hold
+                         check.
+hresetn    hclk          AHB-Lite reset. It must be released synchronously to
+                         hclk and is timed as an AHB-Lite input.
+=========  ============  =======================================================
+
+While ``rst_n`` is asserted the sample outputs are zero, from at most six
+clk_lane cycles after the assertion. After the release the engine becomes
+ready at the first ``tx_in_sync``, and ``HSTATUS.ENGINE_READY`` shows it to
+software. Until then every AHB access to the engine's registers and memories
+ends with an ERROR response. ``hresetn`` alone leaves the lanes transmitting
+with their active coefficients.
+
+5. Port budgets
+===============
+
+The budgets below are the delays left to the chip outside the block. They
+count from the mean clock arrival at the block's port registers, whose
+insertion the Liberty views carry. Each input is assumed to be driven by a
+BUFx2_ASAP7_75t_R cell and each output loaded with 10 fF, and the shortest
+external delay is 0 ps.
+
+==============================  ========  ============  ============
+Ports                           Clock     Input (ps)    Output (ps)
+==============================  ========  ============  ============
+``tx_in*``                      clk_lane  405
+``tx_out*``                     clk_lane                450
+``obs_iq``                      clk_div2  720
+``fbsw_sel``                    clk_div2                720
+``ahb_*``, ``hresetn``          hclk      1,375         1,375
+``scan_in``, ``scan_out``       clk_lane  450           450
+All ports but the clocks,       scan_clk  2,000         2,000
+resets and ``scan_mode``, in
+scan shift
+==============================  ========  ============  ============
+
+``obs_iq`` and ``fbsw_sel`` are timed on clk_div2, whose period is 1,808.4 ps.
+The Liberty views relate them to clk_lane, since clk_div2 has no pin, so the
+chip must time these paths over two clk_lane cycles for setup, with hold
+checked at the launch edge.
+
+``scan_mode`` is static. It must be 0 in function and held at 1 for the whole
+of a test, because it puts scan_clk on the clk_lane and hclk trees and opens
+the clock gates.
+
+6. Power
+========
+
+The block has one supply (VDD) and one ground (VSS). Its supply pins in the
+LEF view are the straps of an M8 and M9 mesh over the block, described below.
+The chip's grid must connect to them.
+
+=====  ==========  ======  ========  ==============  ===================
+Layer  Direction   Width   Pitch     First VSS, VDD  Extent
+=====  ==========  ======  ========  ==============  ===================
+M9     vertical    1.6 um  10.8 um   x = 3.52, 6.32  y = 2.151 to 156.609
+M8     horizontal  1.6 um  10.8 um   y = 3.52, 6.32  x = 3.52 to 310.32
+=====  ==========  ======  ========  ==============  ===================
+
+The straps that cross the keep-out are cut short of it. The static drop inside
+the block is at most 3% of the supply on each rail, measured from the M9
+straps, of which 2% is the top level's and 1% the lanes'. The chip's own drop
+up to the straps is not part of this share. The analysis counts 2.5 mW for
+each SRAM. The sign-off runs of both levels (runs/lane_signoff_1.rst at
+1ed31f3, runs/top_signoff_2.rst at 52a9930) gave 0.61% on VDD and 0.51% on
+VSS for the two levels together.
+
+7. Registers
+============
+
+The register map and the memory windows are given in the interface
+description, sections 4 and 5. The slave takes single 32-bit transfers from
+one AHB-Lite master, and an interconnect in front of it must present a single
+master at its port (interface description, section 3).
+
+8. Views
+========
+
+8.1 Files
+---------
+
+``make handoff`` writes the views of both levels to ``build/handoff/dpd_top``
+and ``build/handoff/dpd_lane``. The lane's netlist and parasitics serve a
+flat timing run across the hierarchy. The files of the top are listed below,
+and the lane has the same set with the name ``dpd_lane``.
+
+==========  =========================================  ==========================================
+View        Files                                      Content
+==========  =========================================  ==========================================
+GDS         ``dpd_top.gds``                            layout, with the lanes merged in
+LEF         ``dpd_top.lef``                            outline, pins, obstructions, supply pins
+Liberty     ``dpd_top.SS.lib``, ``dpd_top.TT.lib``,    timing model of the function mode, one
+            ``dpd_top.FF.lib``                         corner a file
+Netlist     ``dpd_top.v``                              routed gate-level netlist
+SPEF        ``dpd_top.SS.spef``, ``.TT.spef``,         parasitics of the top's own nets
+            ``.FF.spef``
+SDC         ``dpd_top.func.SS.sdc`` and so on, for     resolved constraints, one mode and
+            ``func`` and ``shift`` at each corner      corner a file
+==========  =========================================  ==========================================
 
 The corners are those of the PDK's cell libraries, listed below.
 
@@ -48,199 +249,50 @@ TT      0.70 V   25 C
 FF      0.77 V   0 C
 ======  =======  ===========
 
-Each Liberty view is written in a session with one corner loaded, from
-constraints with no driving cell on the clock ports, so the chip's own clock
-driver is not counted twice. The views include the block's clock insertion to its
-port registers (planned at about 550 ps at SS), so the chip's clock tree can
-balance its own registers against it.
+8.2 What the views model
+------------------------
 
-For a flat run, the lane's SPEF is read once for each of the instances
-``u_lane0`` to ``u_lane3``.
+Each view's model and what it leaves out are given below.
 
-The SRAMs are the PDK's ``fakeram_256x64`` macros, which come with a typical
-timing view only. Every timing figure that involves an SRAM is therefore an
-estimate. No port path passes through an SRAM, because every port is
-registered.
+==========  =================================================  ==================================================
+View        Models                                             Leaves out
+==========  =================================================  ==================================================
+GDS         every layer of the block and the lanes             the SRAMs, for which the PDK has no layout: their
+                                                               cells are empty
+LEF         pins as placed, obstructions on M1 to M7 over      the layers above M7 apart from the supply pins
+            the die less the keep-out, VDD and VSS on M8
+            and M9
+Liberty     port arcs and clock insertion of the function      the shift mode's arcs on scan_clk, the clk_div2
+            mode, the SRAMs by their typical view at every     relation of ``obs_iq`` and ``fbsw_sel`` (section
+            corner, the lanes by their own views               5), the derates on clock-to-output arcs, and the
+                                                               constraints' exceptions given with -to
+Netlist     every cell with a function                         taps, fillers and decaps, and the lanes' insides,
+                                                               which are in ``dpd_lane.v``
+SPEF        one extraction, written once for each corner       the lanes' nets, which ``dpd_lane.*.spef`` gives
+                                                               for each instance ``u_lane0`` to ``u_lane3``, and
+                                                               nets that have no load
+SDC         clocks, derates, case analysis, exceptions and     the comments of the source constraints, and
+            port budgets, with the reference register of       needs none of the sign-off command's files
+            each budget named
+==========  =================================================  ==================================================
 
-3. Clocks and resets
-====================
+The PDK ships a typical view of the SRAM only, so every timing figure that
+involves an SRAM is an estimate. No port path passes through an SRAM, because
+every port is registered.
 
-3.1 Clocks
-----------
+The Liberty views include the 5% derates of the block's constraints in their
+setup and hold arcs but not in their clock-to-output arcs. The chip must
+therefore time the views with the same derates on cell delays. Timed so, the
+top's view agrees with its netlist within 1.0 ps on every port path compared.
+Without them, the latest arrival at an output comes out up to 40.6 ps early
+and the earliest up to 39.0 ps late at SS (runs/handoff_1.rst, section 4).
 
-The block takes three clocks at its north edge and makes clk_div2 and clk_div4
-inside. The requirements at the boundary are given below.
+Because the exceptions given with -to are left out of the timing model,
+``hresetn`` has setup and hold arcs to clk_lane as well as to hclk, and
+``rst_n`` setup arcs to both. The block's constraints bound the paths of
+``hresetn`` into the clk_lane family as clock-domain crossings of 1,808 ps
+without a hold check, and ``rst_n`` by 904 ps without a clock. The chip
+should treat these arcs the same way.
 
-=========  ============  =============================================================
-Clock      Frequency     Requirement
-=========  ============  =============================================================
-clk_lane   1,105.92 MHz  from the radio's sample PLL, the clock of the sample ports
-hclk       400 MHz       fabric clock, asynchronous to clk_lane
-scan_clk   100 MHz       used in scan shift only, need not run in function
-=========  ============  =============================================================
-
-The block's constraints take 3% of each period as setup uncertainty and 8 ps
-for hold. Clock jitter at the pins must fit within that uncertainty.
-
-3.2 Divider phase
------------------
-
-The phase of clk_div2 and clk_div4 is set by ``tx_in_sync``, a one-cycle
-clk_lane pulse from the radio's timing that recurs at a multiple of four
-cycles. It is timed like a sample input. The first pulse after reset starts the
-divider, and clk_div2 then rises at the clk_lane edges ``t0 + 4 + 2k``, where
-``t0`` is the edge that registered the pulse.
-
-The same pulse must also reach the observation converter, which launches
-``obs_iq`` on these clk_div2 edges. ``fbsw_sel`` is launched on them as well. A
-later pulse off that phase moves nothing and sets ``STATUS.SYNC_ERR``. Until
-the first pulse, the learning path stays in reset and the lanes pass samples
-unchanged.
-
-3.3 Resets
-----------
-
-The two resets are described below.
-
-=========  ============  ==============================================================
-Reset      Timing        Requirement
-=========  ============  ==============================================================
-rst_n      asynchronous  engine reset, active low. It may be asserted at any time, and
-                         its release is synchronised inside the block.
-hresetn    hclk          AHB-Lite reset, active low. It must be released synchronously
-                         to hclk and is timed as an AHB-Lite input.
-=========  ============  ==============================================================
-
-While ``rst_n`` is asserted the sample outputs are zero, from at most six
-clk_lane cycles after the assertion. After the release the engine becomes
-ready at the first ``tx_in_sync``, and ``HSTATUS.ENGINE_READY`` shows it to
-software. ``hresetn`` alone leaves the lanes transmitting with their active
-coefficients.
-
-4. Ports
-========
-
-4.1 Port budgets
-----------------
-
-The budgets below are the delays left to the chip outside the block. They are
-counted from the mean clock arrival at the block's port registers. Each port
-is assumed to be driven by a BUFx2 cell and loaded with 10 fF, and the
-shortest external delay is 0 ns.
-
-=========================  =====  ========  ========  ========
-Ports                      Edge   Clock     Input     Output
-=========================  =====  ========  ========  ========
-``tx_in*``                 west   clk_lane  405 ps
-``tx_out*``                east   clk_lane            450 ps
-``obs_iq``                 south  clk_div2  720 ps
-``fbsw_sel``               south  clk_div2            720 ps
-``ahb_*``                  north  hclk      1,375 ps  1,375 ps
-=========================  =====  ========  ========  ========
-
-4.2 Pin edges
--------------
-
-The pins are placed to follow the data flow through the block, as listed
-below.
-
-=======  ============================================  ===================================
-Edge     Ports                                         Place
-=======  ============================================  ===================================
-West     ``tx_in0_iq`` to ``tx_in3_iq``                at the height of their own lane,
-                                                       lane 0 in the north
-West     ``tx_in_frame``, ``tx_in_sync``               between lanes 1 and 2
-East     ``tx_out0_iq`` to ``tx_out3_iq``              at the height of their own lane,
-                                                       lane 3's above the keep-out
-South    ``obs_iq``, ``fbsw_sel``                      west of the keep-out
-North    clk_lane, hclk, scan_clk                      above the clock root, near the
-                                                       middle of the block
-North    resets, AHB-Lite, scan                        east of the clock pins
-=======  ============================================  ===================================
-
-Pins on the east and west edges are on M4 or M6, and pins on the north and
-south edges on M5 or M7.
-
-5. Keep-out
-===========
-
-A keep-out of 20 x 20 um at the south-east corner of each block is reserved
-for the radio's process and temperature monitor. The block places no cells and
-routes no signals there on any layer. The corner position lets the monitor's
-connections leave through the south and east edges.
-
-6. Power
-========
-
-The block has one supply (VDD) and one ground (VSS). An M8 and M9 mesh covers
-the block, and its M9 straps are the supply pins in the LEF view. The chip's
-grid must connect to these straps.
-
-The static drop inside the block is at most 3% of the supply on each rail,
-measured from the M9 straps. Of that, 2% is the top level's and 1% the lanes'.
-The chip's own drop up to the straps is not part of this share and must be
-budgeted by the chip team. The analysis counts 2.5 mW for each SRAM.
-
-7. Scan
-=======
-
-The block has full scan with 32 chains, from ``scan_in[k]`` to
-``scan_out[k]``. They are assigned as follows.
-
-==============  ======  ==========
-Chains          Count   Bits
-==============  ======  ==========
-Lane 0          6       5:0
-Lane 1          6       11:6
-Lane 2          6       17:12
-Lane 3          6       23:18
-Top level       8       31:24
-==============  ======  ==========
-
-``scan_mode`` is static. It must be 0 in function and held at 1 for the whole
-of a test, because it selects scan_clk in place of clk_lane and hclk and opens
-the clock gates. ``scan_en`` is the shift enable and is timed on scan_clk,
-which runs at 100 MHz. The chain lengths will be added after the first
-synthesis. Only the function and shift modes are timed, and a capture cycle in
-scan mode is not signed off. The flops of the reset synchronisers with
-asynchronous assertion are not in any chain.
-
-8. AHB-Lite slave
-=================
-
-The slave has the following limits.
-
-* It supports one AHB-Lite master. An interconnect in front of it must present
-  a single master at its port.
-* It takes word transfers only. Any other ``ahb_hsize`` ends with a two-cycle
-  ERROR response and changes nothing.
-* Bursts are served beat by beat, and ``ahb_hburst`` and ``ahb_hprot`` are
-  ignored.
-* The address is 16 bits wide, so each block takes a 64 KiB region.
-* Registers in the hclk domain (ID, HSTATUS) answer with no wait state. Other
-  registers and the memory windows are reached through a handshake and take
-  about ten hclk cycles.
-* Accesses end with ERROR while the engine is not ready, while the engine owns
-  the addressed memory, and for a ``LOAD`` written while the engine is busy.
-* A 64-bit memory word is written low half first.
-* ``ahb_irq`` is a level, active high, in the hclk domain.
-
-9. Status
-=========
-
-The design is not signed off yet. Figures will be added here as runs complete.
-The items below have no figure at present.
-
-=====================================================  ==========
-Item                                                   Status
-=====================================================  ==========
-Cell counts and BRANCHES (first synthesis)             pending
-Die size and utilization                               pending
-Setup and hold at SS and FF, both levels               pending
-Crossing spread for each lane instance                 pending
-Clock insertion and skew across both levels            pending
-Static IR drop and power                               pending
-DRC and LVS                                            pending
-Scan chain lengths and shift simulation                pending
-Hand-off views                                         pending
-=====================================================  ==========
+The reference register of each port budget is chosen at each corner, so the
+SDC differs between corners in those names only.
