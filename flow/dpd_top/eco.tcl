@@ -22,15 +22,15 @@ set pass       $design.eco.$eco_mode.$eco_corner.$eco_check
 read_corners [list $eco_corner] [list $lane_views/dpd_lane.@CORNER@.lib]
 load_stage $eco_input
 
-# Shift takes a smaller hold margin: its hold buffers sit on paths that
-# function mode bounds too (the hresetn crossing, the lanes' scan inputs).
 # The margins are derived in the plan from the flow's last slack against
-# sign-off's.
+# sign-off's. Shift keeps to the same hold margin, since its hold buffers
+# sit on paths that function mode bounds too (the hresetn crossing, the
+# lanes' scan inputs).
 #   setting            value
 set clock_route_layers {M4 M7}
 set route_adjustment   0.25
 set setup_margin       15.0
-set hold_margin        [expr {$eco_mode eq "func" ? 20.0 : 10.0}]
+set hold_margin        10.0
 set extraction_rules   $platform_dir/rcx_patterns.rules
 set_route_layers $signal_layers $clock_route_layers $route_adjustment
 
