@@ -214,10 +214,14 @@ foreach clock {clk_lane clk_div2} {
 
 # The root gate's enable register and the divider's phase registers come
 # first, since they stand apart from the top's tree and would otherwise
-# count early in its mean.
+# count early in its mean. The enable register feeds only the gate beside
+# it and aims a little early, since its run of delay stages grows by about
+# 3 ps a stage once routed, which took it past the insertion limit.
+set enable_lead 30.0
 set enable_clock [[find_inst u_clock_root.root_enable\$_DFF_P_] findITerm CLK]
 tune_arrival root_enable [list enable_register_arrival] \
-  [list insert_delay_before $enable_clock $delay_master root_enable_delay] $target(clk_lane)
+  [list insert_delay_before $enable_clock $delay_master root_enable_delay] \
+  [expr {$target(clk_lane) - $enable_lead}]
 
 proc phase_register_arrival {} {
   detailed_placement
