@@ -12,12 +12,12 @@ TOP_FINISHED  := $(TOP_BACKEND)/finish/dpd_top
 TOP_FINAL     := $(TOP_BACKEND)/final/dpd_top
 TOP_CORNERS   := SS TT FF
 
-# The lane's final views once all of them are written, its placed views
-# until then. The lane's GDS exists only with the final views.
+# The top's tree, routing and repairs time the lanes through their final
+# views, which the lane's own stages write first. Placement uses the placed
+# views (layout.mk).
 LANE_FINAL_DIR  := $(BUILD)/dpd_lane/final
-LANE_PLACED_DIR := $(BUILD)/dpd_lane/place
 lane_views_in    = $1/dpd_lane.lef $1/dpd_lane.SS.lib $1/dpd_lane.FF.lib
-TOP_LANE_DIR    := $(if $(filter 3,$(words $(wildcard $(call lane_views_in,$(LANE_FINAL_DIR))))),$(LANE_FINAL_DIR),$(LANE_PLACED_DIR))
+TOP_LANE_DIR    := $(LANE_FINAL_DIR)
 TOP_LANE_VIEWS  := $(call lane_views_in,$(TOP_LANE_DIR))
 TOP_LANE_GDS    := $(LANE_FINAL_DIR)/dpd_lane.gds
 
@@ -47,7 +47,7 @@ run_top_stage = $(call run_layout,$1,$2,LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) LANE_VI
 # ============================================================================
 # Scan chains, clock trees and repair
 # ============================================================================
-$(TOP_CTS).inputs.sha256: $(TOP_PLACEMENT).def FORCE
+$(TOP_CTS).inputs.sha256: $(TOP_PLACEMENT).def $(TOP_LANE_VIEWS) FORCE
 	@$(call content_stamp,$@,$(TOP_PLACEMENT).def $(TOP_BACKEND_INPUTS) flow/dpd_top/clock.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS) $(TOP_LANE_DIR))
 
 $(TOP_CTS).odb $(TOP_CTS).def &: $(TOP_CTS).inputs.sha256
