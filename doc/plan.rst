@@ -683,10 +683,10 @@ Level   Layouts                     Flow, hold / setup                  Sign-off
 ======  ==========================  ==================================  ==================================  ==============================================
 Lane    12bc948, signed off at      10.2 / 28.9 after routing, with     4.4 (shift FF) / 36.1               runs/lane_route_1.rst, runs/lane_signoff_1.rst
         1ed31f3                     a hold margin of 5
-Lane    a3e7d68                     16.9 / 12.4 in the ECO, setup       13.3 (shift FF) / 40.1              lane sign-off of a3e7d68, not yet recorded
+Lane    a3e7d68                     16.9 / 12.4 in the ECO, setup       13.3 (shift FF) / 40.1              runs/top_signoff_3.rst
                                     30.0 in the finish stage
 Top     65cc138                     17.5 / 0.0 in the ECO               2.2 (function FF) / 0.0             runs/top_eco_1.rst, runs/top_signoff_1.rst
-Top     release run                 to be entered from the release run  to be entered from the release run  to be entered from the release run
+Top     efffdec                     11.2 / 17.2 in the ECO              15.3 (function FF) / 15.7           runs/top_signoff_3.rst
 ======  ==========================  ==================================  ==================================  ==============================================
 
 Hold in the lane read 5.8 ps and then 3.6 ps worse in sign-off than in the
@@ -704,16 +704,18 @@ sample inputs, and the rebuild at 52a9930 read the same 2.2 ps
 reference register, which the flow had chosen before extraction and over both
 corners, while sign-off chooses it on extracted wires at one corner
 (runs/top_eco_1.rst). The ECO now reads the constraints after extraction, one
-mode and corner a session. The gap left should then be of the lane's size,
-under 6 ps, and 10 ps leaves sign-off about 4 ps. With a margin of 20 ps in
+mode and corner a session, and on the layout of efffdec sign-off read hold
+4.1 ps better than the flow and setup 1.5 ps worse. The 10 ps hold margin
+covers a gap of the lane's size, under 6 ps, and leaves sign-off about 4 ps. With a margin of 20 ps in
 function mode, the ECO passes added 2,697 hold buffers at a3e7d68
 (runs/reports/cells.txt), for paths whose sign-off slack the flow now reads
 within a few ps. The repair on global routes keeps the lane's 15 ps, and the
 ECO adds buffers only where extraction reads less than 10 ps.
 
-Setup has read no worse in sign-off than in the flow in any run: 7.2 ps better
-at 1ed31f3, 27.7 ps better than the lane's ECO at a3e7d68 and equal at the
-top. The 15 ps setup margin therefore covers no gap to sign-off. It keeps
+Setup has read at most 1.5 ps worse in sign-off than in the flow (the top at
+efffdec), and better in the lane: 7.2 ps at 1ed31f3 and 27.7 ps against the
+lane's ECO at a3e7d68. The 15 ps setup margin therefore covers the gap to
+sign-off several times over. It keeps
 slack for the flow's readings, which differ by 17.6 ps between the lane's ECO
 and its finish stage on the same layout (the finish stage reads the
 constraints before extraction). The lane's ECO at a3e7d68 did not lift setup
