@@ -199,7 +199,7 @@ the kit's typical-only SRAM view and are estimates.
      - n/a
      - n/a
      - n/a
-     - reports/*.txt
+     - ``reports/*.txt``
    * - hand-off views and read-back
      - 66daae1 (layouts copied at f69f7fc)
      - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back (PASS)
@@ -210,3 +210,63 @@ the kit's typical-only SRAM view and are estimates.
      - n/a
      - n/a
      - handoff_1.rst
+   * - top placement trials, six variants
+     - f69f7fc (floorplan), adopted in f685f88
+     - placement
+     - +158.4 (adopted), +108.4 (as before)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 44,935 placed (54,628 before)
+     - top_place_2.rst
+   * - top layout with SLVT delay stages
+     - f685f88
+     - global route (stopped on the guard)
+     - -274.0
+     - -28,964
+     - +15.1
+     - n/a
+     - n/a
+     - n/a
+     - top_cts_2.rst
+   * - top layouts with the clock fixes
+     - 1562d49, 120a8db, f6726eb, e2351a2
+     - GDS
+     - +15.6 (ECO, e2351a2)
+     - 0
+     - +11.2 (ECO, func FF)
+     - n/a
+     - 0
+     - 6,189 cells
+     - top_cts_2.rst
+   * - whole sign-off of both levels with margins
+     - efffdec
+     - whole sign-off (lane PASS; top FAIL: record only)
+     - +40.1 lane, +15.7 top
+     - 0
+     - +13.3 lane, +15.3 top
+     - n/a
+     - 0 beyond stock
+     - 3,510 / 6,189 cells
+     - top_signoff_3.rst
+   * - lane view against flat timing
+     - 52a9930 and efffdec layouts
+     - flat timing, sample inputs
+     - n/a
+     - n/a
+     - -3.9 to +14.6 (shift FF)
+     - n/a
+     - n/a
+     - n/a
+     - flat_view_1.rst
+   * - hand-off views of the final layouts
+     - f9d784f (layouts of e2351a2)
+     - GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, read back (PASS)
+     - +30.47 (top, func SS, timer)
+     - 0
+     - +9.87 (top, func FF, timer)
+     - n/a
+     - n/a
+     - n/a
+     - handoff_2.rst
