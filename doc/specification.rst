@@ -80,10 +80,10 @@ only buffers. The stages are split as follows.
 Stage  Work
 =====  ============================================================
 1      Input register (sample, frame strobe)
-2-3    ``I^2 + Q^2`` in one merged tree; branch delay line
-4-11   Square root, two result bits a stage, 16 bits; the products
-       ``x_m * c[m][0]`` and ``x_m * c[m][1]`` are formed beside the
-       last stages of the root and delayed alongside it
+2-3    ``I^2 + Q^2`` in one merged tree, and the branch delay line
+4-11   Square root, two result bits a stage, 16 bits, with the products
+       ``x_m * c[m][0]`` and ``x_m * c[m][1]`` formed beside the last
+       stages of the root and delayed alongside it
 12-13  Rounding of the envelope, ``v_m * e_m``
 14-15  Sum of ``2*u_m + w_m`` over branches, rounding, saturation
 16     Output register
@@ -107,14 +107,15 @@ active bank. Both change together at a clk_div2 edge within eight clk_lane
 cycles of the strobe, so a write that follows a low ``coef_armed`` can never
 reach a set in use.
 
-The following meetings have a defined outcome.
+The following coincident requests have a defined outcome.
 
 * A write (``coef_we``) while ``coef_armed`` is high is ignored. The top never
   issues one.
 * ``coef_arm`` while already armed changes nothing.
-* ``coef_arm`` and ``coef_disarm`` in the same cycle: the disarm wins.
-* ``coef_disarm`` and a strobe that swaps in the same clk_lane cycle: the swap
-  takes effect, and ``coef_bank`` shows it.
+* If ``coef_arm`` and ``coef_disarm`` arrive in the same cycle, the disarm
+  wins.
+* If ``coef_disarm`` and a strobe that swaps arrive in the same clk_lane
+  cycle, the swap takes effect, and ``coef_bank`` shows it.
 * The frame strobe, arm and bank logic run on the ungated clk_lane, so a swap
   completes whether or not the lane is enabled.
 
@@ -268,7 +269,7 @@ capture SRAMs, one sample of each stream every clk_div2 cycle. Sample ``j`` of
 a stream is stored in SRAM ``j >> 9`` of that stream, word ``(j >> 1) & 255``,
 in bits 31:0 for even ``j`` and 63:32 for odd ``j``. Observation samples are
 stored raw. The two streams are aligned by ``CAPTURE.OFFSET`` and
-``CAPTURE.TAP_PHASE``: captured lane sample ``z[j]`` is ``y(S + 2j - 2 - P)``
+``CAPTURE.TAP_PHASE``. Captured lane sample ``z[j]`` is ``y(S + 2j - 2 - P)``,
 and observation sample ``obs[j]`` is the value of ``obs_iq`` registered at
 clk_div2 edge ``S + 2*OFFSET + 2j``, for some clk_lane edge ``S``. A power
 amplifier path whose output is registered ``D`` clk_lane cycles after the lane
@@ -406,9 +407,9 @@ Exponents ``er``, ``eq``, ``E``         12 signed    -2048 to 2047
 
 With ``n`` complex unknowns, exact arithmetic would end in ``n`` updates. On
 the known-coefficient case of the model's tests (``n = 4``, a Gram condition
-number near 6,000) the 30-bit vectors need five updates to come within one
-LSB of the true set, and four leave an error of about 600 LSBs in the weakest
-direction.
+number near 6,000), run with the model of commit a20cf54, the 30-bit vectors
+need five updates to come within one LSB of the true set, and four leave an
+error of about 600 LSBs in the weakest direction.
 
 6.6 SRAM ownership
 ------------------
@@ -424,7 +425,7 @@ that meets the start of a turn completes first and the turn follows.
 =======
 
 Every functional register is a scan flop (SDFHx1) after the floorplan. There
-are 32 chains at the top ports: six in each lane and eight of the top's own.
+are 32 chains at the top ports, six in each lane and eight of the top's own.
 Each chain stays within one clock tree or has a lockup latch where it leaves
 one, and no chain ends on a synchroniser's first stage. The reset
 synchronisers with asynchronous assertion use flops that have no scan twin and
