@@ -52,7 +52,8 @@ scan_out          out   32     scan_clk   north  scan chain outputs
 =============
 
 The lane's sample input and frame strobe enter on its west edge, and every
-other port sits on its east edge, which faces the top's logic.
+other port sits on its east edge, which faces the top's logic. The ports of
+``dpd_lane`` are listed below.
 
 ================  ====  =====  =========  ==========================================
 Port              Dir   Width  Clock      Function
@@ -100,7 +101,8 @@ ends with ERROR.
 ===============
 
 Registers are 32 bits wide at word addresses. Bits that are not listed read as
-zero and ignore writes. RW1C bits clear when written with 1.
+zero and ignore writes. RW1C bits clear when written with 1. The registers
+are listed below.
 
 ==========  ================  ======  ===========  ===================================
 Offset      Name              Access  Reset        Domain
@@ -139,7 +141,7 @@ ID                31:16    DEVICE          0x4450
 ID                15:8     VERSION         0x01
 ID                7:0      BRANCHES        value of the parameter BRANCHES
 HSTATUS           0        ENGINE_READY    engine-ready flag, synchronised into hclk
-HSTATUS           1        HS_READY        handshake ready: engine ready and far end out of reset
+HSTATUS           1        HS_READY        handshake ready, with the engine ready and the far end out of reset
 CTRL              0        RUN             scheduler runs learning turns
 CTRL              7:4      LANE_EN         lane enables, bit 4 is lane 0
 STATUS            0        SYNC_ERR        a tx_in_sync disagreed with the running phase
@@ -167,7 +169,7 @@ STEP_BOUND        15:0     BOUND           largest change of a coefficient part,
 TIMEOUT           23:0     CYCLES          clk_div2 cycles to wait for a swap
 LOAD              1:0      LANE            lane of a host load
 LOAD              7:4      ENTRY           history entry of a host load
-LOAD              31       GO              write 1 to start a host load; reads 0
+LOAD              31       GO              write 1 to start a host load, reads as 0
 ACTIVEn           3:0      ENTRY           lane n's active history entry
 ACTIVEn           8        BANK            lane n's active bank (coef_bank)
 ENERGY_Z          31:0     ENERGY          Ez >> 12 of the last turn, saturated
@@ -183,6 +185,7 @@ Each SRAM is mapped as a 2 KiB window of 256 64-bit words. Byte offset
 A write to the low half is held in a staging register, and a write to the high
 half then writes the whole word with the staged low half, so software writes a
 word low half first. A read returns the addressed half of the stored word.
+The windows are listed below.
 
 =================  ==========  ================================================
 Window base        SRAM        Content
@@ -197,18 +200,19 @@ The history SRAM holds set ``s`` of lane ``l`` at words ``64*l + 4*s`` to
 ``64*l + 4*s + B - 1``. Word ``w`` holds coefficient ``2w`` in bits 31:0 and
 ``2w + 1`` in bits 63:32, each with the real part in the upper half.
 
-6. Meeting requests
-===================
+6. Concurrent requests
+======================
 
-The table below gives the outcome wherever two requests can meet on one
+The table below gives the outcome wherever two requests can coincide on one
 register, SRAM, shadow bank or handshake.
 
 ======================================  ==========================================
-Requests that meet                      Outcome
+Concurrent requests                     Outcome
 ======================================  ==========================================
 AHB write to a setting during a turn    written at once, used from the next turn
-AHB write to CTRL.LANE_EN during a      lane_en follows at once; the turn of a
-turn                                    disabled lane ends (specification 6.1)
+AHB write to CTRL.LANE_EN during a      lane_en follows at once, and the turn of a
+turn                                    disabled lane ends (specification, section
+                                        6.1)
 CTRL.RUN cleared during a turn          the turn finishes, no new one starts
 AHB STATUS clear and a status event     the event wins, the bit stays set
 in the same clk_div2 cycle
@@ -216,7 +220,7 @@ AHB memory access and turn start in     the access completes, the turn starts af
 the same cycle
 AHB memory access during a turn         ERROR, nothing changes
 AHB LOAD while busy                     ERROR, nothing changes
-AHB access and rst_n                    ERROR while the engine is not ready;
+AHB access and rst_n                    ERROR while the engine is not ready, and
                                         a waiting transfer ends with ERROR
 hresetn during a write through the      performed whole if it reached clk_div2,
 handshake                               else not performed
@@ -224,5 +228,5 @@ coef_we and armed swap                  write ignored (never issued by the top)
 coef_arm and coef_disarm together       disarm wins
 coef_disarm and a swapping strobe       swap takes effect, coef_bank shows it
 Later tx_in_sync off phase              ignored, STATUS.SYNC_ERR set
-Two AHB masters                         not supported: one AHB-Lite master
+Two AHB masters                         not supported (one AHB-Lite master only)
 ======================================  ==========================================
