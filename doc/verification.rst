@@ -75,9 +75,10 @@ simulator gives the same words. With ``y`` the lane output and ``a`` its
 envelope, the model is ``y (1 - 0.12 a) exp(j 0.25 a) + 0.05 y[n-2]``, rounded
 and saturated to Q1.15. A linear and a silent amplifier are also available.
 The feedback switch follows ``fbsw_sel``. The converter takes its phase from
-the first ``tx_in_sync`` after ``rst_n`` rises, as the engine does (section 4),
-and presents the amplifier output of ``D`` clk_lane cycles earlier, with
-``D = 2*OFFSET + 2 + TAP_PHASE`` (section 6.2). A sample is driven only in the
+the first ``tx_in_sync`` after ``rst_n`` rises, as the engine does
+(specification, section 4), and presents the amplifier output of ``D``
+clk_lane cycles earlier, with ``D = 2*OFFSET + 2 + TAP_PHASE``
+(specification, section 6.2). A sample is driven only in the
 clk_lane cycle around the clk_div2 edge that should register it, and its
 inverse in the other cycle, so a capture on the wrong divider phase reads
 wrong words instead of passing unnoticed in a zero-delay simulation.
@@ -88,7 +89,7 @@ spread over the capture, and finding one clk_div2 edge ``S`` for which every
 lane sample is ``y(S + 2j - 2 - P)`` and every observation sample is the word
 registered at ``S + 2*OFFSET + 2j``. The correlation sums and the two energy
 registers are compared with sums that the testbench forms itself from its
-record of the same samples (section 6.3).
+record of the same samples (specification, section 6.3).
 
 1.3 AHB-Lite master
 -------------------
@@ -159,9 +160,9 @@ timeout         host load and learning turn with a silent strobe (``TIMEOUT``,  
 lane_disable    lane switched off with a host load armed (8 strobe positions),      R7, S2
                 during the load's history reads and shadow writes (16 points),
                 with a turn armed, and in the settle, capture, correlation and
-                solve of a turn: the turn ends within 2 us, ``ACTIVEn`` agrees
+                solve of a turn (the turn ends within 2 us, ``ACTIVEn`` agrees
                 with the outputs, no swap afterwards, an abandoned solve writes
-                no entry, a later load goes live whole
+                no entry, a later load goes live whole)
 energy          zero input and zero observation (``SKIP_ENERGY``, energy            R6
                 registers, no swap, outputs unchanged, ``ahb_irq``), a single
                 tone (``EARLY_STOP``, step within ``STEP_BOUND``, error does not
@@ -239,7 +240,7 @@ was ``0000000011100000``.
 3.2 Figures
 -----------
 
-The workload run prints the figures below.
+The workload run printed the figures below on commit 9a96fc2.
 
 ==========================  ========  ===========================================
 Figure                      Value     Meaning
@@ -287,26 +288,27 @@ carry bit 27 of a product row stuck at 1,   top     caught by the full-range set
 branch 0 weight product of lane 1                   mismatch at sample 10437
 ``coefficients[182]`` stuck at 0 (a Booth   lane    caught by the full-range sets of gram, lane 2
 flag of digit 6 of ``c[1][1]``)                     mismatch at sample 1575
-Gram word bit 14 stuck at 0 on the hold     top     not reachable: the solver takes the word at the
-path of the solver's read                           clk_div4 edge one clk_div2 cycle after the
-                                                    acknowledge, before the hold path acts, and the
-                                                    clock root fixes that phase
-``swap_busy`` stuck at 0 in the             top     not reachable from the top: the scheduler never
-coefficient bank                                    writes a shadow bank while its lane is armed
-                                                    or a swap travels
-``tag_valid`` stuck at 1 as the enable of   top     no effect: every sum restarts at its first term,
-the imaginary accumulator                           and the stored part is taken one edge after
-                                                    the last term
+Gram word bit 14 stuck at 0 on the hold     top     not reachable, because the solver takes the
+path of the solver's read                           word at the clk_div4 edge one clk_div2 cycle
+                                                    after the acknowledge, before the hold path
+                                                    acts, and the clock root fixes that phase
+``swap_busy`` stuck at 0 in the             top     not reachable from the top, because the scheduler
+coefficient bank                                    never writes a shadow bank while its lane is
+                                                    armed or a swap is in progress
+``tag_valid`` stuck at 1 as the enable of   top     no effect, because every sum restarts at its
+the imaginary accumulator                           first term, and the stored part is taken one
+                                                    edge after the last term
 divider state constant in the logic of      top     needs the divider reset on its last step and
 ``done``                                            then a division with a nonzero numerator
-first root stage ``digits >= 9``            lane    not reachable: ``I^2 + Q^2`` is at most 2^31,
-                                                    so the top radicand digit never exceeds 8
-write event, write toggle and arm toggle    lane    not reachable from the top: the scheduler
-stuck (three mutants)                               writes all coefficients of a set before every
-                                                    arm, and a second arm event finds the lane
-                                                    armed or a swap in flight
-``coef_bank`` register without its          lane    no effect at the ports: it follows the bank,
-clk_div2 reset                                      which ``rst_n`` resets, within one cycle
+first root stage ``digits >= 9``            lane    not reachable, because ``I^2 + Q^2`` is at
+                                                    most 2^31, so the top radicand digit never
+                                                    exceeds 8
+write event, write toggle and arm toggle    lane    not reachable from the top, because the
+stuck (three mutants)                               scheduler writes all coefficients of a set
+                                                    before every arm, and a second arm event
+                                                    finds the lane armed or a swap in flight
+``coef_bank`` register without its          lane    no effect at the ports, because it follows the
+clk_div2 reset                                      bank, which ``rst_n`` resets, within one cycle
 ==========================================  ======  ===============================================
 
 The low-amplitude update of first_update was written against the Gram word
@@ -395,8 +397,8 @@ The following points are not checked, or checked only in part.
   is cleared, that one after the write has ended is kept, and prints the
   outcome of each point.
 * ``coef_arm`` while armed, ``coef_we`` while armed and the disarm against a
-  swapping strobe in the same cycle are lane-port meetings. They are judged
-  only through their effect on the outputs and on ``ACTIVEn``.
+  swapping strobe in the same cycle coincide at the lane ports. They are
+  judged only through their effect on the outputs and on ``ACTIVEn``.
 * The held samples of the first ``2(B-1)`` outputs after an enable are
   judged only in lanes that hold a set with a nonzero second branch.
 * The learned sets are not compared with a bit-exact solver. A learning turn
@@ -408,14 +410,14 @@ The following points are not checked, or checked only in part.
   clk_lane cycles), not against the internal ``lane_en`` edge.
 * An access that meets a host load at its start is refused in every swept
   point, because the load starts within the handshake time of its own write.
-  The meeting with an automatic turn start is judged by the strobe-placed
+  An access that meets an automatic turn start is judged by the strobe-placed
   sweep of engine_meet, where only one clk_div2 edge lets a read complete.
   The outcome of a memory write in that cycle is not swept.
 * Every STATUS read with ``BUSY`` low must hold the end of the turn, but the
   read lands in the cycle where ``BUSY`` has just fallen only by chance.
-* Several lane-port meetings (a write or a second arm while armed, a swap
-  without a full write) are not reachable from the top, so the mutants in
-  that logic survive at both levels.
+* Several coincident requests at the lane ports (a write or a second arm
+  while armed, a swap without a full write) are not reachable from the top,
+  so the mutants in that logic survive at both levels.
 * Scan shift is not exercised (scan_en and scan_mode stay 0).
 
 6. Readings of the specification
@@ -427,9 +429,9 @@ given below.
 ====================================  ==========================================================
 Point                                 Reading taken
 ====================================  ==========================================================
-TURN_DONE after a skipped update      either is accepted; the RTL sets it
-STATUS.LANE once the next turn runs   names the new turn; the ended lane is taken from ACTIVEn
-Host load of a lane switched off      ends at once, as a turn does (section 6.1)
+TURN_DONE after a skipped update      either is accepted, and the RTL sets it
+STATUS.LANE once the next turn runs   names the new turn, and the ended lane is taken from ACTIVEn
+Host load of a lane switched off      ends at once, as a turn does (specification, section 6.1)
 Access in the first cycle after       ERROR, because the engine cannot be ready before the
 ``rst_n`` rises                       first sync
 Write to a read-only register         OKAY or ERROR, and no change
