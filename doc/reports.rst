@@ -34,9 +34,9 @@ report-insertion        latest clock arrival at the registers       595 ps (clk_
                                                                     divided-clock sinks)
 report-slvt             SLVT cells as a share of each level's       32%                                   implementation plan, section 5.5       ``slvt_share.txt``         ``slvt_share.py``
                         standard cells
-report-utilization      utilization of each level by the plan's     58% (lane) and 52% (top), within      implementation plan, section 3.1;      ``utilization.txt``        ``utilization.py``
-                        definition at the start of layout, and      6 points, at the start of layout      tolerance from the floorplan settings
-                        after routing
+report-utilization      utilization of each level by the plan's     58% (lane) and 52% (top), within      implementation plan, section 3.1,      ``utilization.txt``        ``utilization.py``
+                        definition at the start of layout, and      6 points, at the start of layout      with the tolerance of the floorplan
+                        after routing                                                                     settings
 report-ir-drop          static drop of lane and top added, per      3% of the supply                      implementation plan, section 5.4       ``ir_drop.txt``            ``ir_drop_sum.py``
                         rail
 report-cells            the top's cells by kind and by unit at      none                                                                         ``cells.txt``              ``cell_breakdown.py``
