@@ -2,8 +2,9 @@
 Rishiri-DPD documents
 =====================================
 
-The engine specification, the interface description and the implementation
-plan together form the specification of the design. The integration notes are
+Rishiri-DPD is a four-lane digital predistortion engine in ASAP7. The engine
+specification, the interface description and the implementation plan together
+form the specification of the design. The integration notes are
 written for the chip team that places the engine. The documents are listed
 below.
 
