@@ -5,10 +5,10 @@ Rishiri-DPD design review
 1. Scope
 ========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the statement of work and the plan. Each finding below
-came with a failing case worked through by hand. A second reading of the plan
-added the cases S1 to S3. The fix column gives what the plan or the
+The findings below were raised against the implementation plan of
+Rishiri-DPD before design work, from the statement of work and the plan
+alone. Each finding came with a worked failing case. A second reading of the
+plan added the cases S1 to S3. The fix column gives what the plan or the
 specification now says, and the last column names the testbench run
 (``+test=NAME`` of the top-level testbench), unit bench or flow run that covers
 the finding. Its status in the current design is kept in the README.
@@ -33,77 +33,75 @@ The findings are listed in the following table.
        the wrong side.
      - serious
      - ``R[i][j] = sum conj(psi_i) psi_j`` and ``b[i] = sum conj(psi_i) z`` in
-       the specification (6.3), the model and the RTL.
-     - model tests ``test_recovery`` and ``test_recovery_fails_with_conjugated_gram``;
-       ``workload`` run, which converges on an amplifier model
+       the specification (section 6.3), the model and the RTL.
+     - model tests ``test_recovery`` and ``test_recovery_fails_with_conjugated_gram``,
+       and the ``workload`` run, which converges on an amplifier model
    * - R2
      - A divider phase chosen inside the block left 130 ps instead of 1,034 ps
        for ``obs_iq`` on about half the resets.
      - serious
-     - ``tx_in_sync`` sets the divider phase (specification 4); a later sync
-       that disagrees moves nothing and sets ``STATUS.SYNC_ERR``.
+     - ``tx_in_sync`` sets the divider phase (specification, section 4). A
+       later sync that disagrees moves nothing and sets ``STATUS.SYNC_ERR``.
      - ``sync`` run (resets at both phases, capture alignment and
-       ``fbsw_sel`` timing, a disagreeing sync); clock-root unit bench
+       ``fbsw_sel`` timing, a disagreeing sync) and the clock-root unit bench
    * - R3
      - The first solve after reset started from an uninitialised history SRAM.
      - serious
      - The scheduler writes the identity set into entry 0 of every lane before
-       the engine is ready; every set reaches a lane through the history.
-     - ``first_update`` run; gate-level simulation from random SRAM contents
+       the engine is ready. Every set reaches a lane through the history.
+     - ``first_update`` run and gate-level simulation from random SRAM contents
        (sign-off check gatesim)
    * - R4
-     - With ``rst_n`` alone an AHB read waited for ever; after ``hresetn``
+     - With ``rst_n`` alone an AHB read waited for ever. After ``hresetn``
        alone the two ends of the handshake disagreed.
      - serious
-     - Engine-ready and handshake-ready flags in hclk, ERROR while low and for
-       a waiting transfer; both handshake ends reset by either reset
-       (specification 5).
+     - Engine-ready and handshake-ready flags in hclk give ERROR while low
+       and for a waiting transfer, and both handshake ends are reset by
+       either reset (specification, section 5).
      - ``reset_engine`` and ``reset_fabric`` runs, each with an access in the
        first cycle after the reset
    * - R5
-     - ``hresetn`` alone re-enabled a lane disabled by software; a capture
+     - ``hresetn`` alone re-enabled a lane disabled by software. A capture
        length rewritten mid-capture was read unsynchronised.
      - serious
      - Settings live in clk_div2 under ``rst_n``, are written whole through
        the handshake and are latched at the start of each turn.
-     - ``reset_fabric`` run (settings and lane enables survive);
+     - ``reset_fabric`` run (settings and lane enables survive) and
        ``engine_meet`` run (settings rewritten mid-turn)
    * - R6
-     - Zero input drove ``c[0][0]`` from 1.0 to 0.0001 in one iteration; a
+     - Zero input drove ``c[0][0]`` from 1.0 to 0.0001 in one iteration. A
        silent observation gave 0/0.
      - serious
      - Energy floors on both captures, early stops on residual and curvature,
-       a step bound; a skipped update sets a status bit and arms nothing.
-     - ``energy`` run (zero input, zero observation, single tone); model tests
-       of the floors
+       and a step bound. A skipped update sets a status bit and arms nothing.
+     - ``energy`` run (zero input, zero observation, single tone) and model
+       tests of the floors
    * - R7
      - A lane disabled mid-turn, or a silent frame strobe, left
        ``coef_armed`` set for ever and starved the other lanes.
      - serious
-     - Frame, arm and bank logic on the ungated clk_lane; a time-out that
-       withdraws the arm; a disabled lane ends its turn.
-     - ``timeout`` and ``lane_disable`` runs; scheduler unit bench
+     - Frame, arm and bank logic run on the ungated clk_lane, a time-out
+       withdraws the arm, and a disabled lane ends its turn.
+     - ``timeout`` and ``lane_disable`` runs and the scheduler unit bench
    * - R8
      - clk_lane and clk_div2 reached the lane flops 100 ps apart against the
        50 ps crossing spread.
      - serious
      - One arrival target for both clocks at the lane pins, matched within
        20 ps at SS and FF.
-     - crossing-spread report per lane instance at SS and FF (first full
-       pass)
+     - crossing-spread report per lane instance at SS and FF
    * - R9
      - A clk_div2 path from a top register to a lane port register saw 250 ps
        of skew and missed hold at SS by about 162 ps.
      - serious
      - Every register of the three related clocks, at both levels, within
        40 ps of a common target near 550 ps.
-     - flat timing across the hierarchy and the skew report per domain (first
-       full pass)
+     - flat timing across the hierarchy and the skew report per domain
    * - R10
      - Three root bits a stage needed 750 to 1,200 ps against about 731 ps.
      - serious
      - Eight root stages at two bits, with the products formed beside the
-       root; still 16 cycles.
+       root, keep the latency at 16 cycles.
      - one root stage synthesized at SS (runs/lane_r10.rst), then placed
        timing of the lane
    * - R11
@@ -112,21 +110,21 @@ The findings are listed in the following table.
      - The locked figure is a ceiling against a runaway netlist. The size is
        held by the project's own count, with ``BRANCHES`` set nearest to
        115,000 placed cells.
-     - first-synthesis run record; the README's size row
+     - first-synthesis run record and the README's size row
    * - R12
-     - A counter both free-running and reset froze the divided clocks; shift
+     - A counter both free-running and reset froze the divided clocks. Shift
        pulses vanished when the root gate's enable register held 0.
      - minor
-     - Counter held at zero in reset, so the divided clocks run at the
-       clk_lane rate; every root gate's test enable is ``scan_mode``.
-     - clock-root unit bench; four-state simulation after reset and the scan
-       shift simulation (first full pass)
+     - The counter is held at zero in reset, so the divided clocks run at the
+       clk_lane rate, and every root gate's test enable is ``scan_mode``.
+     - clock-root unit bench, the four-state simulation after reset and the
+       scan shift simulation
    * - R13
      - ``sum |o|^4`` over 2,048 samples at -12 dBFS reached 1.9e19, above
        2^63.
      - minor
      - Basis parts rounded to 16 bits, sums at most 44 bits a part.
-     - ``gram`` run (full-scale capture, sums read back and compared);
+     - ``gram`` run (full-scale capture, sums read back and compared) and the
        correlator unit bench against the model
    * - R14
      - Four 34 um lanes with their channels needed 145 to 172 um against a
@@ -140,31 +138,30 @@ The findings are listed in the following table.
      - minor, not adopted
      - Those figures count one level's registers only and cannot state the
        cross-level targets.
-     - the project's skew, insertion-delay and crossing-spread reports (first
-       full pass)
+     - the project's skew, insertion-delay and crossing-spread reports
    * - S1
-     - ``hresetn`` alone falls while a write is reaching clk_div2; flops that
+     - ``hresetn`` alone falls while a write is reaching clk_div2. Flops that
        take the asynchronously asserted reset through D clear unevenly and
        corrupt a setting, or ``rst_n`` alone leaves the hclk end in an illegal
        state with HREADYOUT low.
      - serious
      - A reset that enters another, running domain is synchronised at both
-       edges; the handshake's address and data registers have no reset and
-       are held (specification 5.1, 5.2).
-     - ``reset_fabric`` and ``reset_engine`` runs; AHB unit bench
+       edges. The handshake's address and data registers have no reset and
+       are held (specification, sections 5.1 and 5.2).
+     - ``reset_fabric`` and ``reset_engine`` runs and the AHB unit bench
    * - S2
-     - A lane disabled after its swap is armed kept the arm; a host load then
+     - A lane disabled after its swap is armed kept the arm. A host load then
        went live half written, or a swap after the turn was never recorded.
      - serious
      - Before any turn ends with an arm pending the scheduler disarms, waits
        for ``coef_armed`` to fall and records the active set from
-       ``coef_bank``; it never writes an armed lane's shadow bank.
-     - ``lane_disable`` and ``host_load`` runs; scheduler unit bench
+       ``coef_bank``. It never writes an armed lane's shadow bank.
+     - ``lane_disable`` and ``host_load`` runs and the scheduler unit bench
    * - S3
      - An AHB transfer in the first cycle after ``hresetn`` was accepted by
        logic still held by the reset synchroniser and lost.
      - serious
      - ``hresetn`` is released synchronously to hclk and resets the AHB front
-       end directly; the front end answers ERROR until the handshake is
-       ready (specification 5.3).
-     - ``reset_fabric`` run; AHB unit bench
+       end directly. The front end answers ERROR until the handshake is
+       ready (specification, section 5.3).
+     - ``reset_fabric`` run and the AHB unit bench
