@@ -1,6 +1,6 @@
-=====================================
+==================================================
 Lane view against flat timing on the sample inputs
-=====================================
+==================================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=====================================
+==============================================================
 Top clock structure: insertion, SRAM clocks and lockup latches
-=====================================
+==============================================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Top placement without the placer's buffers
-=====================================
+==========================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=====================================
+=================================================
 Whole sign-off of both levels with repair margins
-=====================================
+=================================================
 
 1. Run
 ======
