@@ -195,7 +195,7 @@ the kit's typical-only SRAM view and are estimates.
      - flat timing, crossing spread, skew, insertion, SLVT, utilization, IR sum, scan shift, four-state
      - 0.0 (flat, func SS)
      - 0
-     - +9.3 (flat, func FF); -3.9 (flat, shift FF)
+     - +9.3 (flat, func FF), -3.9 (flat, shift FF)
      - n/a
      - n/a
      - n/a
@@ -242,7 +242,7 @@ the kit's typical-only SRAM view and are estimates.
      - top_cts_2.rst
    * - whole sign-off of both levels with margins
      - efffdec
-     - whole sign-off (lane PASS; top FAIL: record only)
+     - whole sign-off (lane PASS, top FAIL on the record only)
      - +40.1 lane, +15.7 top
      - 0
      - +13.3 lane, +15.3 top

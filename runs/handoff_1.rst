@@ -8,8 +8,8 @@ Hand-off views and their read-back
 The final databases of both levels were copied once, at commit f69f7fc, from
 ``build/dpd_top/final`` and ``build/dpd_lane/final`` (with the lane's final
 views) to ``build/handoff_src``, because the layouts were being rerun in
-their own folders. The copies belong together: the content stamp of the
-top's finish step names the lane's final views, and the sums in the top's
+their own folders. The copies belong together, because the content stamp of
+the top's finish step names the lane's final views, and the sums in the top's
 GDS stamp and in the lane's views stamp match the copied lane DEF, LEF, GDS
 and SPEF.
 
@@ -171,7 +171,7 @@ fbsw_sel[0]       min    FF      393.2    413.7   393.1    +20.5           -0.1
 ================  =====  ======  =======  ======  =======  ==============  =================
 
 The setup and hold times at the inputs agree within 0.7 ps. The outputs of
-the view as written are optimistic on both sides: the latest clock to output
+the view as written are optimistic on both sides. The latest clock to output
 is 16.9 to 40.6 ps early at SS and 8.9 to 21.8 ps at FF, and the earliest is
 late by about as much. With the 5% derates on the view, the outputs agree
 within 1.0 ps. Each output's gap is 5% of its clock to output, so the view's
@@ -179,7 +179,7 @@ clock-to-output arcs carry no derate, while its setup and hold arcs do.
 
 A first comparison timed ``obs_iq`` and ``fbsw_sel`` against clk_div2 on the
 netlist side and showed 157 ps (setup) and 185 ps (hold) between the sides.
-The cause was the comparison, not the view: an external delay on the
+The cause was the comparison, not the view. An external delay on the
 propagated clk_div2 starts from that clock's source latency at the root, and
 the hold figure also took a reconvergence credit of 27.7 ps. Both sides now
 time these ports against clk_lane, as the view relates them.

@@ -40,7 +40,7 @@ the source constraints.
 
 The top's Liberty view and its netlist with the SPEF gave the slacks below on
 port paths, in ps. The view's setup and hold arcs carry the 5% derates, its
-clock-to-output arcs do not; timed with the derates, every path agrees
+clock-to-output arcs do not. Timed with the derates, every path agrees
 within 0.5 ps.
 
 ================  ======  ======  =======  ======  ===============  ==================
@@ -56,13 +56,13 @@ fbsw_sel[0]       max     SS      885.5    843.6   -41.9            +0.3
 ================  ======  ======  =======  ======  ===============  ==================
 
 The figures match those of the earlier layouts within 1.3 ps, so the
-integration notes stand as written: the view must be timed with the 5%
+integration notes stand as written. The view must be timed with the 5%
 derates, as the sign-off times it.
 
 4. Not checked
 ==============
 
-The views of the release run's own build were not read back; the release
+The views of the release run's own build were not read back. The release
 run rebuilt the same layouts from a clean checkout (runs/release_1.rst).
 Shift-mode views are not written, and the GDS was not checked for DRC or LVS
 beyond the sign-off runs.

@@ -39,7 +39,7 @@ top's utilization from 52.5% after the scan swap to 57.3%.
 Every clock meets setup at placement with ideal clocks, so the RTL needs no
 further pipelining for the trial netlist. The margin that the clock trees and
 routing will take is not known yet. The top's growth in buffers is the first
-thing to read in the next pass: the timing-driven placement spreads the
+thing to read in the next pass. The timing-driven placement spreads the
 correlator and solver over the region east of the capture SRAMs, and the
 repair then buffers the long nets.
 

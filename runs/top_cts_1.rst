@@ -21,8 +21,8 @@ With the placed views the lane's clock pins carry the whole unbuffered
 lane clock net (227 fF on clk_lane, 33 fF on clk_div2) and no insertion, so
 the lane pins arrived 185 ps apart and the top aimed its registers at
 663 ps from the plan's 250 ps stand-in. The path from the clk_lane pin to
-the gates also took 263 ps: the AO22 scan mux drove the three gates and the
-enable register's delay with a 140 ps edge, and ICGx1 added 69 ps.
+the gates also took 263 ps, because the AO22 scan mux drove the three gates
+and the enable register's delay with a 140 ps edge, and ICGx1 added 69 ps.
 
 A buffer now takes the gates off the mux, the three gates are ICGx3, the
 port nets get a buffer at the pin and one every 40 um, and each tap drives

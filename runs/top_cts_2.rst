@@ -48,8 +48,8 @@ at -274 ps. RVT stages went back in, and the tuning now adds at most three
 quarters of what the gap seems to need in each round.
 
 The top's worst setup slack of exactly 0.0 ps at SS, in the flow and in
-sign-off, was time borrowed by a lockup latch: the chain from
-``u_clock_root.root_enable`` into ``scan_top24_lockup_2`` launched at 580 ps
+sign-off, was time borrowed by a lockup latch. The chain from
+``u_clock_root.root_enable`` into ``scan_top24_lockup_2`` launched at 580 ps,
 and the latch, clocked from its tree's root net, opened at 606 ps on the
 falling edge and borrowed 115.5 ps. Each of the four lockup latches now takes
 the clock net of the register on its D input, once the trees stand.
@@ -74,7 +74,7 @@ Worst setup at SS (flow, ECO stage)      0.0 ps (borrowing)   15.6 ps
 =======================================  ===================  ===================
 
 The Gram SRAM figure in the right column is the clock stage's own reading on
-placed wires; the reports read the routed arrival of every SRAM within the
+placed wires. The reports read the routed arrival of every SRAM within the
 clk_div2 window above.
 
 4. Not checked

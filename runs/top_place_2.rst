@@ -17,12 +17,12 @@ the lanes. The variant adopted went into ``flow/dpd_top/place.tcl`` and
 ========
 
 Placement added about 12,300 cells to the 37,825 of synthesis. Timing-driven
-global placement had buffered the netlist itself, before any repair step:
-11,690 buffers in 7,938 nets. Half of those nets have a single load within
-9.2 um of the driver, and 3,423 of them are full-adder outputs, 1,570 scan
-flop outputs and 716 buffers form the scan enable's tree. No limit of slew,
-load or fanout asked for them, and the slack at the end of placement was
-better without them (section 3).
+global placement had buffered the netlist itself, before any repair step,
+with 11,690 buffers in 7,938 nets. Half of those nets have a single load
+within 9.2 um of the driver, and 3,423 of them are full-adder outputs, 1,570
+scan flop outputs and 716 buffers form the scan enable's tree. No limit of
+slew, load or fanout asked for them, and the slack at the end of placement
+was better without them (section 3).
 
 The placed picture also showed about 400 of the correlator's basis registers
 (the delay line of the normalisation and the envelope's square root) in the

@@ -14,13 +14,14 @@ trees on M4 to M7.
 2. Cause and fix
 ================
 
-The first detailed route stopped before its first pass with DRT-0073: none
-of the 139 pins of the history SRAM had an access point. The SRAM's M4 pins
-sit 0.060 um above its origin, and the M4 tracks run at 0.012 + 0.048 k um,
-so the origin must lie on a multiple of 0.048 um. The floorplan put it flush
-with the core's north edge at 114.600 um, half a track off, while the other
-nine SRAMs happened to land on the grid. The floorplan now steps it down to
-the plan's y grid (114.480 um), and the top was placed again (a545777).
+The first detailed route stopped before its first pass with DRT-0073, because
+none of the 139 pins of the history SRAM had an access point. The SRAM's M4
+pins sit 0.060 um above its origin, and the M4 tracks run at
+0.012 + 0.048 k um, so the origin must lie on a multiple of 0.048 um. The
+floorplan put it flush with the core's north edge at 114.600 um, half a track
+off, while the other nine SRAMs happened to land on the grid. The floorplan
+now steps it down to the plan's y grid (114.480 um), and the top was placed
+again (a545777).
 
 3. Results
 ==========

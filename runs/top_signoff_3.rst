@@ -43,18 +43,18 @@ Top hold, shift FF   15.6            15.3            -0.3
 The top's flow now reads its sign-off within 4.1 ps, against 15.3 ps before
 (runs/top_eco_1.rst), since the port budgets count from the reference
 register that the sign-off picks. The lane's flow reads setup 28 ps worse
-than sign-off because its ECO session times both corners together; its
+than sign-off because its ECO session times both corners together. Its
 finish stage, which reads the constraints before extraction, gave 30.0 ps.
 
 3. Own reports on this layout
 =============================
 
-Flat timing across both levels passed in both modes at SS and FF (worst
-hold 14.6 ps at FF, 18.2 ps across a lane boundary in shift, where the
-layout of 52a9930 read -3.9 ps). Crossing spread, skew, utilization and SLVT
-share passed. The clock-insertion report failed by 1.4 ps: the root gate's
-enable register came to 596.4 ps against 595 ps, which commit e2351a2 fixed
-by tuning it 30 ps ahead of the target (runs/top_cts_2.rst).
+Flat timing across both levels passed in both modes at SS and FF (worst hold
+14.6 ps at FF, 18.2 ps across a lane boundary in shift, where the layout of
+52a9930 read -3.9 ps). Crossing spread, skew, utilization and SLVT share
+passed. The clock-insertion report failed by 1.4 ps, because the root gate's
+enable register came to 596.4 ps against 595 ps, which commit e2351a2 fixed by
+tuning it 30 ps ahead of the target (runs/top_cts_2.rst).
 
 4. Not checked
 ==============
