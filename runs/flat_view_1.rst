@@ -16,7 +16,7 @@ The two reports were read stage by stage.
 ===========
 
 The lane view's arc agrees with the flat path. The sign-off applies a hold
-time of 115.3 ps at the lane's clock pin; flat timing gives 152.7 ps of clock
+time of 115.3 ps at the lane's clock pin. Flat timing gives 152.7 ps of clock
 from that pin to the register, 43.9 ps of data from the data pin to D and a
 register hold time of 6.3 ps, which make 115.1 ps, within the 0.2 ps that
 the view's table interpolation explains.
@@ -25,9 +25,9 @@ The 15.9 ps between the two readings come from outside the lane:
 
 - 11.1 ps from the port budget's reference. The budget counts from the
   mean clock arrival at the registers, through a reference register that
-  the sign-off's SDC helper picks. Behind the view the lane's registers are
+  the sign-off's SDC script picks. Behind the view the lane's registers are
   hidden, and the top's sign-off picked ``u_capture.square_sum[22]`` at
-  259.3 ps; flat timing, which sees every register of both levels, picked
+  259.3 ps. Flat timing, which sees every register of both levels, picked
   an AHB register at 248.2 ps.
 - 4.8 ps from the load at the lane pin. The last hold buffer before the pin
   took 16.4 ps against the view's pin capacitance and 11.6 ps in flat
@@ -55,13 +55,14 @@ repaired:
 ==========
 
 Flat timing on the layouts of efffdec read hold at FF in shift as +14.6 ps,
-and +18.2 ps as the worst path across a lane boundary; the sample inputs
-no longer lead that list (runs/top_signoff_3.rst).
+and +18.2 ps as the worst path across a lane boundary. The sample inputs
+are no longer first in that list (runs/top_signoff_3.rst).
 
 5. Not checked
 ==============
 
 Whether the flat reading or the view's load is the truer one at the lane pin
-was not settled: the partly annotated boundary nets make flat timing the
-more pessimistic on hold there. The reference register that each reading
-picks is the sign-off helper's choice and was read, not changed.
+was not settled, because the partly annotated boundary nets make flat
+timing the more pessimistic on hold there. The reference register that each
+reading picks is the choice of the sign-off's SDC script and was read, not
+changed.

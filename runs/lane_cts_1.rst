@@ -40,9 +40,9 @@ itself, so clk_lane takes at most one root buffer and clk_div2 eight.
 The first whole sign-off run failed hold in shift on the seven flops whose
 scan enable comes straight from the port, and found 39 ports that meet
 logic with no buffer. The second run buffers every port before the tree
-(the reset, which port buffering passed by, by hand), keeps these buffers
-from repair, and gives the scan enable an early arrival of 0 at the mean
-clock arrival in the flow, so that hold repair sees those paths.
+(the reset, which port buffering passed by, with a buffer of its own), keeps
+these buffers from repair, and gives the scan enable an early arrival of 0 at
+the mean clock arrival in the flow, so that hold repair sees those paths.
 
 4. Results
 ==========

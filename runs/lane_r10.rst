@@ -15,7 +15,8 @@ review finding R10).
 The widest stage (stage 8, ``dpd_lane_sqrt_step`` with a 14-bit partial root)
 was synthesized between registers with the lane's uncertainty of 27.2 ps and
 a 5% late derate, at several clock periods, first with RVT cells only and
-then with RVT, LVT and SLVT (commit 4ec2e83).
+then with RVT, LVT and SLVT (commit 4ec2e83). The results are given
+below.
 
 ==========  ==============  ===================
 Period      RVT only        RVT, LVT and SLVT

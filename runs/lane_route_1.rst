@@ -23,7 +23,7 @@ buffer, because the flow timed scan_en only under case analysis. The port
 check found 39 ports that meet logic directly. The latch check names the
 lockup latch, which the configuration does not list. The crossing check
 found the clk_lane and clk_div2 paths of the lane unlisted. The first two
-were mended in the clock stage (see the clock tree record). The last two
+were mended in the clock stage (runs/lane_cts_1.rst). The last two
 are for the configuration.
 
 ::
@@ -56,8 +56,8 @@ Cell area, sign-off (um2)              3,477          not run
 4. Not checked
 ==============
 
-The whole sign-off run has not been repeated on the second layout. Drc,
-lvs, routing, power, drop and the logic checks passed on the first, and the
+The whole sign-off run has not been repeated on the second layout. DRC,
+LVS, routing, power, drop and the logic checks passed on the first, and the
 second differs by port buffers and hold buffers. The bench check's coverage
 run failed on the top's bench (an AHB reset mismatch), which this layout
 does not touch. Sign-off reads hold 6 ps worse than the flow's extraction,

@@ -20,14 +20,14 @@ function at TT and FF on 76 ends, the lanes' sample inputs (tx_in0_iq[5]
 to u_lane0/tx_in_iq[5] by 11.7 ps at FF), and hold in shift on up to 68
 ends, the hclk registers into the engine and the hresetn synchroniser. The
 flow had repaired hold with both corners in one session, where the port
-budgets count from a reference register chosen over both corners; that
+budgets count from a reference register chosen over both corners, and that
 session read the lanes' inputs 13 ps better than sign-off. Shift mode was
 not timed in the flow at all, and the run of buffers that brings the hclk
 mux's scan_clk input level with clk_div2 at SS comes 64 ps early at FF.
 
 The single-corner passes repair what sign-off sees. Shift takes a small
 margin, since its hold buffers land on paths that function mode bounds as
-well: a first try at 25 ps pushed the hresetn crossing 10 ps past its
+well. A first try at 25 ps pushed the hresetn crossing 10 ps past its
 1,808 ps bound and the scan inputs' paths to the chain heads 45 ps past
 their 450 ps budget. The setup pass at SS then upsized 8 cells on the four
 scan-input paths that shift's buffers had made late.
@@ -52,4 +52,4 @@ Each pass's detailed route ended with no router violation.
 ==============
 
 The setup pass at SS was not followed by a second look at shift hold in
-the flow. The whole sign-off run after it (top_signoff_1) judged both.
+the flow. The whole sign-off run after it (runs/top_signoff_1.rst) judged both.

@@ -27,7 +27,7 @@ The first run's findings and their fixes:
   whose edges they slowed. Each SRAM pin now has a buffer of its own, fed
   from the net ahead of its leaf (65cc138).
 * Hold in function at TT and FF (76 ends) and in shift (up to 68 ends),
-  mended by the ECO passes of top_eco_1.
+  mended by the ECO passes of runs/top_eco_1.rst.
 
 3. Results
 ==========
@@ -67,7 +67,7 @@ Power, IR drop                 --                      48.4 mW, 0.29%
   rst_n synchronisers). The drafts are in the run's crossings/unlisted.toml.
 * levels: the lane has no whole run of its own that passed on this GDS.
 * record: runs/signoff.csv has no row for dpd_top.
-* drc ran on 103 of the die's 512 windows; 99,189 markers lie in rules that
+* drc ran on 103 of the die's 512 windows. 99,189 markers lie in rules that
   stock blocks break too and were not judged.
-* The lanes are timed by their Liberty views; flat timing across both
+* The lanes are timed by their Liberty views. Flat timing across both
   levels was not run. Figures that touch an SRAM rest on its typical view.
