@@ -107,7 +107,7 @@ active bank. Both change together at a clk_div2 edge within eight clk_lane
 cycles of the strobe, so a write that follows a low ``coef_armed`` can never
 reach a set in use.
 
-The following coincident requests have a defined outcome.
+The following cases have a defined outcome.
 
 * A write (``coef_we``) while ``coef_armed`` is high is ignored. The top never
   issues one.
