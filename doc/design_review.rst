@@ -55,8 +55,8 @@ The findings are listed in the following table.
      - With ``rst_n`` alone an AHB read waited for ever. After ``hresetn``
        alone the two ends of the handshake disagreed.
      - serious
-     - Engine-ready and handshake-ready flags in hclk give ERROR while low
-       and for a waiting transfer, and both handshake ends are reset by
+     - Engine-ready and handshake-ready flags in hclk, with ERROR while they
+       are low and for a waiting transfer. Both handshake ends are reset by
        either reset (specification, section 5).
      - ``reset_engine`` and ``reset_fabric`` runs, each with an access in the
        first cycle after the reset
