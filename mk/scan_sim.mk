@@ -95,9 +95,13 @@ test-scan-sim-bad: $(SCAN_CELLS)
 # ============================================================================
 # Unknown start state, reset and first update
 # ============================================================================
+# The run on the final netlists took over 900 s once in a clean checkout
+# and 8.5 minutes beside another run, so each run gets 2,700 s.
+XSIM_TIME_LIMIT := 2700
+
 # $(call xsim_run,VIEW,FILES,ARGUMENTS)
 xsim_run = mkdir -p $(XSIM_BUILD) && $(call need_files,$2) && \
-  status=0; $(call simulate,dpd_top_xsim_tb,$2 $(XSIM_BENCH),$3,$(XSIM_BUILD)/$1.log,900) || status=$$?; \
+  status=0; $(call simulate,dpd_top_xsim_tb,$2 $(XSIM_BENCH),$3,$(XSIM_BUILD)/$1.log,$(XSIM_TIME_LIMIT)) || status=$$?; \
   grep -E '^XSIM|XSIM FAIL' $(XSIM_BUILD)/$1.log | head -n 60 || true; \
   if [ $$status -ne 0 ] || [ "$$(grep -E '^XSIM (PASS|FAIL)$$' $(XSIM_BUILD)/$1.log | tail -n 1)" != "XSIM PASS" ]; then \
     echo "$1 unknown-state run failed (exit $$status), log in $(XSIM_BUILD)/$1.log"; exit 1; fi
