@@ -12,9 +12,10 @@ instances of the hardened lane ``dpd_lane``, the learning path, an AHB-Lite
 slave and ten 256x64 SRAMs. Its function is defined in the engine
 specification, and its ports and registers in the interface description.
 
-The figures below come from the views of run handoff_1 (runs/handoff_1.rst),
-made at commit 66daae1 from the final layouts as they stood at commit
-f69f7fc, unless another run is named.
+The figures below come from the views of run handoff_2 (runs/handoff_2.rst),
+made at commit f9d784f from the final layouts of release 1.0, unless another
+run is named. The release run rebuilt the same layouts from a clean checkout
+(runs/release_1.rst).
 
 2. Outline
 ==========
@@ -107,10 +108,10 @@ it. The insertion at a clock slew of 0 ps is given below.
 =========  ======  ================  ================
 Clock      Corner  Shortest (ps)     Longest (ps)
 =========  ======  ================  ================
-clk_lane   SS      140.7             575.6
-clk_lane   FF      77.6              310.3
-hclk       SS      98.2              107.3
-hclk       FF      58.0              64.6
+clk_lane   SS      473.7             538.0
+clk_lane   FF      248.9             307.5
+hclk       SS      95.4              103.4
+hclk       FF      56.8              61.4
 =========  ======  ================  ================
 
 3.3 Divider phase
@@ -202,9 +203,9 @@ The straps that cross the keep-out are cut short of it. The static drop inside
 the block is at most 3% of the supply on each rail, measured from the M9
 straps, of which 2% is the top level's and 1% the lanes'. The chip's own drop
 up to the straps is not part of this share. The analysis counts 2.5 mW for
-each SRAM. The sign-off runs of both levels (runs/lane_signoff_1.rst at
-1ed31f3, runs/top_signoff_2.rst at 52a9930) gave 0.61% on VDD and 0.51% on
-VSS for the two levels together.
+each SRAM. The sign-off runs of both levels in the release run
+(runs/release_1.rst) gave 0.52% on VDD and 0.52% on VSS for the two levels
+together.
 
 7. Registers
 ============
@@ -283,9 +284,9 @@ every port is registered.
 The Liberty views include the 5% derates of the block's constraints in their
 setup and hold arcs but not in their clock-to-output arcs. The chip must
 therefore time the views with the same derates on cell delays. Timed so, the
-top's view agrees with its netlist within 1.0 ps on every port path compared.
-Without them, the latest arrival at an output comes out up to 40.6 ps early
-and the earliest up to 39.0 ps late at SS (runs/handoff_1.rst, section 4).
+top's view agrees with its netlist within 0.5 ps on every port path compared.
+Without them, the latest arrival at an output comes out up to 41.9 ps early
+and the earliest up to 39.0 ps late at SS (runs/handoff_2.rst, section 3).
 
 Because the exceptions given with -to are left out of the timing model,
 ``hresetn`` has setup and hold arcs to clk_lane as well as to hclk, and

@@ -687,6 +687,7 @@ Lane    a3e7d68                     16.9 / 12.4 in the ECO, setup       13.3 (sh
                                     30.0 in the finish stage
 Top     65cc138                     17.5 / 0.0 in the ECO               2.2 (function FF) / 0.0             runs/top_eco_1.rst, runs/top_signoff_1.rst
 Top     efffdec                     11.2 / 17.2 in the ECO              15.3 (function FF) / 15.7           runs/top_signoff_3.rst
+Top     f9d784f, release 1.0        11.3 / 15.6 in the ECO              14.6 (function FF) / 18.0           runs/release_1.rst
 ======  ==========================  ==================================  ==================================  ==============================================
 
 Hold in the lane read 5.8 ps and then 3.6 ps worse in sign-off than in the
