@@ -270,3 +270,13 @@ the kit's typical-only SRAM view and are estimates.
      - n/a
      - n/a
      - handoff_2.rst
+   * - release 1.0, clean checkout
+     - f9d784f
+     - GDS, whole sign-off of both levels (PASS), own reports and simulations
+     - +40.1 lane, +18.0 top
+     - 0
+     - +13.3 lane, +14.6 top
+     - 0
+     - 0 beyond stock
+     - 3,510 / 6,278 cells, 22,966 / 43,334 placed
+     - release_1.rst

@@ -10,86 +10,102 @@ path, an AHB-Lite slave and ten 256x64 SRAMs.
 
 ![Routed top level: four lanes on the west, capture SRAM pairs, Gram and history SRAMs, keep-out at the south-east corner](doc/images/dpd_top_route.png)
 
-**Sign-off status.** The sign-off command gave SIGNOFF PASS at both levels
-from a clean checkout: `dpd_lane` at commit 1ed31f3 and `dpd_top` at commit
-52a9930 (runs/lane_signoff_1.rst, runs/top_signoff_2.rst). The design is not
-signed off as a whole, because items of the project's own reports, listed in
-`signoff/pending`, are still open.
+**Release 1.0, commit f9d784f.** The release run (`make -k signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at commit f9d784f, layout
+stages at 4 threads and synthesis at 8, runs/release_1.rst) gave SIGNOFF PASS
+for `dpd_lane` and for `dpd_top`, and the project's own reports, the scan
+shift simulations and the four-state simulations of the RTL and the
+synthesized netlists passed. The four-state simulation of the final netlists
+was stopped by its 900 s time limit in that run and passed when the same
+target was run again in the same build (8.5 minutes). Its limit is now
+2,700 s (commit 30e1a5f). `signoff/pending` is empty. The design is signed
+off at commit f9d784f with that repeated simulation, not by one run alone.
 
 ## Targets and measured results
 
-Each figure names the run and commit that produced it (records in `runs/`).
-Timing is at SS with 5% OCV, hold also at FF. Figures that involve an SRAM
-rest on the kit's typical-only SRAM view and are estimates.
+Every figure below comes from the release run at commit f9d784f unless
+another run is named (records in `runs/`). Timing is at SS with 5% OCV, hold
+also at FF. Figures that involve an SRAM rest on the kit's typical-only SRAM
+view and are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput per lane | 1.10592 GS/s | 1.10595 (bench_tx_gsps) | sign-off bench, 52a9930 |
-| Latency, port to port | 16 clk_lane cycles | 16 | same run |
-| Latency spread over lanes | 0 | 0 | same run |
-| Setup, lane / top | met | +36.1 ps / 0.0 ps | whole sign-off, 1ed31f3 / 52a9930 |
-| Hold, lane / top | met | +4.4 ps / +2.2 ps | same runs |
-| Flat timing across levels, func | met at SS and FF | setup 0.0 ps, hold +23.9 ps (SS) and +9.3 ps (FF) | own report, 52a9930 |
-| Flat timing across levels, shift | met at SS and FF | setup +766 ps; hold +26.9 ps at SS, -3.9 ps at FF on sample inputs into the lanes (pending) | own report, 52a9930 (script at 157bb75) |
-| Crossing spread, every lane instance | 50 ps | 11.5 ps SS, 7.1 ps FF in the lanes; 54.4 ps SS at the top's Gram SRAM (pending) | own report, 52a9930 |
-| Skew per domain across levels | 100 ps | 47.9 / 67.1 / 28.0 / 2.9 ps (clk_lane, clk_div2, clk_div4, hclk, SS) | own report, 52a9930 |
-| Insertion delay | 595 ps clk_lane, 714 ps divided | 606.9 ps clk_lane, 619.0 ps at a clk_div2 SRAM pin (pending) | own report, 52a9930 |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | VDD 0.61%, VSS 0.51% (lane + top) | own report of the sign-off runs above |
-| SLVT share | 32% of cells | 11.7% lane, 4.2% top | own report, 52a9930 |
-| DRC, LVS | clean | clean at both levels | sign-off runs above |
-| Placed cells, total | about 115,000 | 146,306 (4 x 22,579 + 55,990) | sign-off runs above |
-| Utilization, plan's definition | 58% lane, 52% top at start | 58.1% / 52.5% at the floorplan (1e9258a); 60.7% / 59.1% routed (pending) | own report, 52a9930 |
-| Scan shift through every chain | all chains | 32 of 32 at the top (24 through the lanes), 6 of 6 in the lane | final netlists, 52a9930 (cell models at 3517fea) |
-| Coverage, lines / branches | 90% | 98.2% / 96.6% (top bench) | top sign-off, 52a9930 |
-| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 18 (top), 29 / 16 (lane) | sign-off runs above |
+| Throughput per lane | 1.10592 GS/s | 1.10595 GS/s | sign-off bench |
+| Latency, port to port | 16 clk_lane cycles | 16 | sign-off bench |
+| Latency spread over lanes | 0 | 0 | sign-off bench |
+| Setup, lane / top | met | +40.1 ps / +18.0 ps | whole sign-off |
+| Hold, lane / top | met | +13.3 ps / +14.6 ps | whole sign-off |
+| Flat timing across levels, func | met at SS and FF | setup +34.1 ps (SS), hold +32.2 ps (SS) and +13.9 ps (FF) | own report |
+| Flat timing across levels, shift | met at SS and FF | setup +822.2 ps (SS), hold +40.7 ps (SS) and +15.6 ps (FF) | own report |
+| Crossing spread, every lane instance and the top | 50 ps at SS and FF | 9.9 ps SS and 7.0 ps FF in the worst lane instance, 34.4 ps SS and 27.3 ps FF at the top | own report |
+| Skew per domain across levels | 100 ps | 27.0 / 23.2 / 29.5 / 2.5 ps at SS, 39.3 / 42.5 / 29.8 / 1.6 ps at FF (clk_lane, clk_div2, clk_div4, hclk) | own report |
+| Insertion delay | 595 ps clk_lane and crossing sinks, 714 ps other divided sinks | 583.3 ps clk_lane; 558.7 ps clk_div2 and 580.4 ps clk_div4 at crossing or boundary sinks; 562.7 / 578.5 ps at the others | own report |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | VDD 0.52%, VSS 0.52% (lane + top) | own report of both sign-off runs |
+| SLVT share | 32% of cells | 15.2% lane, 5.0% top | own report |
+| DRC, LVS | clean | clean at both levels; the top's deck ran on 103 of 512 windows | whole sign-off |
+| Die area, lane / top | 5,943.98 / 50,409.48 um2 | 5,943.97 / 50,409.48 um2 | whole sign-off |
+| Placed cells, total | about 115,000 | 135,198 (4 x 22,966 + 43,334) | whole sign-off |
+| Utilization, plan's definition | 58% lane, 52% top at the start of layout | 58.1% / 52.5% at the start; 61.2% / 54.8% routed | own report |
+| Scan shift through every chain | all chains | 6 of 6 chains in the lane, 32 of 32 at the top (24 through the lanes) | own simulation |
+| Four-state simulation | no control output unknown after reset | pass on RTL and synthesized netlists; on the final netlists when repeated (see above) | own simulation |
+| Coverage, lines / branches | 90% | 98.2% / 96.6% (top bench), 97.3% / 95.7% (lane) | whole sign-off |
+| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 18 (top), 29 / 16 (lane) | whole sign-off |
 
 The review findings R1 to R15 and the cases S1 to S3 (doc/design_review.rst)
-each name the run that covers them. Those runs pass at the commits above,
-except that finding R8 is met in every lane instance but not at the top's
-Gram SRAM clock pin (`signoff/pending`).
+each name the run that covers them, and those runs pass at this commit.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2fd6281. Later RTL changes need a reason from a
-report, a review or a failing test. The die outline that the planned
-utilization gives is:
+report, a review or a failing test; none was made. The die outline at the
+freeze is a goal of the specification's limits (`die_area_um2`), listed below.
 
 | Level | Width | Height | Area |
 |---|---|---|---|
 | dpd_top | 317.52 um | 158.76 um | 50,409.48 um2 |
 | dpd_lane | 169.344 um | 35.100 um | 5,943.97 um2 |
 
-These can join the specification's limits as goals (`die_width_um`,
-`die_height_um`, `die_area_um2`).
-
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/specification.rst`, `doc/interface.rst`), plan
-  (`doc/plan.rst`), integration notes, the design review table
+- Specification (`doc/specification.rst`, `doc/interface.rst`), plan as
+  built (`doc/plan.rst`, with the repair margins derived from the runs),
+  integration notes (`doc/integration.rst`), the design review table
   (`doc/design_review.rst`), verification (`doc/verification.rst`) and the
   layout reports (`doc/reports.rst`).
 - Bit-exact reference model with its self-test (`model/`), RTL of every unit
   at full size, unit testbenches, and the self-checking top-level testbench
   with twelve runs.
 - Constraints for `func` and `shift` at both levels, synthesis, floorplan,
-  scan (32 chains), clock trees, routing, GDS and hand-off views of both
-  levels, and the whole sign-off run of each level.
+  scan (32 chains), clock trees, routing, ECO and GDS of both levels, and the
+  whole sign-off of each level in the release run.
+- Closure of the layout: the top places without the placer's own buffers
+  (9,700 fewer cells, runs/top_place_2.rst), its clock trees meet insertion
+  and crossing spread at every register and SRAM (runs/top_cts_2.rst), and
+  the flow repairs to stated margins, which sign-off reads within 4.1 ps
+  (runs/top_signoff_3.rst).
+- Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
+  TT and FF, netlist, SPEF and resolved SDC of each mode, read back by
+  `make handoff-check` and timed against the netlist by
+  `make handoff-timing` (runs/handoff_2.rst).
 - CI (`make ci`): lock, design, bench, mutants and coverage at both levels,
   the flow through placement, equivalence, early sign-off, floorplan checks
-  and unit tests (green on clean checkouts at 88e50b9 in 27 minutes and at
-  66affa9 in 18 minutes).
+  and unit tests (CI_PLACEHOLDER).
 
-Open (each with its reason in `signoff/pending` or below):
+Open and known limits:
 
-- The project's own reports that fail, listed in `signoff/pending`.
-- The total of placed cells is 27% over the planned 115,000. The top's own
-  logic is about twice its estimate (runs/first_synthesis.rst), and its layout
-  added about 2,700 hold buffers and a 700-buffer scan-enable tree.
-- The top's worst setup slack is exactly zero and its hold slack 2.2 ps, so
-  the margin between the flow's extraction and the sign-off's is nil.
-- Items of the plan found inconsistent are listed in `doc/plan.rst`.
+- The total of placed cells is 18% over the planned 115,000. The
+  top's own logic is about twice its estimate (runs/first_synthesis.rst);
+  its layout adds about 5,500 cells, of which 1,556 hold buffers
+  (runs/reports/cells.txt).
+- The DRC deck of the sign-off command runs on a sample of the top's windows
+  (103 of 512), as the command draws them.
+- SRAM timing rests on the kit's typical-only view, so every figure that
+  involves an SRAM is an estimate.
+- The hand-off Liberty views carry the 5% derates in their checks but not in
+  their clock-to-output arcs, so a chip must time them with the derates
+  (doc/integration.rst).
 
 ## How to run
 
@@ -97,11 +113,12 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. `make signoff` rebuilds every level from a clean checkout to GDS, runs
 the sign-off command on each level and then the project's own reports, the
 scan shift simulation and the four-state simulation (`make -k signoff
-SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
+SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the
+hand-off views into `build/handoff`.
 
 Other targets: `make synth-lane synth-top`, `make backend-lane backend-top`,
 `make bench` (all testbench runs in Verilator), `make test-model`,
-`make reports`.
+`make reports`, `make handoff-check handoff-timing`.
 
 ## Required tools
 
@@ -122,7 +139,7 @@ Other targets: `make synth-lane synth-top`, `make backend-lane backend-top`,
 | `tests/` | unit, scan and four-state testbenches, test cases (`tests/cases/`) |
 | `model/` | bit-exact reference model and its tests |
 | `flow/` | constraints and layout scripts |
-| `scripts/` | layout checks and the project's own reports |
+| `scripts/` | layout checks, hand-off checks and the project's own reports |
 | `tools/` | tool-specific make includes and scripts |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items, design descriptions |
 | `doc/` | specification, plan, interface, integration notes, review, verification, reports |
