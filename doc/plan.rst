@@ -40,19 +40,19 @@ buffers left out.
 Level           Instances  Estimate  Synthesized        Placed at sign-off  Ceiling
                                      (logic cells)
 ==============  =========  ========  =================  ==================  ============
-dpd_lane        4          24,000    20,923 (20,915)    22,579              48,000 each
-dpd_top (own)   1          19,000    37,525 (37,493)    55,990              38,000
-Engine                     115,000   121,217            146,306
+dpd_lane        4          24,000    20,923 (20,915)    22,966              48,000 each
+dpd_top (own)   1          19,000    37,525 (37,493)    43,334              38,000
+Engine                     115,000   121,217            135,198
 ==============  =========  ========  =================  ==================  ============
 
 The synthesized counts come from runs/first_synthesis.rst (RTL of commit
-0a976a1), the placed counts from the sign-off runs of the lane at 1ed31f3
-(runs/lane_signoff_1.rst) and of the top at 52a9930 (runs/top_signoff_2.rst).
-The top's own logic is about twice its estimate, mostly in the solver and the
-correlator. Placement of that netlist held about 11,700 buffers that the
-placer had added unasked, which it no longer adds (section 3.2). The top of
-the layouts of commit a3e7d68 ends with 45,495 cells, 3,674 of them hold
-buffers (runs/reports/cells.txt).
+0a976a1), and the placed counts from the release sign-off at commit f9d784f
+(runs/release_1.rst). The synthesis of the release gave 20,923 cells in the
+lane and 37,825 at the top. The top's own logic is about twice its estimate,
+mostly in the solver and the correlator. The top signed off at 52a9930 held
+55,990 cells, about 11,700 of them buffers that the placer had added unasked,
+which it no longer adds (section 3.2). Of the release top's 43,334 cells,
+1,556 are hold buffers (runs/reports/cells.txt, f9d784f).
 
 2.2 Branch count
 ----------------
@@ -114,7 +114,7 @@ Lane core               168.48 x 34.02 um, 126 rows    ``flow/lib/plan.tcl``
 Channels                4.644 um                       runs/placement_trial.rst (1e9258a)
 Top die                 317.52 x 158.76 um             runs/placement_trial.rst (1e9258a)
 Top core                313.20 x 154.44 um             ``flow/lib/plan.tcl``
-Free core at the top    24,276 um2                     runs/reports/utilization.txt (a3e7d68)
+Free core at the top    24,276 um2                     runs/reports/utilization.txt (f9d784f)
 ======================  =============================  ==========================================
 
 The free core is the core of 48,371 um2 less 23,776 um2 of lanes and the 318
@@ -125,16 +125,16 @@ utilization of both levels is given below.
 Level     Specification, at start   Start of layout   Routed
 ========  ========================  ================  ================
 dpd_lane  58%, within 6 points      58.1%             61.2%
-dpd_top   52%, within 6 points      52.5%             55.4%
+dpd_top   52%, within 6 points      52.5%             54.8%
 ========  ========================  ================  ================
 
-The figures are from runs/reports/utilization.txt, on the layouts of commit
-a3e7d68. At the start the lane holds 3,329.1 um2 of cells in 5,731.7 um2 of
-core, and the top holds 5,726 um2 of cells and 7,022 um2 of SRAM in the free
-24,276 um2. The routed layouts are 3.1 points higher in the lane and 2.9
-points higher at the top. The sign-off command prints a utilization by another
-definition (79.1% at the top, runs/top_signoff_2.rst), which is not this
-figure.
+The figures are from runs/reports/utilization.txt, on the release layouts of
+commit f9d784f. At the start the lane holds 3,329.1 um2 of cells in 5,731.7
+um2 of core, and the top holds 5,726 um2 of cells and 7,022 um2 of SRAM in the
+free 24,276 um2. Routed, the lane holds 3,510.0 um2 and the top 6,278 um2 of
+cells, 3.1 points higher in the lane and 2.3 points higher at the top. The
+sign-off command prints a utilization by another definition (79.1% at the top
+at 52a9930, runs/top_signoff_2.rst), which is not this figure.
 
 3.2 Placement
 -------------
@@ -214,7 +214,7 @@ Off, lane channel rows cut (built)   44,935    2,539     246,764    +158.4      
 
 Regions that placed the correlator and solver by their data flow were tried
 and not adopted, because they lengthened the wires and cost slack. On the
-layouts of a3e7d68, placement added 1,188 cells to the 37,840 of the
+release layouts of f9d784f, placement added 1,188 cells to the 37,840 of the
 floorplan, 981 of them design-repair buffers (runs/reports/cells.txt).
 
 3.3 Pins
@@ -470,15 +470,15 @@ the clk_div2 target less 20 ps. The lead spares hold buffers on the SRAM
 inputs, whose hold time in the typical view is 50 ps (an estimate), and gives
 the read data the same time.
 
-hclk keeps its short tree in function mode (109.1 ps at SS,
-runs/top_signoff_2.rst, 52a9930). In scan shift every tree carries scan_clk,
-and the paths from the hclk registers into the engine are timed as paths of
-one clock. The delay that brings the hclk registers level with the engine
-therefore sits on the scan_clk input of the hclk mux alone. A probe clock on
-scan_clk measures that input, and the hclk tree's delay is added to it. hclk
-aims 25 ps after clk_div2 in shift, since the fast corner brings the run of
-stages in sooner than the tree and most shift paths between the two run from
-hclk into the engine.
+hclk keeps its short tree in function mode (112.3 to 114.8 ps at its
+registers at SS, runs/reports/clock_skew.txt, f9d784f). In scan shift every
+tree carries scan_clk, and the paths from the hclk registers into the engine
+are timed as paths of one clock. The delay that brings the hclk registers
+level with the engine therefore sits on the scan_clk input of the hclk mux
+alone. A probe clock on scan_clk measures that input, and the hclk tree's
+delay is added to it. hclk aims 25 ps after clk_div2 in shift, since the
+fast corner brings the run of stages in sooner than the tree and most shift
+paths between the two run from hclk into the engine.
 
 The chains are stitched before the trees are built, with a lockup latch
 wherever a chain passes from one tree to another. Once the trees stand, each
@@ -560,31 +560,34 @@ Margin                                                 10
 Limit                                                  50
 =====================================================  ======
 
-The figures last recorded from the clock arrivals of both levels, timed flat,
-are given below. Insertion and skew were recorded on the layouts of 52a9930,
-before the phase leaf, the SRAM feeds and the enable register's lead of
-section 4.5, which answer their two misses. The crossing spread was recorded
-on the layouts of a3e7d68. Figures at an SRAM clock pin rest on the SRAM's
-typical-only view and are estimates.
+The figures measured on the clock arrivals of both levels, timed flat, in the
+release run at commit f9d784f (runs/release_1.rst) are given below. Figures at
+an SRAM clock pin rest on the SRAM's typical-only view and are estimates.
 
 =================================  ========  ==========================================  ===================================
 Figure                             Limit     Measured                                    Report, layouts
 =================================  ========  ==========================================  ===================================
-Insertion, clk_lane                595 ps    606.9 ps at the divider counter             clock_insertion.txt, 52a9930
-Insertion, clk_div2 on crossings   595 ps    619.0 ps at the Gram SRAM (estimate)        clock_insertion.txt, 52a9930
-Insertion, clk_div2 elsewhere      714 ps    622.2 ps at a capture SRAM (estimate)       clock_insertion.txt, 52a9930
-Insertion, clk_div4 on crossings   595 ps    586.8 ps at the history SRAM (estimate)     clock_insertion.txt, 52a9930
-Skew, clk_lane / clk_div2          100 ps    47.9 / 67.1 ps                              clock_skew.txt, 52a9930
-Skew, clk_div4 / hclk              100 ps    28.0 / 2.9 ps                               clock_skew.txt, 52a9930
-Crossing spread, lanes, SS / FF    50 ps     8.3 / 6.4 ps                                crossing_spread.txt, a3e7d68
-Crossing spread, top, SS / FF      50 ps     33.8 / 27.7 ps (FF at the Gram SRAM,        crossing_spread.txt, a3e7d68
+Insertion, clk_lane                595 ps    583.3 ps at a clk_lane reset synchroniser   clock_insertion.txt, f9d784f
+Insertion, clk_div2 on crossings   595 ps    558.7 ps at a lane tap register             clock_insertion.txt, f9d784f
+Insertion, clk_div2 elsewhere      714 ps    562.7 ps at a capture SRAM (estimate)       clock_insertion.txt, f9d784f
+Insertion, clk_div4 on crossings   595 ps    580.4 ps at a solver register               clock_insertion.txt, f9d784f
+Insertion, clk_div4 elsewhere      714 ps    578.5 ps at the solver's divider            clock_insertion.txt, f9d784f
+Skew, clk_lane / clk_div2          100 ps    27.0 / 23.2 ps                              clock_skew.txt, f9d784f
+Skew, clk_div4 / hclk              100 ps    29.5 / 2.5 ps                               clock_skew.txt, f9d784f
+Crossing spread, lanes, SS / FF    50 ps     9.9 / 7.0 ps                                crossing_spread.txt, f9d784f
+Crossing spread, top, SS / FF      50 ps     34.4 / 27.3 ps (FF at the Gram SRAM,        crossing_spread.txt, f9d784f
                                              estimate)
 =================================  ========  ==========================================  ===================================
 
-At 52a9930 the latest clk_lane register sat 56.9 ps past the target, outside
-the 40 ps window. The top's sign-off read mean arrivals of 540.1, 533.5 and
-521.1 ps on clk_lane, clk_div2 and clk_div4 (runs/top_signoff_2.rst). None of
-the 14,826 crossing pairs at a3e7d68 is over 50 ps.
+Every register of clk_lane, clk_div2 and clk_div4 lies inside the 510 to 590
+ps window at SS, the latest clk_lane register 33.3 ps past the target. None of
+the 14,826 crossing pairs is over 50 ps. At 52a9930, before the phase leaf, the
+SRAM feeds and the enable register's lead of section 4.5, the latest clk_lane
+register sat 56.9 ps past the target, and the divider counter (606.9 ps) and
+the Gram SRAM (619.0 ps) broke the insertion limit
+(runs/reports/clock_insertion.txt at that commit). The top's sign-off there
+read mean arrivals of 540.1, 533.5 and 521.1 ps on clk_lane, clk_div2 and
+clk_div4 (runs/top_signoff_2.rst).
 
 5.3 Latency
 -----------
@@ -594,7 +597,7 @@ lane. The lane's stages add up to 1 + 2 + 8 + 2 + 2 + 1 = 16 as the
 specification lists them. The top adds buffers only, so the latency is equal
 in all lanes by construction and no stage is left to spare for the top. The
 sign-off bench measured 16 cycles with no spread over the lanes at both levels
-(runs/signoff.csv, 1ed31f3 and 52a9930).
+(runs/release_1.rst, f9d784f).
 
 One square-root stage was synthesized at SS before the pipeline was frozen,
 with the lane's uncertainty and derate. It met at 600 ps with RVT cells alone,
@@ -612,15 +615,15 @@ M9 straps to the lanes' M5 pins and to its own cells, and 1% inside a lane,
 from its M5 pins to its cells. The top's analysis counts the specification's
 2.5 mW for each SRAM, 25 mW for the ten. The SRAM has a typical view only, so
 the part of the top's drop that the SRAMs draw is an estimate. The drops
-measured by the sign-off runs of the lane at 1ed31f3 and the top at 52a9930
-are given below (runs/reports/ir_drop.txt).
+measured by the release sign-off of both levels at f9d784f are given below
+(runs/reports/ir_drop.txt).
 
 =========  ======  =============  =============
 Level      Share   VDD            VSS
 =========  ======  =============  =============
-dpd_lane   1%      0.29%          0.23%
+dpd_lane   1%      0.20%          0.23%
 dpd_top    2%      0.32%          0.29%
-Sum        3%      0.61%          0.51%
+Sum        3%      0.52%          0.52%
 =========  ======  =============  =============
 
 The top's worst drop lies at lane 0's supply pins, and the lane's at its east
@@ -639,8 +642,8 @@ the choice of synthesis and repair. The measured shares are given below
 =========  ========  ========  =============  ========================
 Level      Cells     SLVT      Share (limit)  Layouts
 =========  ========  ========  =============  ========================
-dpd_lane   22,579    2,642     11.7% (32%)    1ed31f3
-dpd_top    55,990    2,379     4.2% (32%)     52a9930
+dpd_lane   22,966    3,485     15.2% (32%)    f9d784f
+dpd_top    43,334    2,177     5.0% (32%)     f9d784f
 =========  ========  ========  =============  ========================
 
 5.6 Repair margins
@@ -805,8 +808,8 @@ layout brought up, are listed below with how the design answers them.
 | tap cross between clk_lane and     | at both levels, three gates of one cell at one |
 | clk_div2 at each lane boundary,    | root, H-tree branches of equal length, and a   |
 | and the divided tree carries the   | crossing spread of 20 + 20 + 10 ps. Measured   |
-| divider's delay to four instances, | at most 8.3 ps at SS and 6.4 ps at FF in every |
-| so hold at FF and setup at SS pull | lane instance on the layouts of a3e7d68        |
+| divider's delay to four instances, | at most 9.9 ps at SS and 7.0 ps at FF in every |
+| so hold at FF and setup at SS pull | lane instance on the layouts of f9d784f        |
 | apart.                             | (runs/reports/crossing_spread.txt).            |
 +------------------------------------+------------------------------------------------+
 | The keep-out sits where the        | Capture SRAMs in two rows of facing pairs west |
