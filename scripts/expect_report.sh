@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# expect_report.sh : a report on a bad case must name each failure
+# expect_report.sh : a bad case's report names each failure
 # ----------------------------------------------------------------------------
 report=$1
 shift

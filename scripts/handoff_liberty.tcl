@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff_liberty.tcl : a block's Liberty at every corner as the timer reads it
+# handoff_liberty.tcl : a block's Liberty as the timer reads it
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/handoff_timer.tcl

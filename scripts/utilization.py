@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# utilization.py : each level's utilization against the floorplan plan
+# utilization.py : each level's utilization against its floorplan target
 # ----------------------------------------------------------------------------
 import argparse
 import re

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cells_small.def : a register, its logic, a scan enable buffer and a tap
+# cells_small.def : register, logic, scan enable buffer and tap
 # ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flat_small.sdc : a clock too fast for the path into the lane
+# flat_small.sdc : clock too fast for the path into the lane
 # ----------------------------------------------------------------------------
 
 # A 50 ps period is shorter than the four buffers in front of the lane, so
