@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_handoff.py : hand-off views read back by the tools that use them
+# check_handoff.py : hand-off views read back by their tools
 # ----------------------------------------------------------------------------
 import argparse
 import concurrent.futures
@@ -10,14 +10,14 @@ import subprocess
 
 from report_files import Report, Unreadable, conclude
 
-SCRIPTS = os.path.dirname(os.path.abspath(__file__))
-SESSION_SECONDS = 1800
+SCRIPTS            = os.path.dirname(os.path.abspath(__file__))
+SESSION_SECONDS    = 1800
 SLACK_TOLERANCE_PS = 0.05
 
 # ============================================================================
 # What each level must show
 # ============================================================================
-# Pin sides and layers of the plan, the first matching rule wins.
+# Pin sides and layers of each level, the first matching rule wins.
 TOP_SAMPLE_INPUTS = r"tx_in\d_iq\[\d+\]|tx_in_frame|tx_in_sync"
 LEVELS = {
     "dpd_top": {

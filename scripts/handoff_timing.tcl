@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff_timing.tcl : port timing of the top's netlist or of its view
+# handoff_timing.tcl : port timing of the top's netlist or view
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/handoff_timer.tcl
@@ -82,8 +82,8 @@ if {$side in {netlist derated}} {
 set_propagated_clock [all_clocks]
 set_load 10 [all_outputs]
 
-set inputs  [get_ports {tx_in* obs_*}]
-set outputs [get_ports {tx_out* fbsw_*}]
+set inputs      [get_ports {tx_in* obs_*}]
+set outputs     [get_ports {tx_out* fbsw_*}]
 set bus_inputs  [get_ports ahb_* -filter {direction == input}]
 set bus_outputs [get_ports ahb_* -filter {direction == output}]
 foreach value {-max -min} {
