@@ -135,7 +135,7 @@ proc release_gate_tests {port} {
 }
 
 # ============================================================================
-# Helpers
+# Shared procedures
 # ============================================================================
 proc picoseconds {seconds} {
   return [expr {$seconds * 1e12}]

@@ -2,15 +2,6 @@
 # ----------------------------------------------------------------------------
 # netlist_edits.py : deliberate test inputs for the netlist simulations
 # ----------------------------------------------------------------------------
-# This script writes deliberate test inputs for the scan shift and
-# unknown-value checks, never a netlist for the layout:
-#   stitch   joins the flops of a placed, unstitched netlist into chains in
-#            the order of the file, a stand-in with a known good structure;
-#   cut      ties the SI pin of the middle flop of one chain low, so the
-#            chain is broken at that link;
-#   unreset  ties the clk_lane reset pin of one lane instance high, so that
-#            lane never leaves its unknown start state.
-# The checks must fail on the last two as below.
 # expect FAIL chain 2
 # expect FAIL tx_out2_iq
 import argparse
