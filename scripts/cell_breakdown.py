@@ -31,11 +31,11 @@ NOTES = {
 
 # Taps, row ends and fill may be missing from the netlist. A buffer of these
 # kinds on the scan enable tree counts as scan.
-PHYSICAL_KINDS = {"tap", "fill"}
+PHYSICAL_KINDS    = {"tap", "fill"}
 SCAN_ENABLE_KINDS = {"placement", "repair", "logic"}
 
-NO_UNIT = "(physical)"
-PORTS = "(ports)"
+NO_UNIT   = "(physical)"
+PORTS     = "(ports)"
 UNREACHED = "(unreached)"
 
 

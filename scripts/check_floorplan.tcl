@@ -20,9 +20,9 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
-set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
-set die   [$block getDieArea]
+set block   [ord::get_db_block]
+set tech    [[ord::get_db] getTech]
+set die     [$block getDieArea]
 set results {}
 
 proc result {status name detail} {

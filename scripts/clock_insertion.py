@@ -8,7 +8,7 @@ from report_files import Report, Unreadable, conclude, corner_arguments, corners
 
 TIGHT_PS = 595.0
 LOOSE_PS = 714.0
-DIVIDED = ["clk_div2", "clk_div4"]
+DIVIDED  = ["clk_div2", "clk_div4"]
 
 
 # clk_lane and every divided-clock register on a crossing or a lane

@@ -7,7 +7,7 @@ import argparse
 from report_files import Report, Unreadable, conclude, corner_arguments, corners, read_arrivals
 
 LIMIT_PS = 100.0
-CLOCKS = ["clk_lane", "clk_div2", "clk_div4", "hclk"]
+CLOCKS   = ["clk_lane", "clk_div2", "clk_div4", "hclk"]
 
 
 def judge(report, arguments):

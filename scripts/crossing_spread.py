@@ -7,7 +7,7 @@ import os
 
 from report_files import Report, Unreadable, conclude, corner_arguments, corners, read_arrivals
 
-LIMIT_PS = 50.0
+LIMIT_PS     = 50.0
 PAIR_COLUMNS = ["spread_ps", "corner", "instance", "launch_clock", "launch", "launch_ps",
                 "capture_clock", "capture", "capture_ps", "where"]
 

@@ -10,7 +10,7 @@ import re
 from report_files import Report, Unreadable, conclude
 
 LIMIT_PCT = 3.0
-RAILS = ["VDD", "VSS"]
+RAILS     = ["VDD", "VSS"]
 
 
 # The sign-off report holds one item drop/NET for each rail, whose text

@@ -57,7 +57,7 @@ def conclude(report, judge, *arguments):
 # Clock arrivals
 # ============================================================================
 REGISTER_FIELDS = ["clock", "level", "register", "early_ps", "late_ps", "role"]
-PAIR_FIELDS = ["launch_clock", "launch", "capture_clock", "capture"]
+PAIR_FIELDS     = ["launch_clock", "launch", "capture_clock", "capture"]
 
 
 def read_table(path, fields):

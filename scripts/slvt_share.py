@@ -9,7 +9,7 @@ from layout_files import Def, cell_kind, read_macros, vt_of
 from report_files import Report, Unreadable, conclude
 
 LIMIT_PCT = 32.0
-NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+NAMES     = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
 # Cells are the level's own standard cells: no tap, fill, decap, SRAM or lane.
