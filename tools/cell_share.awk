@@ -1,12 +1,11 @@
 # ----------------------------------------------------------------------------
 # cell_share.awk : cell totals and threshold shares from a count
 # ----------------------------------------------------------------------------
-# Input is the flat cell usage report of synthesis: count, area,
-# cell. Buffers and tie cells are left out of the logic count.
 
 NF == 3 && $1 ~ /^[0-9]+$/ && $3 ~ /_ASAP7_75t_/ {
   cells += $1
   area  += $2
+  # Buffers and tie cells are left out of the logic count.
   if ($3 ~ /^(BUF|TIE)/) buffers += $1
   if ($3 ~ /^(DFF|SDF|DHL|DLL)/) registers += $1
   flavour = $3

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
 # drop_ports.awk : copy a netlist with some outputs turned into wires
 # ----------------------------------------------------------------------------
-# The ports are named in the variable 'ports', apart by blanks. Only the
-# first module's header and declarations change.
 
+# Ports to drop, apart by blanks
 BEGIN {
   count = split(ports, names, " ")
   for (i = 1; i <= count; i++) drop[names[i]] = 1
   done = count == 0
 }
 
+# Only the first module's header and declarations change.
 !done && header == "" && /^[ \t]*module[ \t]/ { collecting = 1 }
 
 !done && collecting {
