@@ -18,8 +18,11 @@ shift simulations and the four-state simulations of the RTL and the
 synthesized netlists passed. The four-state simulation of the final netlists
 was stopped by its 900 s time limit in that run and passed when the same
 target was run again in the same build (8.5 minutes). Its limit is now
-2,700 s (commit 30e1a5f). `signoff/pending` is empty. The design is signed
-off at commit f9d784f with that repeated simulation, not by one run alone.
+2,700 s (commit 30e1a5f). Both levels are signed off by the sign-off
+command, and every own report passed. The four-state simulation of the final
+netlists stays listed in `signoff/pending` until one clean run passes it
+within the run, so the design as a whole is not yet signed off by a single
+run.
 
 ## Targets and measured results
 
@@ -94,6 +97,9 @@ Closed:
   and unit tests (CI_PLACEHOLDER).
 
 Open and known limits:
+
+- The four-state simulation of the final netlists timed out in the release
+  run and passed on a repeat (`signoff/pending`, runs/release_1.rst).
 
 - The total of placed cells is 18% over the planned 115,000. The
   top's own logic is about twice its estimate (runs/first_synthesis.rst);
