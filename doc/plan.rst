@@ -381,16 +381,16 @@ the mean arrival at SS reaches 250 ps, adds buffers at the clk_div2 root until
 it matches clk_lane, and sizes the last clk_div2 buffer for the best match at
 SS and FF together. Because trees and buffers are of one flavour, the match
 holds at both corners. The mean arrivals of the routed lane are given below
-(runs/lane_signoff_1.rst, 1ed31f3).
+(runs/release_2.rst, 9bdd06d).
 
 =====================  ============  ============
 Clock                  SS            FF
 =====================  ============  ============
-clk_lane               234.4 ps      147.0 ps
-clk_div2               236.8 ps      151.2 ps
+clk_lane               236.6 ps      148.3 ps
+clk_div2               236.7 ps      151.2 ps
 =====================  ============  ============
 
-The same sign-off run measured a clock skew of 12.9 ps inside the lane.
+The same sign-off run measured a clock skew of 11.1 ps inside the lane.
 
 4.5 Top clock trees
 -------------------
@@ -516,8 +516,8 @@ For example, 904.2 - 27.2 - 405 = 472.0 ps. Each port is registered, so no
 port path passes through an SRAM. A port register whose clock arrives early
 against the mean loses that much of an input budget, and one that arrives late
 loses it from an output budget. This is one reason for the tight matching at
-the lane pins. The top's sign-off measured a port skew of 36.1 ps
-(runs/top_signoff_2.rst, 52a9930).
+the lane pins. The release sign-off measured a port skew of 7.2 ps in the
+lane and 57.9 ps at the top (runs/release_2.rst, 9bdd06d).
 
 5.2 Clock insertion, skew and crossing spread
 ---------------------------------------------
@@ -561,8 +561,10 @@ Limit                                                  50
 =====================================================  ======
 
 The figures measured on the clock arrivals of both levels, timed flat, in the
-release run at commit f9d784f (runs/release_1.rst) are given below. Figures at
-an SRAM clock pin rest on the SRAM's typical-only view and are estimates.
+release run at commit f9d784f (runs/release_1.rst) are given below. The
+release 1.1 run at 9bdd06d built the same layouts and gave the same figures
+(runs/release_2.rst). Figures at an SRAM clock pin rest on the SRAM's
+typical-only view and are estimates.
 
 =================================  ========  ==========================================  ===================================
 Figure                             Limit     Measured                                    Report, layouts

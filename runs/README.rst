@@ -280,3 +280,13 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 3,510 / 6,278 cells, 22,966 / 43,334 placed
      - release_1.rst
+   * - release 1.1, clean checkout
+     - 9bdd06d
+     - GDS, whole sign-off of both levels (PASS), every own report and simulation within the run
+     - +40.1 lane, +18.0 top
+     - 0
+     - +13.3 lane, +14.6 top
+     - 0
+     - 0 beyond stock
+     - 3,510 / 6,278 cells, 22,966 / 43,334 placed
+     - release_2.rst

@@ -10,24 +10,21 @@ path, an AHB-Lite slave and ten 256x64 SRAMs.
 
 ![Routed top level: four lanes on the west, capture SRAM pairs, Gram and history SRAMs, keep-out at the south-east corner](doc/images/dpd_top_route.png)
 
-**Release 1.0, commit f9d784f.** The release run (`make -k signoff
-SIGNOFF_FLAGS=--record` from a clean checkout at commit f9d784f, layout
-stages at 4 threads and synthesis at 8, runs/release_1.rst) gave SIGNOFF PASS
-for `dpd_lane` and for `dpd_top`, and the project's own reports, the scan
-shift simulations and the four-state simulations of the RTL and the
-synthesized netlists passed. The four-state simulation of the final netlists
-was stopped by its 900 s time limit in that run and passed when the same
-target was run again in the same build (8.5 minutes). Its limit is now
-2,700 s (commit 30e1a5f). Both levels are signed off by the sign-off
-command, and every own report passed. The four-state simulation of the final
-netlists stays listed in `signoff/pending` until one clean run passes it
-within the run, so the design as a whole is not yet signed off by a single
-run.
+**Release 1.1, commit 9bdd06d.** The design is signed off. One run of
+`make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout at commit
+9bdd06d (layout stages at 4 threads and synthesis at 8, runs/release_2.rst)
+gave SIGNOFF PASS for `dpd_lane` and for `dpd_top`, and every one of the
+project's own reports, the scan shift simulations and the four-state
+simulations of the RTL, the synthesized and the final netlists passed within
+that run. `signoff/pending` is empty. Later commits change only documents and
+run records. Release 1.0 at f9d784f built the same layouts byte for byte
+(runs/release_1.rst).
 
 ## Targets and measured results
 
-Every figure below comes from the release run at commit f9d784f unless
-another run is named (records in `runs/`). Timing is at SS with 5% OCV, hold
+Every figure below comes from the release run at commit 9bdd06d unless
+another run is named (records in `runs/`). The release 1.0 run at f9d784f
+gave the same figures. Timing is at SS with 5% OCV, hold
 also at FF. Figures that involve an SRAM rest on the kit's typical-only SRAM
 view and are estimates.
 
@@ -50,7 +47,7 @@ view and are estimates.
 | Placed cells, total | about 115,000 | 135,198 (4 x 22,966 + 43,334) | whole sign-off |
 | Utilization, plan's definition | 58% lane, 52% top at the start of layout | 58.1% / 52.5% at the start; 61.2% / 54.8% routed | own report |
 | Scan shift through every chain | all chains | 6 of 6 chains in the lane, 32 of 32 at the top (24 through the lanes) | own simulation |
-| Four-state simulation | no control output unknown after reset | pass on RTL and synthesized netlists; on the final netlists when repeated (see above) | own simulation |
+| Four-state simulation | no control output unknown after reset | pass on RTL, synthesized and final netlists | own simulation |
 | Coverage, lines / branches | 90% | 98.2% / 96.6% (top bench), 97.3% / 95.7% (lane) | whole sign-off |
 | Mutants, all / control | 26 of 30, 14 of 20 | 28 / 18 (top), 29 / 16 (lane) | whole sign-off |
 
@@ -81,8 +78,9 @@ Closed:
   at full size, unit testbenches, and the self-checking top-level testbench
   with twelve runs.
 - Constraints for `func` and `shift` at both levels, synthesis, floorplan,
-  scan (32 chains), clock trees, routing, ECO and GDS of both levels, and the
-  whole sign-off of each level in the release run.
+  scan (32 chains), clock trees, routing, ECO and GDS of both levels.
+- Sign-off of the design as a whole: SIGNOFF PASS at both levels and every
+  own report and simulation passing in one clean run (runs/release_2.rst).
 - Closure of the layout: the top places without the placer's own buffers
   (9,700 fewer cells, runs/top_place_2.rst), its clock trees meet insertion
   and crossing spread at every register and SRAM (runs/top_cts_2.rst), and
@@ -98,9 +96,6 @@ Closed:
   empty HOME).
 
 Open and known limits:
-
-- The four-state simulation of the final netlists timed out in the release
-  run and passed on a repeat (`signoff/pending`, runs/release_1.rst).
 
 - The total of placed cells is 18% over the planned 115,000. The
   top's own logic is about twice its estimate (runs/first_synthesis.rst);
