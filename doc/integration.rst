@@ -14,8 +14,9 @@ specification, and its ports and registers in the interface description.
 
 The figures below come from the views of run handoff_2 (runs/handoff_2.rst),
 made at commit f9d784f from the final layouts of release 1.0, unless another
-run is named. The release run rebuilt the same layouts from a clean checkout
-(runs/release_1.rst).
+run is named. The release 1.1 run at 9bdd06d rebuilt the same layouts from
+a clean checkout and wrote views that gave the same figures
+(runs/release_2.rst).
 
 2. Outline
 ==========
@@ -284,7 +285,7 @@ every port is registered.
 The Liberty views include the 5% derates of the block's constraints in their
 setup and hold arcs but not in their clock-to-output arcs. The chip must
 therefore time the views with the same derates on cell delays. Timed so, the
-top's view agrees with its netlist within 0.5 ps on every port path compared.
+top's view agrees with its netlist within 0.6 ps on every port path compared.
 Without them, the latest arrival at an output comes out up to 41.9 ps early
 and the earliest up to 39.0 ps late at SS (runs/handoff_2.rst, section 3).
 

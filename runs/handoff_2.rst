@@ -41,7 +41,8 @@ the source constraints.
 The top's Liberty view and its netlist with the SPEF gave the slacks below on
 port paths, in ps. The view's setup and hold arcs carry the 5% derates, its
 clock-to-output arcs do not. Timed with the derates, every path agrees
-within 0.5 ps.
+within 0.6 ps (0.6 ps on the tx_in hold rows at SS, which the excerpt
+below leaves out).
 
 ================  ======  ======  =======  ======  ===============  ==================
 Port              Check   Corner  Netlist  View    View - netlist   Derated - netlist
