@@ -91,10 +91,29 @@ figures of runs/handoff_2.rst to the last digit. The top's timer lines were::
 The top's view timed with the 5% derates agreed with its netlist and SPEF
 within 0.6 ps on every port path of the comparison.
 
-5. Not checked
+5. Further DRC draws
+====================
+
+The sign-off's DRC deck runs on a sample of windows, and ``--seed`` draws
+others. On the release build, ``signoff run ... --only drc --seed N`` ran with
+seeds 1, 2 and 3 at each level, each with its own output folder. Every run
+passed with no marker outside the rules that stock blocks break.
+
+=======  ======================  =====================  ========
+Level    Windows a draw          Seeds                  Result
+=======  ======================  =====================  ========
+lane     36 of 68                release, 1, 2, 3       PASS
+top      103 of 512              release, 1, 2, 3       PASS
+=======  ======================  =====================  ========
+
+The command does not list the windows of a draw, and draws can overlap, so
+the number of windows that the four draws covered together is not known. At
+the top it is at most 412 of 512.
+
+6. Not checked
 ==============
 
 The SRAM's timing rests on its typical-only view, so every figure that
 involves an SRAM is an estimate. The DRC deck of the sign-off command ran on
-36 of the lane's 68 windows and 103 of the top's 512, as the command draws
-them.
+a sample of windows in each draw (section 5), so parts of both layouts were
+never checked by it.

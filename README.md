@@ -42,7 +42,7 @@ view and are estimates.
 | Insertion delay | 595 ps clk_lane and crossing sinks, 714 ps other divided sinks | 583.3 ps clk_lane; 558.7 ps clk_div2 and 580.4 ps clk_div4 at crossing or boundary sinks; 562.7 / 578.5 ps at the others | own report |
 | Static IR drop per rail | 3% (lane 1%, top 2%) | VDD 0.52%, VSS 0.52% (lane + top) | own report of both sign-off runs |
 | SLVT share | 32% of cells | 15.2% lane, 5.0% top | own report |
-| DRC, LVS | clean | clean at both levels; the top's deck ran on 103 of 512 windows | whole sign-off |
+| DRC, LVS | clean | clean at both levels; the deck ran on 36 of the lane's 68 windows and 103 of the top's 512, and three further draws of each passed | whole sign-off, runs/release_2.rst |
 | Die area, lane / top | 5,943.98 / 50,409.48 um2 | 5,943.97 / 50,409.48 um2 | whole sign-off |
 | Placed cells, total | about 115,000 | 135,198 (4 x 22,966 + 43,334) | whole sign-off |
 | Utilization, plan's definition | 58% lane, 52% top at the start of layout | 58.1% / 52.5% at the start; 61.2% / 54.8% routed | own report |
@@ -101,8 +101,10 @@ Open and known limits:
   top's own logic is about twice its estimate (runs/first_synthesis.rst);
   its layout adds about 5,500 cells, of which 1,556 hold buffers
   (runs/reports/cells.txt).
-- The DRC deck of the sign-off command runs on a sample of the top's windows
-  (103 of 512), as the command draws them.
+- The DRC deck of the sign-off command runs on a sample of windows (36 of
+  the lane's 68, 103 of the top's 512), as the command draws them. Three
+  further draws of each level passed (runs/release_2.rst), but how many
+  windows all draws covered together is not known.
 - SRAM timing rests on the kit's typical-only view, so every figure that
   involves an SRAM is an estimate.
 - The hand-off Liberty views carry the 5% derates in their checks but not in
