@@ -92,7 +92,7 @@ Closed:
   `make handoff-timing` (runs/handoff_2.rst).
 - CI (`make ci`): lock, design, bench, mutants and coverage at both levels,
   the flow through placement, equivalence, early sign-off, floorplan checks
-  and unit tests (green on a clean checkout of 339c289 in 22 minutes, with an
+  and unit tests (green on a clean checkout of 294c0b8 in 23 minutes, with an
   empty HOME).
 
 Open and known limits:
