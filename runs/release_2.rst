@@ -14,9 +14,10 @@ reports, the scan shift simulations and the four-state simulations. It took
 90 minutes of wall time and ended with exit status 0.
 
 Commit 9bdd06d differs from the release 1.0 commit f9d784f in the
-four-state simulation's time limit (2,700 s in place of 900 s), in documents
-and in banners, comments and spacing of report scripts and test cases. The final DEF of each level is
-byte for byte that of release 1.0 and of the working checkout's build. The
+four-state simulation's time limit (2,700 s in place of 900 s), in documents,
+and in banners, comments and spacing of report scripts and test cases. The
+final DEF of each level is byte for byte that of release 1.0 and of the
+working checkout's build. The
 recorded figures and the report excerpts came out unchanged, so the run left
 ``runs/signoff.csv`` and ``runs/reports`` as committed.
 
@@ -34,9 +35,7 @@ The lock check passed at both levels.
 
 This simulation was the one script that release 1.0 did not pass within its
 run (runs/release_1.rst). Here it passed in 13.3 minutes, under the limit of
-45 minutes but over the former 900 s. The runs on the RTL and on the
-synthesized netlists took under a minute together. The last lines of its
-log were::
+45 minutes but over the former 900 s. The last lines of its log were::
 
     XSIM first turn ended by clk_lane cycle 13416, STATUS 00001130
     XSIM pass lane 0 runs history entry 1 in bank 1 (ACTIVE0 00000101) from clk_lane cycle 45042
