@@ -101,8 +101,10 @@ ends with ERROR.
 ===============
 
 Registers are 32 bits wide at word addresses. Bits that are not listed read as
-zero and ignore writes. RW1C bits clear when written with 1. The registers
-are listed below.
+zero and ignore writes. RW1C bits clear when written with 1, and a write of
+any value clears a WC register. The registers are listed below. CLIP0 to
+CLIP3 were added at release 1.2, and the ID register's VERSION field then
+changed from 0x01 to 0x02.
 
 ==========  ================  ======  ===========  ===================================
 Offset      Name              Access  Reset        Domain
@@ -130,6 +132,10 @@ Offset      Name              Access  Reset        Domain
 0x0060      ENERGY_Z          RO      0x0          clk_div2, reset by rst_n
 0x0064      ENERGY_O          RO      0x0          clk_div2, reset by rst_n
 0x0068      SOLVE_INFO        RO      0x0          clk_div2, reset by rst_n
+0x0070      CLIP0             RO, WC  0x0          clk_div2, reset by rst_n
+0x0074      CLIP1             RO, WC  0x0          clk_div2, reset by rst_n
+0x0078      CLIP2             RO, WC  0x0          clk_div2, reset by rst_n
+0x007C      CLIP3             RO, WC  0x0          clk_div2, reset by rst_n
 ==========  ================  ======  ===========  ===================================
 
 The fields of each register are given in the following table.
@@ -138,7 +144,7 @@ The fields of each register are given in the following table.
 Register          Bits     Field           Meaning
 ================  =======  ==============  ==============================================
 ID                31:16    DEVICE          0x4450
-ID                15:8     VERSION         0x01
+ID                15:8     VERSION         0x02 (0x01 up to release 1.1)
 ID                7:0      BRANCHES        value of the parameter BRANCHES
 HSTATUS           0        ENGINE_READY    engine-ready flag, synchronised into hclk
 HSTATUS           1        HS_READY        handshake ready, with the engine ready and the far end out of reset
@@ -175,6 +181,9 @@ ACTIVEn           8        BANK            lane n's active bank (coef_bank)
 ENERGY_Z          31:0     ENERGY          Ez >> 12 of the last turn, saturated
 ENERGY_O          31:0     ENERGY          Eo >> 12 of the last turn, saturated
 SOLVE_INFO        3:0      ITERATIONS      CG iterations run in the last turn
+CLIPn             15:0     COUNT           samples that left on tx_out<n>_iq with the I or
+                                           the Q part at -32768 or +32767, holding at
+                                           0xFFFF (specification, section 3.6)
 ================  =======  ==============  ==============================================
 
 5. Memory windows
@@ -228,5 +237,24 @@ coef_we and armed swap                  write ignored (never issued by the top)
 coef_arm and coef_disarm together       disarm wins
 coef_disarm and a swapping strobe       swap takes effect, coef_bank shows it
 Later tx_in_sync off phase              ignored, STATUS.SYNC_ERR set
+AHB write to CLIPn (clear) and a        counted after the clear, so the count is 1
+full-scale sample in the first          (2 with both samples of the cycle at full
+clk_lane cycle of the clk_div2 cycle    scale)
+in which the clear is performed
+AHB write to CLIPn (clear) and a        counted after the clear, so the count is 1
+full-scale sample in the second         (2 with both samples of the cycle at full
+clk_lane cycle of that clk_div2 cycle   scale)
+AHB write to CLIPn (clear) and a        cleared
+full-scale sample in an earlier
+clk_div2 cycle
+AHB read of CLIPn and a full-scale      the read returns the count before that
+sample in the clk_div2 cycle in which   cycle's samples, and the next read shows
+the read is performed                   them
+Full-scale samples at a count of        the count stays at 0xFFFF
+0xFFFF
+rst_n and the counts                    zero while the clk_div2 domain is in
+                                        reset, counting from the first clk_div2
+                                        edge after it
+hresetn alone and the counts            unchanged, counting goes on
 Two AHB masters                         not supported (one AHB-Lite master only)
 ======================================  ==========================================

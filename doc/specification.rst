@@ -137,6 +137,39 @@ follows edge ``t``, and let the clk_div2 rising edges fall on even clk_lane
 edges. With ``tap_phase = P``, the value that ``tap_iq`` takes at clk_div2 edge
 ``E`` is ``y(E - 2 - P)``.
 
+3.6 Full-scale counts
+---------------------
+
+Added at release 1.2. The top counts, for each lane ``n``, the output samples
+that reach full scale, where the actuator saturates and the converter would
+clip. A value on ``tx_out<n>_iq`` is at full scale when its I or its Q part is
+-32768 (0x8000) or +32767 (0x7FFF). The count is ``CLIPn.COUNT`` in the
+interface description, 16 bits wide, and it holds at 0xFFFF.
+
+Let ``y(t)`` be the value on ``tx_out<n>_iq`` in the clk_lane cycle that
+follows edge ``t``, with the clk_div2 rising edges on even clk_lane edges, as
+in section 3.5. At each clk_div2 edge ``E`` the count is raised by the number
+of full-scale values among ``y(E - 2)`` and ``y(E - 1)``, which is 0, 1 or 2,
+so every sample is counted once at 1.10592 GS/s. A zero output (a disabled
+lane, or the transmit path in reset) is never at full scale.
+
+A write of any value to ``CLIPn`` that is performed at clk_div2 edge ``E``
+sets the count to the number of full-scale values among ``y(E - 2)`` and
+``y(E - 1)``. The two samples of the write's own clk_div2 cycle are therefore
+counted after the clear, whichever clk_lane cycle of it they fall in, and
+every earlier sample is cleared. A read performed at edge ``E`` returns the
+count before the update at ``E``.
+
+The counts are engine registers in the clk_div2 domain. They are zero while
+that domain is in reset, that is while ``rst_n`` is asserted and after its
+release until the first ``tx_in_sync`` has started the divider (section 4),
+and they start counting at the first clk_div2 edge after the domain leaves
+reset. Samples that leave before then, including the identity-set outputs that
+the lanes pass before the first sync, are not counted. ``hresetn`` alone
+leaves the counts unchanged and counting goes on. An AHB access to a count
+follows the rules of the other engine registers: it ends with ERROR while the
+engine is not ready (section 5.3).
+
 4. Clocks and divider phase
 ===========================
 
@@ -173,8 +206,8 @@ functional registers use synchronous resets.
 While ``rst_n`` is asserted the transmit outputs are zero (from at most six
 clk_lane cycles after the assertion), both coefficient banks of every lane
 return to the identity set, the engine settings and status return to their
-reset values, and the scheduler stops. SRAM contents are not reset. After the
-release and the first ``tx_in_sync``, the divided domains leave reset, the
+reset values, the full-scale counts return to zero, and the scheduler stops.
+SRAM contents are not reset. After the release and the first ``tx_in_sync``, the divided domains leave reset, the
 scheduler writes the identity set into entry 0 of every lane's history, and
 the engine-ready flag rises.
 
@@ -193,7 +226,7 @@ leaves the running hclk logic in a partial state.
 hclk, is timed as an AHB input, and is used directly as the synchronous reset
 of the AHB front end. While it is asserted alone, the lanes keep transmitting
 with their active coefficients, the scheduler finishes its turn, and the engine
-settings are unchanged.
+settings and the full-scale counts are unchanged (the counts go on counting).
 
 The clk_div2 end of the handshake takes ``hresetn`` through a two-flop
 synchroniser, so its assertion and release are both synchronous to clk_div2.
