@@ -182,7 +182,7 @@ branch-trial:
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # Every part runs under make -k, so one run reports all that fails.
-ci: ci-function ci-layout equiv-lane-placed early-lane early-top ci-tests
+ci: ci-function ci-function-eco1 ci-layout equiv-lane-placed early-lane early-top ci-tests
 
 ci-function: ci-function-lane ci-function-top
 
@@ -205,13 +205,14 @@ ci-tests: $(CI_TESTS)
 # ============================================================================
 # Each level's whole run writes where the top's check 'levels' and the
 # reports read it. The lane runs first, since the top's run needs its pass.
+# ECO 1 then runs on the released top's database (mk/eco1.mk).
 .PHONY: signoff signoff-lane signoff-top signoff-scripts
 
 SIGNOFF_LANE_OUT := $(BUILD)/so_lane_full
 SIGNOFF_TOP_OUT  := $(BUILD)/so_top_full
 SIGNOFF_FLAGS    ?=
 
-signoff: signoff-lane signoff-top signoff-scripts
+signoff: signoff-lane signoff-top signoff-eco1 signoff-scripts signoff-scripts-eco1
 
 signoff-lane: backend-lane
 	signoff run signoff/dpd_lane.toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
