@@ -165,3 +165,66 @@ The findings are listed in the following table.
        end directly. The front end answers ERROR until the handshake is
        ready (specification, section 5.3).
      - ``reset_fabric`` run and the AHB unit bench
+
+3. ECO 1
+========
+
+ECO 1 adds the full-scale counts of release 1.2 (specification, section 3.6)
+to the released top. Its plan was read against the requirements and the
+released design's documents and constraints, and four faults were found. They
+are fixed in the plan of the ECO (implementation plan, section 10) and listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - About 64 new clk_lane flops (four 16-bit counts) on a top tree whose
+       latest register sits at 583.3 ps against 595 ps, with the crossing
+       spread at 34.4 of 50 ps. An untuned leaf of 17 flops near a lane's
+       output pins broke insertion by 11.7 ps and the spread into the
+       register file by 15.6 ps.
+     - serious
+     - One clk_lane flag flop a lane, with the counts on clk_div2 beside the
+       register file. A clock step joins each new flop to the nearest leaf of
+       its own tree and reports the arrivals before and after.
+     - the insertion, skew and crossing-spread reports on the ECO'd top, and
+       the clock step's arrival report
+   * - E2
+     - A register write holds for one clk_div2 cycle, so a clear meets two
+       samples. With the sample winning, a full-scale sample in the first
+       clk_lane cycle was counted and then cleared by the second, and a test
+       with its sample in the second cycle alone passed.
+     - serious
+     - Both samples of the clear's clk_div2 cycle are added in one step and
+       kept by the clear. The specification (section 3.6) and the interface
+       description (section 6) state the outcome for each position.
+     - ``engine_meet`` run (full-scale samples at both positions of the
+       clear's cycle) and the AHB unit bench
+   * - E3
+     - The 128 ``tx_out`` nets gain a load and are routed again through the
+       root channel, where the router also moves neighbours and clock trunks,
+       and the repair starts a few ps above its margins, so it resized base
+       cells. The frozen check of the clock tree compares cells, places and
+       sinks, not wires.
+     - serious
+     - Base cells locked, every other net's wiring held while the changed
+       nets are routed, and repair confined to the new cells and changed nets.
+     - the ECO's goals (``cells_moved`` of 0, ``cells_resized``,
+       ``nets_rerouted``), the held-wire comparison of the route stage, and
+       the clock arrivals before and after
+   * - E4
+     - The RTL check, bench, coverage and mutants read the design description,
+       not the netlist of the patched RTL, so with the released description
+       they compared the ECO'd netlist with the release 1.1 RTL and failed at
+       the read data bits and the new registers.
+     - serious
+     - The ECO has its own description, ``designs/dpd_top_eco1.json``, which
+       names the patched copy.
+     - the ECO's whole sign-off run

@@ -240,7 +240,8 @@ Later tx_in_sync off phase              ignored, STATUS.SYNC_ERR set
 AHB write to CLIPn (clear) and a        counted after the clear, so the count is 1
 full-scale sample in the first          (2 with both samples of the cycle at full
 clk_lane cycle of the clk_div2 cycle    scale)
-in which the clear is performed
+that ends at the edge where the clear
+is performed
 AHB write to CLIPn (clear) and a        counted after the clear, so the count is 1
 full-scale sample in the second         (2 with both samples of the cycle at full
 clk_lane cycle of that clk_div2 cycle   scale)
