@@ -445,3 +445,84 @@ Throughput at 0.9042 ns               one sample per cycle, 1.10595 GS/s
 ``BENCH_RUNS`` selects some of them. Each run writes its log beside the
 build. The testbench needs the cell and SRAM models of the simulation folder
 for the clock gates, clock muxes and SRAMs.
+
+8. ECO 1, release 1.2
+=====================
+
+The full-scale counts of release 1.2 (specification, section 3.6) are
+checked by patches to the testbench and to the AHB unit bench
+(``eco/tb.patch``, ``eco/tests.patch``), which ``make eco1-sources``
+applies to a copy of the released files. The patches were written from the
+specification by an engineer who did not write the RTL patch. Every run
+still checks the released behaviour, and the twelve runs hold the new checks
+as listed below.
+
+==============  ==============================================================
+Run             Checks of the counts
+==============  ==============================================================
+every run       ``ID.VERSION`` reads 0x02
+workload        counts of all four lanes against the bench model: lane 0 at
+                full scale for 1,500 outputs, lane 1 one output in seven with
+                near-full-scale words between, lane 2 every full-scale code in
+                I and Q, lane 3 none; read during and after the traffic and
+                after the learning turns, then cleared and driven until the
+                learned sets saturate (365 to 386 outputs a lane)
+reset_engine    a CLIP read in the first hclk cycle after ``rst_n`` ends with
+                ERROR; counts read zero once the engine is ready, although the
+                identity set passed full-scale outputs before the first sync;
+                333 later full-scale outputs read exactly 333
+reset_fabric    a CLIP read in the first cycle after each of four ``hresetn``
+                pulses (ERROR, or OKAY with the model's count), and every
+                count kept and still counting; eight clears met by
+                ``hresetn`` are each performed or not
+engine_meet     16 clears inside a full-scale run whose last output falls at a
+                known position of the clk_div2 cycle, so the count after the
+                clear must be even or odd: a lost or doubled sample of the
+                clear's own cycle flips the parity whichever edge the clear
+                lands on; single full-scale outputs at the first and at the
+                second position swept over 24 points across a clear; byte and
+                halfword writes refused
+gram            lane 3 passes 78,905 full-scale outputs and reads 0xFFFF, and
+                a clear restarts the held count
+==============  ==============================================================
+
+The AHB unit bench drives the two flag inputs of each lane directly. It checks
+the reset value, counting from either flag and from both, that a read does
+not clear, that a write of any value clears only its own count, the clear at
+a placed edge with a flag two edges before to two after it (0 0 1 1 1 for one
+flag, 0 0 2 2 2 for both), the hold at 0xFFFF from 0xFFFE by one and by two,
+counts held at zero while ``rst_div2_n`` is low, and counts kept through
+``hresetn`` alone.
+
+Run on the patched copy (the sign-off command's design, bench, mutants and
+coverage checks on ``signoff/dpd_top_eco1.toml``, with the patches of commit
+31e8f84), the twelve runs passed in 31.7 s of ``make bench``, coverage reached
+98.2% of lines and 96.6% of branches with nothing uncovered in the new units,
+and the mutants were caught 28 of 30 over all modules and 18 of 20 in control
+logic. The three mutants drawn in the new logic were caught, and the four
+survivors are those listed in section 3.3. The results of the release run are
+in runs/release_3.rst.
+
+Each group of new checks was seen to fail on a deliberate fault in a build
+that was not kept: the model dropping a sample, a missed Q code of -32768, no
+hold at 0xFFFF, counts cleared by ``hresetn``, an inverted bit 0 of a read and
+a sample lost from a read after a run on the top testbench, and a shifted
+clear edge, no hold in the model and a model cleared by ``hresetn`` on the
+unit bench.
+
+The following points of the counts are checked only in part.
+
+* The clk_div2 edge of a clear is not visible at the ports. The parity check
+  proves that neither sample of the clear's cycle is lost or counted twice,
+  but a clear that dropped both samples of its own cycle looks like a
+  handshake one clk_div2 cycle slower. The unit bench, which places the
+  clear's edge, covers that case.
+* A read is judged only against the counts at the start and the end of its
+  transfer, so the rule that it returns the count before its own edge is not
+  told apart from the count after it at the top.
+* The first counting edge after the first sync is not pinned in clk_lane
+  edges, and full-scale outputs are kept at least 14 cycles away from it.
+* A single full-scale output near a clear is judged only where it falls
+  clearly before or after the write. In between either result is allowed and
+  printed.
+* The hold at 0xFFFF is reached by lane 3 alone in the top testbench.
