@@ -40,11 +40,17 @@ $(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
 # ============================================================================
 # Synthesis of the patched top
 # ============================================================================
-$(ECO1_SYNTH)/inputs.sha256: $(ECO1_SRC)/applied FORCE
-	@$(call content_stamp,$@,$(ECO1_FILES) $(TOP_SDC) $(TOOL_FILES) $(LIBS) $(LEFS) $(SRAM_LIB) $(SRAM_LEF),$(TOOL_VERSIONS) $(DONT_USE_TOP) $(KEEP_CELLS_TOP) $(THREADS))
+# The lanes are timed through their own view, so that the paths from the
+# lane outputs to the counts are built for their clock. The bound below the
+# clk_lane period leaves room for the wires from the taps to the counts.
+ECO1_SYNTH_SDC  := $(TOP_SDC) flow/dpd_top_eco1/synth_bound.sdc
+ECO1_SYNTH_LIBS  = $(SRAM_LIB) $(LANE_FINAL_DIR)/dpd_lane.SS.lib
+
+$(ECO1_SYNTH)/inputs.sha256: $(ECO1_SRC)/applied $(LANE_FINAL_DIR)/dpd_lane.SS.lib FORCE
+	@$(call content_stamp,$@,$(ECO1_FILES) $(ECO1_SYNTH_SDC) $(TOOL_FILES) $(LIBS) $(LEFS) $(ECO1_SYNTH_LIBS) $(SRAM_LEF),$(TOOL_VERSIONS) $(DONT_USE_TOP) $(KEEP_CELLS_TOP) $(THREADS))
 
 $(ECO1_NETLIST) $(ECO1_SYNTH)/usage.txt &: $(ECO1_SYNTH)/inputs.sha256
-	$(call synthesize,dpd_top,$(ECO1_SYNTH),$(ECO1_FILES),$(TOP_SDC),dpd_lane,$(SRAM_LIB),,$(DONT_USE_TOP),$(KEEP_CELLS_TOP))
+	$(call synthesize,dpd_top,$(ECO1_SYNTH),$(ECO1_FILES),$(ECO1_SYNTH_SDC),,$(ECO1_SYNTH_LIBS),,$(DONT_USE_TOP),$(KEEP_CELLS_TOP))
 
 $(ECO1_SYNTH)/cells.txt: $(ECO1_SYNTH)/usage.txt
 	$(call count_cells,$<,$@)
