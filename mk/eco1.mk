@@ -124,3 +124,13 @@ test-ahb-eco1: eco1-sources
 	for bench in tb_sram tb_clock_root tb_ahb_regs; do timeout 60 $(ECO1_AHB)/$$bench; done
 
 CI_TESTS += test-ahb-eco1
+
+# ============================================================================
+# Picture of the ECO'd top
+# ============================================================================
+.PHONY: picture-eco1
+
+picture-eco1: $(ECO1_FINAL).def
+	mkdir -p $(PICTURES) doc/images
+	$(call draw,$<,$(PICTURES)/dpd_top_eco1_route.png,2400,$(TOP_LANE_DIR)/dpd_lane.lef,)
+	$(call draw,$<,doc/images/dpd_top_eco1_route.png,760,$(TOP_LANE_DIR)/dpd_lane.lef,)
