@@ -16,7 +16,8 @@ The figures below come from the views of run handoff_2 (runs/handoff_2.rst),
 made at commit f9d784f from the final layouts of release 1.0, unless another
 run is named. The release 1.1 run at 9bdd06d rebuilt the same layouts from
 a clean checkout and wrote views that gave the same figures
-(runs/release_2.rst).
+(runs/release_2.rst). Release 1.2 is release 1.1 with ECO 1, and section 9
+gives what changed in it and what did not.
 
 2. Outline
 ==========
@@ -298,3 +299,52 @@ should treat these arcs the same way.
 
 The reference register of each port budget is chosen at each corner, so the
 SDC differs between corners in those names only.
+
+9. Release 1.2
+==============
+
+9.1 What changed
+----------------
+
+Release 1.2 adds a full-scale count for each lane's output, as ECO 1 on the
+routed top of release 1.1. The changes that a chip sees are listed below.
+
+==============  ===============================================================
+Item            Release 1.2
+==============  ===============================================================
+Registers       CLIP0 to CLIP3 at 0x0070 to 0x007C, read, and cleared by a
+                write of any value (interface description, section 4;
+                specification, section 3.6). The four offsets answered ERROR
+                up to release 1.1.
+ID              VERSION reads 0x02 (0x01 up to release 1.1). DEVICE and
+                BRANCHES are unchanged.
+Views           the top's GDS, netlist, SPEF and Liberty are rebuilt from the
+                ECO'd top, with the lane's views of release 1.1
+                (runs/handoff_3.rst)
+Scan            chains 24, 25 and 26 are 20, 32 and 16 cells longer, the
+                longest chain 874 bits against 846
+Clock-to-out    the latest clock to a ``tx_out`` pin at SS is up to 14.2 ps
+                later (815.0 ps against 800.8 ps at ``tx_out0_iq[0]``),
+                because each ``tx_out`` net drives a tap of its count
+==============  ===============================================================
+
+9.2 What did not change
+-----------------------
+
+The outline, the keep-out, the pins, their layers, shapes and order, the
+port budgets of section 5, the clocks and resets of sections 3 and 4, the
+power grid and its pins, and the lanes are those of release 1.1. The
+Liberty views have the same ports and arcs. The figures of sections 2 to 6
+stand, apart from the clock-to-output figure above and the clock insertion,
+which moves by a few ps because the count flops join existing leaves of the
+top's trees. The insertion of release 1.2's views at a clock slew of 0 ps is
+given below.
+
+=========  ======  ================  ================
+Clock      Corner  Shortest (ps)     Longest (ps)
+=========  ======  ================  ================
+clk_lane   SS      474.8             544.2
+clk_lane   FF      249.6             307.7
+hclk       SS      96.0              104.6
+hclk       FF      57.3              61.8
+=========  ======  ================  ================

@@ -290,3 +290,13 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 3,510 / 6,278 cells, 22,966 / 43,334 placed
      - release_2.rst
+   * - ECO 1 on the released top, working build
+     - 1e2917f
+     - GDS of the ECO'd top; every sign-off check passed but record, which had no row yet
+     - +12.4 top
+     - 0
+     - +10.2 top
+     - 0
+     - 0 beyond stock
+     - 1,041 cells added, 188 removed, 44,187 placed at the top
+     - eco1_1.rst

@@ -8,57 +8,75 @@ coefficients by indirect learning and loads them at a frame strobe. Four
 hardened `dpd_lane` partitions sit in the `dpd_top` level with the learning
 path, an AHB-Lite slave and ten 256x64 SRAMs.
 
-![Routed top level: four lanes on the west, capture SRAM pairs, Gram and history SRAMs, keep-out at the south-east corner](doc/images/dpd_top_route.png)
+Release 1.2 adds a full-scale count for each lane's output, read and
+cleared over AHB-Lite (CLIP0 to CLIP3), as ECO 1 on the signed-off top of
+release 1.1. The lanes did not change.
 
-**Release 1.1, commit 9bdd06d.** The design is signed off. One run of
-`make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout at commit
-9bdd06d (layout stages at 4 threads and synthesis at 8, runs/release_2.rst)
-gave SIGNOFF PASS for `dpd_lane` and for `dpd_top`, and every one of the
-project's own reports, the scan shift simulations and the four-state
-simulations of the RTL, the synthesized and the final netlists passed within
-that run. `signoff/pending` is empty. Later commits change only documents and
-run records. Release 1.0 at f9d784f built the same layouts byte for byte
+![Routed top level of release 1.2: four lanes on the west, capture SRAM pairs, Gram and history SRAMs, keep-out at the south-east corner](doc/images/dpd_top_eco1_route.png)
+
+**Release 1.2, commit @REL@: release 1.1 with ECO 1.** @STATUS@
+
+**Release 1.1, commit 9bdd06d.** Signed off. One run of `make -k signoff
+SIGNOFF_FLAGS=--record` from a clean checkout at commit 9bdd06d
+(runs/release_2.rst) gave SIGNOFF PASS for `dpd_lane` and for `dpd_top`, and
+every one of the project's own reports and simulations passed within that
+run. `make signoff` still builds release 1.1's layouts, byte for byte, as
+the base of the ECO. Release 1.0 at f9d784f built the same layouts
 (runs/release_1.rst).
 
 ## Targets and measured results
 
-Every figure below comes from the release run at commit 9bdd06d unless
-another run is named (records in `runs/`). The release 1.0 run at f9d784f
-gave the same figures. Timing is at SS with 5% OCV, hold
-also at FF. Figures that involve an SRAM rest on the kit's typical-only SRAM
-view and are estimates.
+The release 1.1 column comes from its release run at 9bdd06d, and the release
+1.2 column from @RUN12@. The lanes are the same in both. Timing is at SS with
+5% OCV, hold also at FF. Figures that involve an SRAM rest on the kit's
+typical-only SRAM view and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput per lane | 1.10592 GS/s | 1.10595 GS/s | sign-off bench |
-| Latency, port to port | 16 clk_lane cycles | 16 | sign-off bench |
-| Latency spread over lanes | 0 | 0 | sign-off bench |
-| Setup, lane / top | met | +40.1 ps / +18.0 ps | whole sign-off |
-| Hold, lane / top | met | +13.3 ps / +14.6 ps | whole sign-off |
-| Flat timing across levels, func | met at SS and FF | setup +34.1 ps (SS), hold +32.2 ps (SS) and +13.9 ps (FF) | own report |
-| Flat timing across levels, shift | met at SS and FF | setup +822.2 ps (SS), hold +40.7 ps (SS) and +15.6 ps (FF) | own report |
-| Crossing spread, every lane instance and the top | 50 ps at SS and FF | 9.9 ps SS and 7.0 ps FF in the worst lane instance, 34.4 ps SS and 27.3 ps FF at the top | own report |
-| Skew per domain across levels | 100 ps | 27.0 / 23.2 / 29.5 / 2.5 ps at SS, 39.3 / 42.5 / 29.8 / 1.6 ps at FF (clk_lane, clk_div2, clk_div4, hclk) | own report |
-| Insertion delay | 595 ps clk_lane and crossing sinks, 714 ps other divided sinks | 583.3 ps clk_lane; 558.7 ps clk_div2 and 580.4 ps clk_div4 at crossing or boundary sinks; 562.7 / 578.5 ps at the others | own report |
-| Static IR drop per rail | 3% (lane 1%, top 2%) | VDD 0.52%, VSS 0.52% (lane + top) | own report of both sign-off runs |
-| SLVT share | 32% of cells | 15.2% lane, 5.0% top | own report |
-| DRC, LVS | clean | clean at both levels; the deck ran on 36 of the lane's 68 windows and 103 of the top's 512, and three further draws of each passed | whole sign-off, runs/release_2.rst |
-| Die area, lane / top | 5,943.98 / 50,409.48 um2 | 5,943.97 / 50,409.48 um2 | whole sign-off |
-| Placed cells, total | about 115,000 | 135,198 (4 x 22,966 + 43,334) | whole sign-off |
-| Utilization, plan's definition | 58% lane, 52% top at the start of layout | 58.1% / 52.5% at the start; 61.2% / 54.8% routed | own report |
-| Scan shift through every chain | all chains | 6 of 6 chains in the lane, 32 of 32 at the top (24 through the lanes) | own simulation |
-| Four-state simulation | no control output unknown after reset | pass on RTL, synthesized and final netlists | own simulation |
-| Coverage, lines / branches | 90% | 98.2% / 96.6% (top bench), 97.3% / 95.7% (lane) | whole sign-off |
-| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 18 (top), 29 / 16 (lane) | whole sign-off |
+| Target | Limit | Release 1.1 | Release 1.2 (ECO 1) | Source |
+|---|---|---|---|---|
+| Throughput per lane | 1.10592 GS/s | 1.10595 GS/s | 1.10595 GS/s | sign-off bench |
+| Latency, port to port | 16 clk_lane cycles | 16 | 16 | sign-off bench |
+| Latency spread over lanes | 0 | 0 | 0 | sign-off bench |
+| Setup, lane / top | met | +40.1 ps / +18.0 ps | +40.1 ps / +12.4 ps | whole sign-off |
+| Hold, lane / top | met | +13.3 ps / +14.6 ps | +13.3 ps / +10.2 ps | whole sign-off |
+| Flat timing across levels, func | met at SS and FF | setup +34.1 ps (SS), hold +32.2 ps (SS) and +13.9 ps (FF) | setup +34.3 ps (SS), hold +27.8 ps (SS) and +10.6 ps (FF) | own report |
+| Flat timing across levels, shift | met at SS and FF | setup +822.2 ps (SS), hold +40.7 ps (SS) and +15.6 ps (FF) | setup +822.3 ps (SS), hold +40.6 ps (SS) and +10.6 ps (FF) | own report |
+| Crossing spread, every lane instance and the top | 50 ps at SS and FF | 9.9 ps SS and 7.0 ps FF in the worst lane instance, 34.4 ps SS and 27.3 ps FF at the top | 9.2 ps SS and 15.5 ps FF in the worst lane instance (the new paths to the counts), 38.7 ps SS and 26.2 ps FF at the top | own report |
+| Skew per domain across levels | 100 ps | 27.0 / 23.2 / 29.5 / 2.5 ps at SS, 39.3 / 42.5 / 29.8 / 1.6 ps at FF (clk_lane, clk_div2, clk_div4, hclk) | 32.9 / 22.9 / 31.5 / 3.1 ps at SS, 39.7 / 42.4 / 29.7 / 1.7 ps at FF | own report |
+| Insertion delay | 595 ps clk_lane and crossing sinks, 714 ps other divided sinks | 583.3 ps clk_lane; 558.7 ps clk_div2 and 580.4 ps clk_div4 at crossing or boundary sinks; 562.7 / 578.5 ps at the others | 589.8 ps clk_lane; 559.9 / 582.3 ps at crossing or boundary sinks; 563.7 / 578.4 ps at the others | own report |
+| Static IR drop per rail | 3% (lane 1%, top 2%) | VDD 0.52%, VSS 0.52% (lane + top) | VDD 0.52%, VSS 0.52% | own report of both sign-off runs |
+| SLVT share | 32% of cells | 15.2% lane, 5.0% top | 15.2% lane, 5.3% top | own report |
+| DRC, LVS | clean | clean at both levels; the deck ran on 36 of the lane's 68 windows and 103 of the top's 512, and three further draws of each passed | clean; 103 of the top's 512 windows | whole sign-off |
+| Die area, lane / top | 5,943.98 / 50,409.48 um2 | 5,943.97 / 50,409.48 um2 | the same outline | whole sign-off |
+| Placed cells, total | about 115,000 | 135,198 (4 x 22,966 + 43,334) | 136,051 (4 x 22,966 + 44,187) | whole sign-off |
+| Utilization, plan's definition | 58% lane, 52% top at the start of layout | 58.1% / 52.5% at the start; 61.2% / 54.8% routed | 55.2% routed at the top | own report |
+| Scan shift through every chain | all chains | 6 of 6 chains in the lane, 32 of 32 at the top (24 through the lanes) | 32 of 32 at the top, the longest 874 bits | own simulation |
+| Four-state simulation | no control output unknown after reset | pass on RTL, synthesized and final netlists | pass on the patched RTL, its netlist and the final netlist | own simulation |
+| Coverage, lines / branches | 90% | 98.2% / 96.6% (top bench), 97.3% / 95.7% (lane) | 98.2% / 96.6% (patched bench) | whole sign-off |
+| Mutants, all / control | 26 of 30, 14 of 20 | 28 / 18 (top), 29 / 16 (lane) | 28 / 18 | whole sign-off |
 
-The review findings R1 to R15 and the cases S1 to S3 (doc/design_review.rst)
-each name the run that covers them, and those runs pass at this commit.
+The ECO's own goals, bounded in the plan (section 10.6) from the size of the
+patch, are given below.
+
+| Goal | Bound | Release 1.2 |
+|---|---|---|
+| Cells added | 1,056 | 1,041 |
+| Cells removed | 188 | 188 |
+| Cells moved | 0 | 0 |
+| Cells resized | 0 | 0 |
+| Nets rerouted | 2,484 | 2,253 |
+
+The review findings R1 to R15, the cases S1 to S3 and the ECO's findings E1
+to E4 (doc/design_review.rst) each name the run that covers them, and those
+runs pass at this commit.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2fd6281. Later RTL changes need a reason from a
-report, a review or a failing test; none was made. The die outline at the
-freeze is a goal of the specification's limits (`die_area_um2`), listed below.
+The RTL is frozen at commit 2fd6281, and `rtl/` and `tb/` of release 1.1
+are now locked files that the sign-off's lock check compares. The changes of
+release 1.2 are patches in `eco/` (RTL, testbench, AHB unit bench and
+four-state bench) that `make eco1-sources` applies to a copy in the build
+folder. The die outline at the freeze is a goal of the specification's
+limits (`die_area_um2`), listed below, and ECO 1 keeps it.
 
 | Level | Width | Height | Area |
 |---|---|---|---|
@@ -86,6 +104,14 @@ Closed:
   and crossing spread at every register and SRAM (runs/top_cts_2.rst), and
   the flow repairs to stated margins, which sign-off reads within 4.1 ps
   (runs/top_signoff_3.rst).
+- ECO 1 (release 1.2): full-scale counts CLIP0 to CLIP3 and VERSION 0x02 in
+  the specification and the interface description, the RTL patch and the
+  testbench patches written from the specification by another engineer,
+  the ECO's stages from the released database (cone import, placement with
+  released cells locked, clock joins, scan, routing with held wires, repair
+  of new cells only, finish), its own sign-off configuration
+  (`signoff/dpd_top_eco1.toml`) with a `[frozen]` table and goals, and the
+  run record (runs/eco1_1.rst).
 - Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
   TT and FF, netlist, SPEF and resolved SDC of each mode, read back by
   `make handoff-check` and timed against the netlist by
@@ -96,6 +122,12 @@ Closed:
   empty HOME).
 
 Open and known limits:
+
+- The released layout held no spare cells, so ECO 1 is an all-layer ECO (plan,
+  section 10.1). To finish the new wiring, 444 held signal nets beside the
+  new cells were routed again with the changed nets (no clock net), and at
+  179 places the new wires keep the default spacing from a clock trunk
+  rather than the trunk's double spacing (runs/eco1_1.rst).
 
 - The total of placed cells is 18% over the planned 115,000. The
   top's own logic is about twice its estimate (runs/first_synthesis.rst);
@@ -114,11 +146,15 @@ Open and known limits:
 ## How to run
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. `make signoff` rebuilds every level from a clean checkout to GDS, runs
-the sign-off command on each level and then the project's own reports, the
-scan shift simulation and the four-state simulation (`make -k signoff
-SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make handoff` writes the
-hand-off views into `build/handoff`.
+needs. `make signoff` rebuilds every level from a clean checkout to GDS,
+ECO 1 included, runs the sign-off command on `dpd_lane`, `dpd_top` and
+`dpd_top_eco1`, and then the project's own reports, the scan shift
+simulations and the four-state simulations on the released and on the ECO'd
+top (`make -k signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
+`make handoff` writes release 1.2's hand-off views into `build/handoff`.
+
+ECO 1 has its own targets: `make eco1-sources eco1-synth eco1-backend`,
+`make signoff-eco1`, `make reports-eco1` and `make picture-eco1`.
 
 Other targets: `make synth-lane synth-top`, `make backend-lane backend-top`,
 `make bench` (all testbench runs in Verilator), `make test-model`,
@@ -142,9 +178,10 @@ Other targets: `make synth-lane synth-top`, `make backend-lane backend-top`,
 | `tb/` | self-checking top-level testbench |
 | `tests/` | unit, scan and four-state testbenches, test cases (`tests/cases/`) |
 | `model/` | bit-exact reference model and its tests |
-| `flow/` | constraints and layout scripts |
+| `flow/` | constraints and layout scripts, ECO 1's in `flow/dpd_top_eco1` |
 | `scripts/` | layout checks, hand-off checks and the project's own reports |
 | `tools/` | tool-specific make includes and scripts |
+| `eco/` | patches of ECO 1 to the released RTL and benches |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items, design descriptions |
 | `doc/` | specification, plan, interface, integration notes, review, verification, reports |
 | `runs/` | run table, run records, recorded sign-off figures and report excerpts |
