@@ -14,7 +14,9 @@ release 1.1. The lanes did not change.
 
 ![Routed top level of release 1.2: four lanes on the west, capture SRAM pairs, Gram and history SRAMs, keep-out at the south-east corner](doc/images/dpd_top_eco1_route.png)
 
-**Release 1.2, commit @REL@: release 1.1 with ECO 1.** @STATUS@
+**Release 1.2: release 1.1 with ECO 1.** Not yet signed off by one clean run.
+The ECO on the working build passed every check of its sign-off but the
+record of its figures, which only a recorded run writes (runs/eco1_1.rst).
 
 **Release 1.1, commit 9bdd06d.** Signed off. One run of `make -k signoff
 SIGNOFF_FLAGS=--record` from a clean checkout at commit 9bdd06d
@@ -27,7 +29,8 @@ the base of the ECO. Release 1.0 at f9d784f built the same layouts
 ## Targets and measured results
 
 The release 1.1 column comes from its release run at 9bdd06d, and the release
-1.2 column from @RUN12@. The lanes are the same in both. Timing is at SS with
+1.2 column from the ECO on the working build (runs/eco1_1.rst) and its own
+reports (runs/reports/eco1). The lanes are the same in both. Timing is at SS with
 5% OCV, hold also at FF. Figures that involve an SRAM rest on the kit's
 typical-only SRAM view and are estimates.
 
