@@ -56,6 +56,10 @@ in ``build/reports/crossing_spread.pairs.tsv``.
 The cell report judges no figure. It fails when a stage's netlist and DEF do
 not hold the same cells, or when a name matches patterns of two kinds.
 
+``make reports-eco1`` runs every report but the cell report on the top of
+ECO 1 (release 1.2), with the lane of release 1.1, and writes them into
+``runs/reports/eco1``. Its IR drop report reads the ECO's own sign-off run.
+
 2. Inputs
 =========
 
