@@ -453,7 +453,7 @@ The full-scale counts of release 1.2 (specification, section 3.6) are
 checked by patches to the testbench and to the AHB unit bench
 (``eco/tb.patch``, ``eco/tests.patch``), which ``make eco1-sources``
 applies to a copy of the released files. The patches were written from the
-specification by an engineer who did not write the RTL patch. Every run
+specification, separately from the RTL patch and without reading it. Every run
 still checks the released behaviour, and the twelve runs hold the new checks
 as listed below.
 

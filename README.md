@@ -109,7 +109,7 @@ Closed:
   (runs/top_signoff_3.rst).
 - ECO 1 (release 1.2): full-scale counts CLIP0 to CLIP3 and VERSION 0x02 in
   the specification and the interface description, the RTL patch and the
-  testbench patches written from the specification by another engineer,
+  testbench patches written from the specification apart from the RTL patch,
   the ECO's stages from the released database (cone import, placement with
   released cells locked, clock joins, scan, routing with held wires, repair
   of new cells only, finish), its own sign-off configuration
