@@ -300,3 +300,23 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 1,041 cells added, 188 removed, 44,187 placed at the top
      - eco1_1.rst
+   * - release 1.2, clean checkout
+     - 0f700ef
+     - GDS of both levels and of the ECO'd top, whole sign-off of dpd_lane, dpd_top and dpd_top_eco1 (PASS), every own report and simulation on both tops within the run
+     - +40.1 lane, +18.0 top, +12.4 ECO'd top
+     - 0
+     - +13.3 lane, +14.6 top, +10.2 ECO'd top
+     - 0
+     - 0 beyond stock
+     - 22,966 / 43,334 placed, 44,187 placed after the ECO
+     - release_3.rst
+   * - hand-off views of release 1.2
+     - 1e2917f
+     - views of the ECO'd top read back and timed against its netlist (PASS)
+     - +2.08 ECO'd top (flow's extraction)
+     - 0
+     - +9.50 (FF)
+     - n/a
+     - n/a
+     - outline and pins as released
+     - handoff_3.rst

@@ -9,8 +9,10 @@ ECO 1 on the released top
 those of the release 1.1 run (runs/release_2.rst), with the layout scripts of
 commit 1e2917f. It went from release 1.1's final top to the ECO'd top with
 its GDS in 8.9 minutes at 4 threads. ``signoff run signoff/dpd_top_eco1.toml``
-then ran on it for 36.7 minutes, the equivalence check with the RTL taking 36
-of them. The ECO and its sign-off are described in the plan, section 10.
+then ran on it for 36.7 minutes, the check against the RTL taking 36 of
+them. The ECO and its sign-off are described in the plan, section 10. The
+release run of release 1.2 (runs/release_3.rst) rebuilt the same ECO'd top,
+byte for byte, from a clean checkout, and its sign-off passed whole.
 
 2. Cells, nets and layers
 =========================

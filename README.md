@@ -14,9 +14,15 @@ release 1.1. The lanes did not change.
 
 ![Routed top level of release 1.2: four lanes on the west, capture SRAM pairs, Gram and history SRAMs, keep-out at the south-east corner](doc/images/dpd_top_eco1_route.png)
 
-**Release 1.2: release 1.1 with ECO 1.** Not yet signed off by one clean run.
-The ECO on the working build passed every check of its sign-off but the
-record of its figures, which only a recorded run writes (runs/eco1_1.rst).
+**Release 1.2, commit 0f700ef: release 1.1 with ECO 1.** Signed off. One
+run of `make -k -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout at
+commit 0f700ef (layout stages at 4 threads and synthesis at 8,
+runs/release_3.rst) rebuilt release 1.1's layouts byte for byte, built ECO 1
+on its top, and gave SIGNOFF PASS for `dpd_lane`, `dpd_top` and
+`dpd_top_eco1`. Every one of the project's own reports, the scan shift
+simulations and the four-state simulations passed within that run, on the
+released and on the ECO'd top. `signoff/pending` is empty. Later commits
+change only documents, run records and a picture target.
 
 **Release 1.1, commit 9bdd06d.** Signed off. One run of `make -k signoff
 SIGNOFF_FLAGS=--record` from a clean checkout at commit 9bdd06d
@@ -29,8 +35,8 @@ the base of the ECO. Release 1.0 at f9d784f built the same layouts
 ## Targets and measured results
 
 The release 1.1 column comes from its release run at 9bdd06d, and the release
-1.2 column from the ECO on the working build (runs/eco1_1.rst) and its own
-reports (runs/reports/eco1). The lanes are the same in both. Timing is at SS with
+1.2 column from its release run at 0f700ef (runs/release_3.rst, with the
+ECO's figures in runs/eco1_1.rst and its reports in runs/reports/eco1). The lanes are the same in both. Timing is at SS with
 5% OCV, hold also at FF. Figures that involve an SRAM rest on the kit's
 typical-only SRAM view and are estimates.
 
@@ -101,7 +107,10 @@ Closed:
 - Constraints for `func` and `shift` at both levels, synthesis, floorplan,
   scan (32 chains), clock trees, routing, ECO and GDS of both levels.
 - Sign-off of the design as a whole: SIGNOFF PASS at both levels and every
-  own report and simulation passing in one clean run (runs/release_2.rst).
+  own report and simulation passing in one clean run (runs/release_2.rst),
+  and for release 1.2 SIGNOFF PASS for `dpd_lane`, `dpd_top` and
+  `dpd_top_eco1` with every own report and simulation passing on both tops
+  in one clean run (runs/release_3.rst).
 - Closure of the layout: the top places without the placer's own buffers
   (9,700 fewer cells, runs/top_place_2.rst), its clock trees meet insertion
   and crossing spread at every register and SRAM (runs/top_cts_2.rst), and
@@ -120,9 +129,10 @@ Closed:
   `make handoff-check` and timed against the netlist by
   `make handoff-timing` (runs/handoff_2.rst).
 - CI (`make ci`): lock, design, bench, mutants and coverage at both levels,
-  the flow through placement, equivalence, early sign-off, floorplan checks
-  and unit tests (green on a clean checkout of 294c0b8 in 23 minutes, with an
-  empty HOME).
+  the ECO's lock, design and bench checks on the patched copy, the flow
+  through placement, equivalence, early sign-off, floorplan checks and unit
+  tests, the patched AHB unit bench among them (green on a clean checkout of
+  469032c in 26 minutes with an empty HOME, beside the release run).
 
 Open and known limits:
 
@@ -154,7 +164,8 @@ ECO 1 included, runs the sign-off command on `dpd_lane`, `dpd_top` and
 `dpd_top_eco1`, and then the project's own reports, the scan shift
 simulations and the four-state simulations on the released and on the ECO'd
 top (`make -k signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`).
-`make handoff` writes release 1.2's hand-off views into `build/handoff`.
+`make handoff` writes release 1.2's hand-off views into `build/handoff`
+(runs/handoff_3.rst).
 
 ECO 1 has its own targets: `make eco1-sources eco1-synth eco1-backend`,
 `make signoff-eco1`, `make reports-eco1` and `make picture-eco1`.
