@@ -22,7 +22,8 @@ on its top, and gave SIGNOFF PASS for `dpd_lane`, `dpd_top` and
 `dpd_top_eco1`. Every one of the project's own reports, the scan shift
 simulations and the four-state simulations passed within that run, on the
 released and on the ECO'd top. `signoff/pending` is empty. Later commits
-change only documents, run records and a picture target.
+change only documents, run records, the ECO's picture target, and the
+install of `patch` in `.ci/run`.
 
 **Release 1.1, commit 9bdd06d.** Signed off. One run of `make -k signoff
 SIGNOFF_FLAGS=--record` from a clean checkout at commit 9bdd06d
