@@ -21,9 +21,12 @@ runs/release_3.rst) rebuilt release 1.1's layouts byte for byte, built ECO 1
 on its top, and gave SIGNOFF PASS for `dpd_lane`, `dpd_top` and
 `dpd_top_eco1`. Every one of the project's own reports, the scan shift
 simulations and the four-state simulations passed within that run, on the
-released and on the ECO'd top. `signoff/pending` is empty. Later commits
-change only documents, run records, the ECO's picture target, and the
-install of `patch` in `.ci/run`.
+released and on the ECO'd top. `signoff/pending` is empty. One requirement
+of the ECO is met only in part: besides the changed nets, 444 released signal
+nets beside the new cells were routed again to finish the new wiring, while
+every clock net and all other released wiring stayed as released (open
+limits below). Later commits change only documents, run records, the ECO's
+picture target, and the install of `patch` in `.ci/run`.
 
 **Release 1.1, commit 9bdd06d.** Signed off. One run of `make -k signoff
 SIGNOFF_FLAGS=--record` from a clean checkout at commit 9bdd06d
@@ -37,7 +40,8 @@ the base of the ECO. Release 1.0 at f9d784f built the same layouts
 
 The release 1.1 column comes from its release run at 9bdd06d, and the release
 1.2 column from its release run at 0f700ef (runs/release_3.rst, with the
-ECO's figures in runs/eco1_1.rst and its reports in runs/reports/eco1). The lanes are the same in both. Timing is at SS with
+ECO's figures in runs/eco1_1.rst and its reports in runs/reports/eco1). The
+lanes are the same in both. Timing is at SS with
 5% OCV, hold also at FF. Figures that involve an SRAM rest on the kit's
 typical-only SRAM view and are estimates.
 
