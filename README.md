@@ -41,8 +41,8 @@ the base of the ECO. Release 1.0 at f9d784f built the same layouts
 The release 1.1 column comes from its release run at 9bdd06d, and the release
 1.2 column from its release run at 0f700ef (runs/release_3.rst, with the
 ECO's figures in runs/eco1_1.rst and its reports in runs/reports/eco1). The
-lanes are the same in both. Timing is at SS with
-5% OCV, hold also at FF. Figures that involve an SRAM rest on the kit's
+lanes are the same in both. Timing is at SS with 5% OCV, hold also at FF.
+Figures that involve an SRAM rest on the kit's
 typical-only SRAM view and are estimates.
 
 | Target | Limit | Release 1.1 | Release 1.2 (ECO 1) | Source |
