@@ -109,7 +109,7 @@ TOP_STREAM_LEFS  = $(filter-out $(SRAM_LEF),$(LEFS)) $(SRAM_LEF) $(TOP_LANE_DIR)
 TOP_STREAM_CELLS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_STREAM_TECH  = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-$(TOP_FINAL).gds.sha256: $(TOP_FINAL).def FORCE
+$(TOP_FINAL).gds.sha256: $(TOP_FINAL).def FORCE | $(TOP_LANE_GDS)
 	@test -f $(TOP_LANE_GDS) || { echo "the lane has no GDS yet ($(TOP_LANE_GDS))"; exit 1; }
 	@$(call content_stamp,$@,$(TOP_FINAL).def flow/lib/top_stream.py $(TOP_STREAM_TECH) $(TOP_STREAM_LEFS) $(TOP_STREAM_CELLS) $(TOP_LANE_GDS),)
 
