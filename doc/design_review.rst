@@ -215,10 +215,13 @@ in the following table.
        sinks, not wires.
      - serious
      - Base cells locked, every other net's wiring held while the changed
-       nets are routed, and repair confined to the new cells and changed nets.
+       nets are routed, new cells seated where the held wires leave their
+       pins room, and repair confined to the new cells and changed nets. 38
+       held signal nets are still let go at the faults of the first route
+       (``signoff/pending``).
      - the ECO's goals (``cells_moved`` of 0, ``cells_resized``,
-       ``nets_rerouted``), the held-wire comparison of the route stage, and
-       the clock arrivals before and after
+       ``nets_rerouted``), the held-wire comparison of the route stage, the
+       clock arrivals before and after, and runs/eco1_2.rst
    * - E4
      - The RTL check, bench, coverage and mutants read the design description,
        not the netlist of the patched RTL, so with the released description

@@ -983,12 +983,38 @@ as special wires. Their new wiring is then written into the ECO's database,
 which must write the spliced DEF back byte for byte, and every held net's
 entry is compared with its released one.
 
-Where the held wires shut in a new cell's pin (no free M2 track over it) or
-the new wires cannot be finished among them, the held signal nets next to the
-fault are let go and routed with the changed nets. Clock nets and supplies
-are never let go. A special wire carries no non-default rule, so new wires
-keep the default spacing from the clock trunks rather than the trunks'
-double spacing.
+Every fault that the router leaves among held wires lies on M2, at the pins
+of new cells: a pin's via and its short M2 piece need a free track, and the
+line-end rules want the tracks next to it free as well, while the scan flop
+carries M2 of its own across most of its tracks. The new cells are therefore
+seated where the held wires leave their pins room (``access.tcl``). A new
+cell is open when each of its pins has an M2 track over its M1 shape whose
+via finds no held M2 within 74 nm along that track and the tracks next to
+it, nor held M1 or vias beside it, when pins closer than 110 nm need not
+share a track, and when no held M2 comes within line-end reach (31 nm along
+the track, 20 nm across) of the cell's own M2. After legalization, every
+new cell that is not open moves to the nearest free place east of the root
+channel where it is, looking 10 rows and 150 sites around it first, then 40
+and 300, then 80 and 600; scan flops choose first, then cells by their count
+of pins. Each repair pass seats the cells that it adds, resizes or moves in
+the same way, and a pass before routing that is short again after seating
+repairs once more. After routing, a pass seats its cells only within the
+first reach, since their wires stand already.
+
+Where a new, moved or resized cell's pin is still shut in (no free M2 track
+over it), or the new wires cannot be finished among the held ones, the held
+signal nets next to the fault are let go and routed with the changed nets.
+Clock nets and supplies are never let go. A released cell's pin on a changed
+net is not looked at before routing, since its released wiring reached it
+where the held wires still leave room. A special wire carries no non-default
+rule, so new wires keep the default spacing from the clock trunks rather
+than the trunks' double spacing.
+
+The seating took the held signal nets let go from 444 (release 1.2 at
+0f700ef) to the figure of runs/eco1_2.rst, which gives each trial and its
+outcome. The two flag flops beside the reset stages of lanes 2 and 3 find
+no open place east of the root channel and stay beside their stages; the
+faults at their pins account for part of the nets that are still let go.
 
 10.6 Repair and goals
 ---------------------
@@ -1005,8 +1031,12 @@ sign-off's frozen check, derived from the size of the patch as follows.
 =================  =====  ==============================================================
 Figure             Bound  Derivation
 =================  =====  ==============================================================
-cells_added        1,056  the patch's 960 cells (892 gates, 68 flops) and at most one
-                          repair buffer for every ten
+cells_added        1,200  the patch's 960 cells (892 gates, 68 flops) and at most one
+                          repair cell for every four: seated where the held wires
+                          leave their pins room, a third of the cells move by a
+                          median of 3 um, and the longer new wires took about two
+                          repair cells for every ten (runs/eco1_2.rst); the bound
+                          was 1,056, one for every ten, with the first placement
 cells_removed      188    the dead gates of the changed registers' old cones
 cells_moved        0      released cells are locked
 cells_resized      0      released cells are kept from repair

@@ -24,7 +24,7 @@ ECO1_CHANGED := u_ahb_regs.u_regs.response_rdata[0:15] u_ahb_regs.u_regs.respons
 # The cones come from the patched top's synthesis (mk/eco1.mk).
 ECO1_CONE_NETLIST ?= $(ECO1_NETLIST)
 
-ECO1_SCRIPTS = $(ECO1_FLOW)/setup.tcl $(ECO1_FLOW)/mix_spef.py flow/dpd_top/setup.tcl $(LAYOUT_LIBRARY) \
+ECO1_SCRIPTS = $(ECO1_FLOW)/setup.tcl $(ECO1_FLOW)/access.tcl $(ECO1_FLOW)/mix_spef.py flow/dpd_top/setup.tcl $(LAYOUT_LIBRARY) \
                $(TOP_SDC) flow/constraints/dpd_top.shift.sdc
 ECO1_VIEWS   = $(ECO1_LANE_DIR)/dpd_lane.lef $(ECO1_LANE_DIR)/dpd_lane.SS.lib $(ECO1_LANE_DIR)/dpd_lane.FF.lib \
                $(foreach corner,SS FF,$(ECO1_RELEASED).$(corner).spef) $(TOP_CORNER_VIEWS)

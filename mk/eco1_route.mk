@@ -51,7 +51,7 @@ $(ECO1_ROUTING).inputs.sha256: $(ECO1_ROUTE_INPUT).def FORCE
 
 $(ECO1_ROUTING).odb $(ECO1_ROUTING).def &: $(ECO1_ROUTING).inputs.sha256
 	mkdir -p $(dir $(ECO1_ROUTING))
-	$(PYTHON) $(ECO1_NETS_TOOL) changed $(ECO1_RELEASE).def $(ECO1_ROUTE_INPUT).def $(ECO1_ROUTING).nets
+	$(PYTHON) $(ECO1_NETS_TOOL) changed $(ECO1_RELEASE).def $(ECO1_ROUTE_INPUT).def $(ECO1_ROUTING).nets --cells $(ECO1_ROUTING).cells
 	$(call eco1_route,$(ECO1_ROUTE_INPUT),$(ECO1_ROUTING))
 
 # ============================================================================
@@ -70,13 +70,13 @@ eco1_pass_env = ECO_MODE=$(word 1,$(subst ., ,$1)) ECO_CORNER=$(word 2,$(subst .
 define eco1_eco_pass
 	$(PYTHON) $(ECO1_NETS_TOOL) changed $(ECO1_RELEASE).def $1.def $2.scope.nets --cells $2.scope.cells --any-wiring
 	$(call run_layout,flow/dpd_top_eco1/eco.tcl,$2.log,$(ECO1_LAYOUT_ENV) $(call eco1_pass_env,$3) ECO_INPUT=$1 ECO_OUTPUT=$2.edit ECO_CELLS=$2.scope.cells ECO_NETS=$2.scope.nets)
-	$(PYTHON) $(ECO1_NETS_TOOL) changed $1.def $2.edit.def $2.nets --allow-empty
+	$(PYTHON) $(ECO1_NETS_TOOL) changed $1.def $2.edit.def $2.nets --allow-empty --cells $2.cells
 	$(call eco1_route,$2.edit,$2)
 
 endef
 
 $(ECO1_ROUTE_ECO).inputs.sha256: $(ECO1_ROUTING).def FORCE
-	@$(call content_stamp,$@,$(ECO1_ROUTING).def $(ECO1_BACKEND_INPUTS) flow/dpd_top_eco1/eco.tcl $(TOP_CONSTRAINTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS) $(TOP_LANE_DIR) $(ECO1_ECO_PASSES))
+	@$(call content_stamp,$@,$(ECO1_ROUTING).def $(ECO1_BACKEND_INPUTS) flow/dpd_top_eco1/eco.tcl flow/dpd_top_eco1/access.tcl $(TOP_CONSTRAINTS),$(LAYOUT_VERSION) $(LAYOUT_THREADS) $(TOP_LANE_DIR) $(ECO1_ECO_PASSES))
 
 $(ECO1_ROUTE_ECO).odb $(ECO1_ROUTE_ECO).def &: $(ECO1_ROUTE_ECO).inputs.sha256
 	mkdir -p $(dir $(ECO1_ROUTE_ECO))
@@ -107,7 +107,7 @@ $(ECO1_FINAL_FILES) &: $(ECO1_FINISHED).inputs.sha256
 # ============================================================================
 # GDS with the lanes
 # ============================================================================
-$(ECO1_FINAL).gds.sha256: $(ECO1_FINAL).def FORCE
+$(ECO1_FINAL).gds.sha256: $(ECO1_FINAL).def FORCE | $(TOP_LANE_GDS)
 	@test -f $(TOP_LANE_GDS) || { echo "the lane has no GDS yet ($(TOP_LANE_GDS))"; exit 1; }
 	@$(call content_stamp,$@,$(ECO1_FINAL).def flow/lib/top_stream.py $(TOP_STREAM_TECH) $(TOP_STREAM_LEFS) $(TOP_STREAM_CELLS) $(TOP_LANE_GDS),)
 

@@ -181,7 +181,7 @@ def changed(args):
         handle.writelines(f"{net}\n" for net in names)
     if args.cells:
         with open(args.cells, "w") as handle:
-            handle.writelines(f"{cell}\n" for cell in added)
+            handle.writelines(f"{cell}\n" for cell in added + sorted(moved))
     print(f"cells: {len(added)} new, {len(moved)} moved or resized, {len(removed_cells)} removed")
     print(f"changed nets: {len(names)} ("
           + ", ".join(f"{count} {reason}" for reason, count in counts.items()) + f"), {len(removed)} removed")
@@ -339,7 +339,7 @@ def main():
     command.add_argument("reference")
     command.add_argument("placed")
     command.add_argument("list")
-    command.add_argument("--cells", help="file for the names of the new cells")
+    command.add_argument("--cells", help="file for the names of the new, moved and resized cells")
     command.add_argument("--allow-empty", action="store_true")
     command.add_argument("--any-wiring", action="store_true",
                          help="changes by cells and connections only, whatever the wiring")

@@ -106,12 +106,36 @@ set worst [worst_slack -$side -scene $eco_corner]
 set goal  [expr {$eco_check eq "setup" ? $setup_margin : $hold_margin}]
 if {$worst < $goal} {
   remove_fillers
+  set states_before [dict create]
+  foreach name [dict keys $new_cells] {
+    set inst [$block findInst $name]
+    dict set states_before $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
   if {$eco_check eq "setup"} {
     repair_timing -setup -setup_margin $setup_margin
   } else {
     repair_timing -hold -hold_margin $hold_margin
   }
   detailed_placement
+
+  # Cells that the pass adds, resizes or moves are seated again where the
+  # held wires leave their pins room (access.tcl), as in legalization, but
+  # only near where they stand, since their wires are routed already and a
+  # further move undoes the repair. A cell left is routed as any other.
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $kept_cells $name]} {
+      continue
+    }
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+      lappend changed_cells $name
+    }
+  }
+  source $flow_dir/dpd_top_eco1/access.tcl
+  access_prepare
+  seat_cells $changed_cells $stage_dir/$pass.pin_access.rpt [lrange $access_passes 0 1]
 
   # The repair's own view: extracted wires, with estimates on the nets it
   # changed. The next pass, or the finish, reads the routed result.

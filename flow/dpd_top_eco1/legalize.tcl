@@ -31,6 +31,13 @@ puts "[dict size $held] released cells locked, [dict size $added] cells to place
 # ============================================================================
 detailed_placement
 
+# ============================================================================
+# Pin access
+# ============================================================================
+source $eco_scripts/access.tcl
+access_prepare
+seat_cells [dict keys $added] $stage_dir/pin_access.rpt
+
 set moved {}
 dict for {name state} $held {
   lassign $state status x y orient

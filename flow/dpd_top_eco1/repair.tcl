@@ -103,8 +103,21 @@ if {$eco_check eq "design"} {
   set goal  [expr {$eco_check eq "setup" ? $setup_margin : $hold_margin}]
   set short [expr {$worst ne "inf" && $worst < $goal}]
 }
+# Cells that the pass adds, resizes or moves are seated again where the
+# held wires leave their pins room (access.tcl), as in legalization.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::held [$inst getName]]} {
+      dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $states
+}
+
 set after $before
 if {$short} {
+  set states_before [cell_states]
   if {$eco_check eq "design"} {
     repair_design
   } elseif {$eco_check eq "setup"} {
@@ -113,6 +126,41 @@ if {$short} {
     repair_timing -hold -hold_margin $hold_margin
   }
   detailed_placement
+  set changed_cells {}
+  dict for {name state} [cell_states] {
+    if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+      lappend changed_cells $name
+    }
+  }
+  source $eco_scripts/access.tcl
+  access_prepare
+  seat_cells $changed_cells $stage_dir/$pass.pin_access.rpt
+
+  # The seating moves cells after the repair, so a check that is short
+  # again gets one more repair, whose cells are seated near where they
+  # stand only.
+  load_pass_timing
+  if {$eco_check ne "design"} {
+    set worst [lindex [new_path_slack $side] 0]
+    if {$worst ne "inf" && $worst < $goal} {
+      puts [format "after seating: new paths at %.1f ps, repaired again" $worst]
+      set states_before [cell_states]
+      if {$eco_check eq "setup"} {
+        repair_timing -setup -setup_margin $setup_margin
+      } else {
+        repair_timing -hold -hold_margin $hold_margin
+      }
+      detailed_placement
+      set changed_cells {}
+      dict for {name state} [cell_states] {
+        if {![dict exists $states_before $name] || [dict get $states_before $name] ne $state} {
+          lappend changed_cells $name
+        }
+      }
+      access_prepare
+      seat_cells $changed_cells $stage_dir/$pass.pin_access.again.rpt [lrange $access_passes 0 1]
+    }
+  }
   check_placement
   load_pass_timing
   set after [slack_line after]

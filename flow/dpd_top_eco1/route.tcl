@@ -17,6 +17,7 @@ set route_input  [env_or ROUTE_INPUT $build_dir/place/$design]
 set route_output [env_or ROUTE_OUTPUT $build_dir/route/$design]
 set route_nets   [env_or ROUTE_NETS $route_output.nets]
 set route_wires  [env_or ROUTE_WIRES $route_output.wires.tcl]
+set route_cells  [env_or ROUTE_CELLS $route_output.cells]
 set stage_dir    [file dirname $route_output]
 set stage_name   [file tail $route_output]
 file mkdir $stage_dir
@@ -91,9 +92,11 @@ proc release_net {net} {
 # stops on a pin that it can't reach. A pin counts as shut in when held
 # metal blocks a via on M1 at each M2 track that crosses it: M2 within
 # spacing and line-end reach of the via's pad, or M1 and other vias within
-# spacing of it. Returns the held nets that shut in the pins of the routed
-# nets.
-proc shut_in_nets {routed} {
+# spacing of it. Only the pins of the listed cells, new, moved or resized,
+# are looked at: a released cell's pin on a changed net keeps the place
+# where its released wiring reached it, which this reach would often count
+# as shut. Returns the held nets that shut in the pins of the routed nets.
+proc shut_in_nets {routed cells} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
   set m1    [$tech findLayer M1]
@@ -141,6 +144,9 @@ proc shut_in_nets {routed} {
   foreach name [dict keys $routed] {
     foreach iterm [[$block findNet $name] getITerms] {
       set inst [$iterm getInst]
+      if {![dict exists $cells [$inst getName]]} {
+        continue
+      }
       set transform [$inst getTransform]
       set free 0
       set found {}
@@ -388,7 +394,11 @@ if {$route_step eq "held"} {
       incr held [hold_net $net]
     }
   }
-  foreach name [shut_in_nets $routed] {
+  set listed_cells [dict create]
+  foreach name [read_names $route_cells] {
+    dict set listed_cells $name 1
+  }
+  foreach name [shut_in_nets $routed $listed_cells] {
     release_net [$block findNet $name]
     dict set routed $name 1
     incr held -1
