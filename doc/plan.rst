@@ -940,9 +940,10 @@ lie. The 188 gates that fed only the changed registers are removed.
 
 Each new flop joins the leaf of its own tree that is nearest: the flag flops
 the clk_lane leaves of the per-lane reset stages ``u_reset_lane<n>``, the
-counts eight clk_div2 leaves beside the register file, none over the largest
-leaf fanout of the released top (56 sinks). The lane clock pins keep their
-arrivals, and the released sinks move by -0.9 to +3.7 ps at SS
+counts fourteen clk_div2 leaves beside the register file, none over the
+largest leaf fanout of the released top (56 sinks; the fullest joined leaf
+has 53). The lane clock pins keep their arrivals, and the released sinks
+move by -1.3 to +4.4 ps at SS
 (``build/dpd_top_eco1/clock/clock_arrivals.rpt``, estimated wires on the
 joined leaves). The table below gives the late arrivals at SS before and
 after the step, in ps.
@@ -950,14 +951,15 @@ after the step, in ps.
 =========  =====  ===========================  ===========================
 Clock      Sinks  Before, mean / max / skew    After, mean / max / skew
 =========  =====  ===========================  ===========================
-clk_lane   14/18  576.8 / 582.7 / 16.7          579.9 / 585.8 / 19.7
-clk_div2   3,831  549.1 / 562.3 / 23.2          549.3 / 562.3 / 23.2
+clk_lane   14/18  576.8 / 582.7 / 16.7          580.1 / 586.4 / 20.4
+clk_div2   3,831  549.1 / 562.3 / 23.2          549.2 / 562.3 / 23.2
            /3,895
 clk_div4   2,798  572.7 / 579.7 / 30.0          572.7 / 579.7 / 30.0
 =========  =====  ===========================  ===========================
 
-The figures of the routed ECO, flat across both levels at SS and FF, are in
-section 10.7.
+These figures are those of the placement of runs/eco1_2.rst. The figures of
+the routed ECO, flat across both levels at SS and FF, are in the release
+run's record (runs/release_4.rst) and its reports (runs/reports/eco1).
 
 10.4 Scan
 ---------
