@@ -320,12 +320,13 @@ ID              VERSION reads 0x02 (0x01 up to release 1.1). DEVICE and
                 BRANCHES are unchanged.
 Views           the top's GDS, netlist, SPEF and Liberty are rebuilt from the
                 ECO'd top, with the lane's views of release 1.1
-                (runs/handoff_3.rst)
+                (runs/handoff_4.rst)
 Scan            chains 24, 25 and 26 are 20, 32 and 16 cells longer, the
                 longest chain 874 bits against 846
-Clock-to-out    the latest clock to a ``tx_out`` pin at SS is up to 14.2 ps
-                later (815.0 ps against 800.8 ps at ``tx_out0_iq[0]``),
-                because each ``tx_out`` net drives a tap of its count
+Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 9.9 ps later
+                (810.7 ps against 800.8 ps), because each ``tx_out`` net
+                drives a tap of its count; the other ``tx_out`` pins were not
+                timed one by one in the hand-off run
 ==============  ===============================================================
 
 9.2 What did not change
@@ -337,14 +338,14 @@ power grid and its pins, and the lanes are those of release 1.1. The
 Liberty views have the same ports and arcs. The figures of sections 2 to 6
 stand, apart from the clock-to-output figure above and the clock insertion,
 which moves by a few ps because the count flops join existing leaves of the
-top's trees. The insertion of release 1.2's views at a clock slew of 0 ps is
-given below.
+top's trees. The insertion of release 1.2's views at a clock slew of 0 ps
+(runs/handoff_4.rst) is given below.
 
 =========  ======  ================  ================
 Clock      Corner  Shortest (ps)     Longest (ps)
 =========  ======  ================  ================
-clk_lane   SS      474.8             544.2
-clk_lane   FF      249.6             307.7
-hclk       SS      96.0              104.6
-hclk       FF      57.3              61.8
+clk_lane   SS      473.9             543.5
+clk_lane   FF      249.0             307.4
+hclk       SS      97.0              105.0
+hclk       FF      57.7              62.3
 =========  ======  ================  ================
