@@ -320,3 +320,33 @@ the kit's typical-only SRAM view and are estimates.
      - n/a
      - outline and pins as released
      - handoff_3.rst
+   * - ECO 1 seated for pin access, working build (trials A to H)
+     - 2fefb29
+     - GDS of the ECO'd top; sign-off checks frozen, goals (ECO figures), placement, routing, timing, equivalence, DRC and LVS passed in a partial run (the lane's levels and IR need the lane's whole run)
+     - +13.5 top
+     - 0
+     - +14.4 top (FF)
+     - 0
+     - 0 beyond stock
+     - 1,160 cells added, 188 removed, 38 held nets let go
+     - eco1_2.rst
+   * - hand-off views of release 1.2, seated ECO
+     - 2fefb29
+     - views of the ECO'd top read back and timed against its netlist (PASS)
+     - +16.85 ECO'd top (flow's extraction)
+     - 0
+     - +9.92 (FF)
+     - n/a
+     - n/a
+     - outline and pins as released
+     - handoff_4.rst
+   * - release 1.2 with the seated ECO, clean checkout
+     - 2fefb29
+     - GDS of both levels and of the ECO'd top, whole sign-off of dpd_lane, dpd_top and dpd_top_eco1 (PASS), every own report and simulation on both tops within the run; 38 held nets let go (pending)
+     - +40.1 lane, +18.0 top, +13.5 ECO'd top
+     - 0
+     - +13.3 lane, +14.6 top, +14.4 ECO'd top
+     - 0
+     - 0 beyond stock
+     - 22,966 / 43,334 placed, 44,306 placed after the ECO
+     - release_4.rst
