@@ -111,7 +111,10 @@ own reading after extraction (``finish/dpd_top.corners.rpt``).
 - 1,856 nets were routed by the ECO: 1,790 changed by the import, clock,
   scan and repair steps, 38 held nets let go, and 28 nets of the last
   repair. The held-wire proof compared the other 46,187 nets with the
-  release: all equal.
+  release: all equal. The routed nets' wiring in the final DEF starts at
+  the pins' vias on M1 and reaches M7: nets with wiring on M2 1,856, M3
+  1,830, M4 1,505, M5 1,025, M6 678 and M7 178, so every signal layer is
+  touched, as in release 1.2's first run.
 - Cells added 1,160 (960 of the patch and 200 of the repairs), against
   1,041 in release 1.2; the goal's bound was re-derived as 1,200 (plan,
   section 10.6).
