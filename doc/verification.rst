@@ -500,8 +500,9 @@ coverage checks on ``signoff/dpd_top_eco1.toml``, with the patches of commit
 98.2% of lines and 96.6% of branches with nothing uncovered in the new units,
 and the mutants were caught 28 of 30 over all modules and 18 of 20 in control
 logic. The three mutants drawn in the new logic were caught, and the four
-survivors are those listed in section 3.3. The results of the release run are
-in runs/release_3.rst.
+survivors are those listed in section 3.3. The results of the release runs
+are in runs/release_3.rst and, for the seated ECO, runs/release_4.rst, where
+the same figures came out (28 of 30, 18 of 20, 98.2% and 96.6%).
 
 Each group of new checks was seen to fail on a deliberate fault in a build
 that was not kept: the model dropping a sample, a missed Q code of -32768, no
