@@ -37,6 +37,8 @@
   "rtl/dpd_correlator.sv",
   "rtl/dpd_divider.sv",
   "rtl/dpd_solver.sv",
+  "rtl/dpd_clip_flag.sv",
+  "rtl/dpd_clip_count.sv",
   "rtl/dpd_top.sv"
  ],
  "inc": [],

@@ -11,7 +11,7 @@ AHB_JOBS  ?= 2
 AHB_CELLS        := sim/AO22x2_ASAP7_75t_R.sv sim/INVx1_ASAP7_75t_R.sv sim/asap7_icg.sv
 AHB_ROOT_SOURCES := rtl/dpd_clock_root.sv rtl/dpd_clock_mux.sv rtl/dpd_clock_gate.sv \
                     rtl/dpd_reset_sync.sv rtl/dpd_sync.sv $(AHB_CELLS)
-AHB_REGS_SOURCES := rtl/dpd_pkg.sv rtl/dpd_ahb_regs.sv rtl/dpd_ahb_front.sv rtl/dpd_regs.sv
+AHB_REGS_SOURCES := rtl/dpd_pkg.sv rtl/dpd_ahb_regs.sv rtl/dpd_ahb_front.sv rtl/dpd_regs.sv rtl/dpd_clip_count.sv
 AHB_SRAM_SOURCES := rtl/dpd_sram_256x64.sv sim/fakeram_256x64.sv
 
 # ============================================================================

@@ -67,6 +67,10 @@ module dpd_ahb_regs (
   input  logic        ev_turn_done,
   input  logic        ev_load_done,
 
+  // Full-scale flags of the lane outputs
+  input  logic [3:0]  clip_full_held,
+  input  logic [3:0]  clip_full_now,
+
   // Memory window master
   input  logic        engine_owns,
   output logic        mem_req,
@@ -166,6 +170,8 @@ module dpd_ahb_regs (
     .solve_iterations  (solve_iterations),
     .events            ({ev_load_done, ev_turn_done, ev_early_stop, ev_timeout,
                          ev_skip_step, ev_skip_energy, ev_sync_err}),
+    .clip_full_held    (clip_full_held),
+    .clip_full_now     (clip_full_now),
     .engine_owns       (engine_owns),
     .mem_req           (mem_req),
     .mem_write         (mem_write),

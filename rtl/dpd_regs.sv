@@ -52,6 +52,10 @@ module dpd_regs (
   input  logic [3:0]  solve_iterations,
   input  logic [6:0]  events,
 
+  // Full-scale flags of the lane outputs
+  input  logic [3:0]  clip_full_held,
+  input  logic [3:0]  clip_full_now,
+
   // Memory window master
   input  logic        engine_owns,
   output logic        mem_req,
@@ -88,6 +92,10 @@ module dpd_regs (
   localparam logic [4:0] ENERGY_Z       = 5'd24;
   localparam logic [4:0] ENERGY_O       = 5'd25;
   localparam logic [4:0] SOLVE_INFO     = 5'd26;
+  localparam logic [4:0] CLIP0          = 5'd28;
+  localparam logic [4:0] CLIP1          = 5'd29;
+  localparam logic [4:0] CLIP2          = 5'd30;
+  localparam logic [4:0] CLIP3          = 5'd31;
 
   // ==========================================================================
   // Handshake end
@@ -166,8 +174,9 @@ module dpd_regs (
     case (index)
       CTRL, STATUS, IRQ_EN, SETTLE, CAPTURE, OBS_GAIN, SOLVE, RES_FLOOR, CURV_FLOOR,
       ENERGY_FLOOR_Z, ENERGY_FLOOR_O, STEP_BOUND, TIMEOUT, LOAD, ACTIVE0, ACTIVE1,
-      ACTIVE2, ACTIVE3, ENERGY_Z, ENERGY_O, SOLVE_INFO: mapped = 1'b1;
-      default:                                          mapped = 1'b0;
+      ACTIVE2, ACTIVE3, ENERGY_Z, ENERGY_O, SOLVE_INFO, CLIP0, CLIP1, CLIP2,
+      CLIP3:   mapped = 1'b1;
+      default: mapped = 1'b0;
     endcase
   end
 
@@ -383,6 +392,22 @@ module dpd_regs (
   end
 
   // ==========================================================================
+  // Full-scale counts
+  // ==========================================================================
+  logic [15:0] clip_count [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_clip
+    dpd_clip_count u_count (
+      .clk_div2   (clk_div2),
+      .rst_div2_n (rst_div2_n),
+      .clear      (register_write && index == CLIP0 + 5'(lane)),
+      .full_held  (clip_full_held[lane]),
+      .full_now   (clip_full_now[lane]),
+      .count      (clip_count[lane])
+    );
+  end
+
+  // ==========================================================================
   // Read data
   // ==========================================================================
   always_comb begin
@@ -408,6 +433,10 @@ module dpd_regs (
       ENERGY_Z:       register_rdata = energy_z;
       ENERGY_O:       register_rdata = energy_o;
       SOLVE_INFO:     register_rdata = {28'd0, solve_iterations};
+      CLIP0:          register_rdata = {16'd0, clip_count[0]};
+      CLIP1:          register_rdata = {16'd0, clip_count[1]};
+      CLIP2:          register_rdata = {16'd0, clip_count[2]};
+      CLIP3:          register_rdata = {16'd0, clip_count[3]};
       default:        register_rdata = 32'd0;
     endcase
   end

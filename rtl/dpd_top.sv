@@ -208,6 +208,17 @@ module dpd_top (
     .scan_out    (scan_out[23:18])
   );
 
+  // ==========================================================================
+  // Full-scale flags of the lane outputs
+  // ==========================================================================
+  logic [3:0] clip_full_held;
+  logic [3:0] clip_full_now;
+
+  dpd_clip_flag u_clip_flag0 (.clk_lane(clk_lane_root), .sample(tx_out0_iq), .full_now(clip_full_now[0]), .full_held(clip_full_held[0]));
+  dpd_clip_flag u_clip_flag1 (.clk_lane(clk_lane_root), .sample(tx_out1_iq), .full_now(clip_full_now[1]), .full_held(clip_full_held[1]));
+  dpd_clip_flag u_clip_flag2 (.clk_lane(clk_lane_root), .sample(tx_out2_iq), .full_now(clip_full_now[2]), .full_held(clip_full_held[2]));
+  dpd_clip_flag u_clip_flag3 (.clk_lane(clk_lane_root), .sample(tx_out3_iq), .full_now(clip_full_now[3]), .full_held(clip_full_held[3]));
+
   // Top chains, tied off until the chains are stitched after placement
   assign scan_out[31:24] = 8'h00;
 
@@ -326,6 +337,8 @@ module dpd_top (
     .ev_early_stop     (ev_early_stop),
     .ev_turn_done      (ev_turn_done),
     .ev_load_done      (ev_load_done),
+    .clip_full_held    (clip_full_held),
+    .clip_full_now     (clip_full_now),
     .engine_owns       (engine_owns),
     .mem_req           (mem_req),
     .mem_write         (mem_write),

@@ -51,6 +51,7 @@ module dpd_tb_amp
   logic [31:0] lane_output [LANES][RING];
   logic [31:0] amp_output  [LANES][RING];
   logic [31:0] observed    [RING];
+  longint      full_total  [LANES][RING];
   logic [1:0]  previous_select;
   int          switch_errors;
   int          switch_moves;
@@ -153,6 +154,7 @@ module dpd_tb_amp
     outputs[3] = tx_out3_iq;
     for (int l = 0; l < LANES; l++) begin
       lane_output[l][now & RING_MASK] = outputs[l];
+      full_total[l][now & RING_MASK]  = full_total[l][(now - 1) & RING_MASK] + longint'(is_full(outputs[l]));
       amp_output[l][now & RING_MASK]  = amplify(l, outputs[l], lane_output[l][(now - 2) & RING_MASK]);
       if (measuring) begin
         ideal = lane_input[l][(now + 1 - LATENCY) & RING_MASK];
@@ -197,6 +199,17 @@ module dpd_tb_amp
 
   function automatic logic [31:0] output_at(int lane, longint index);
     return lane_output[lane][index & RING_MASK];
+  endfunction
+
+  function automatic bit is_full(logic [31:0] word);
+    return word[31:16] == 16'h7FFF || word[31:16] == 16'h8000 || word[15:0] == 16'h7FFF || word[15:0] == 16'h8000;
+  endfunction
+
+  // full-scale outputs y(t) of a lane for first <= t <= last
+  function automatic longint full_between(int lane, longint first, longint last);
+    if (last < first)
+      return 0;
+    return full_total[lane][last & RING_MASK] - full_total[lane][(first - 1) & RING_MASK];
   endfunction
 
   function automatic logic [31:0] observed_at(longint index);

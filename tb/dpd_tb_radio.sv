@@ -50,6 +50,13 @@ module dpd_tb_radio
   longint      sync_once [$];
   longint      sync_sent [$];
 
+  // full-scale inputs by edge: every step-th from full_from up to full_to,
+  // and near-full-scale words between them where full_near is set
+  longint      full_from     [LANES];
+  longint      full_to       [LANES];
+  int          full_step     [LANES];
+  bit          full_near     [LANES];
+
   // ==========================================================================
   // Observation of the stream
   // ==========================================================================
@@ -89,6 +96,10 @@ module dpd_tb_radio
       random_state[l] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(l + 1) * 64'h2545_F491_4F6C_DD1D);
       first_input[l]  = -1;
       first_output[l] = -1;
+      full_from[l]    = -1;
+      full_to[l]      = -1;
+      full_step[l]    = 1;
+      full_near[l]    = 0;
     end
   end
 
@@ -145,6 +156,46 @@ module dpd_tb_radio
     endcase
   endfunction
 
+  // The full-scale part and its sign follow the index, so that every code is met
+  function automatic logic [31:0] full_word(longint index);
+    longint other;
+    other = ((index * 7919) % 60001) - 30000;
+    case (index % 5)
+      0:       return pack(32767, other);
+      1:       return pack(-32768, other);
+      2:       return pack(other, 32767);
+      3:       return pack(other, -32768);
+      default: return pack(32767, -32768);
+    endcase
+  endfunction
+
+  // one step inside full scale in both parts
+  function automatic logic [31:0] near_word(longint index);
+    case (index % 4)
+      0:       return pack(32766, -32767);
+      1:       return pack(-32767, 32766);
+      2:       return pack(32766, 32766);
+      default: return pack(-32767, -32767);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] placed_sample(int lane, longint index, logic [31:0] sample);
+    if (full_from[lane] < 0 || index < full_from[lane] || index >= full_to[lane])
+      return sample;
+    if ((index - full_from[lane]) % full_step[lane] == 0)
+      return full_word(index);
+    if (full_near[lane])
+      return near_word(index);
+    return sample;
+  endfunction
+
+  function automatic void place_full(int lane, longint first, longint count, int step, bit near);
+    full_from[lane] = first;
+    full_to[lane]   = first + count;
+    full_step[lane] = step;
+    full_near[lane] = near;
+  endfunction
+
   function automatic bit frame_at(longint index);
     if (index >= frame_dense_from && index < frame_dense_to)
       return 1;
@@ -196,7 +247,7 @@ module dpd_tb_radio
     if (sync)
       sync_sent.push_back(edge_index + 1);
     for (int l = 0; l < LANES; l++) begin
-      inputs[l] = next_sample(l);
+      inputs[l] = placed_sample(l, edge_index + 1, next_sample(l));
       lane_check[l].add_input(edge_index + 1, inputs[l], frame);
       if (latency_armed && first_input[l] < 0 && inputs[l] != 0)
         first_input[l] = edge_index + 1;
