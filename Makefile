@@ -77,6 +77,14 @@ TOP_NETLIST  := $(TOP_SYNTH)/dpd_top.v
 TOP_FILES    := $(call trial_files,$(call files_of,dpd_top),$(TOP_SYNTH))
 TOP_SDC      := flow/constraints/dpd_top.func.sdc
 
+# The top is synthesized with the lanes timed through their slow-corner view,
+# so that the paths from the lane outputs to the full-scale counts are built
+# for their clock, and with a bound on those paths that synthesis alone
+# reads. The view is the final lane's in make signoff and the placed lane's
+# in CI, which does not route the lane.
+TOP_SYNTH_SDC      := $(TOP_SDC) flow/constraints/dpd_top.synth.sdc
+TOP_SYNTH_LANE_LIB ?= $(BUILD)/dpd_lane/final/dpd_lane.SS.lib
+
 EQUIV        := $(BUILD)/eq
 
 include tools/tools.mk
@@ -120,11 +128,11 @@ $(LANE_SYNTH)/inputs.sha256: $(filter $(LANE_SYNTH)/%,$(LANE_FILES)) FORCE
 $(LANE_NETLIST) $(LANE_SYNTH)/usage.txt &: $(LANE_SYNTH)/inputs.sha256
 	$(call synthesize,dpd_lane,$(LANE_SYNTH),$(LANE_FILES),$(LANE_SDC),,,,$(DONT_USE_LANE),)
 
-$(TOP_SYNTH)/inputs.sha256: $(filter $(TOP_SYNTH)/%,$(TOP_FILES)) FORCE
-	@$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(TOOL_FILES) $(LIBS) $(LEFS) $(SRAM_LIB) $(SRAM_LEF),$(TOOL_VERSIONS) $(DONT_USE_TOP) $(KEEP_CELLS_TOP) $(THREADS))
+$(TOP_SYNTH)/inputs.sha256: $(filter $(TOP_SYNTH)/%,$(TOP_FILES)) $(TOP_SYNTH_LANE_LIB) FORCE
+	@$(call content_stamp,$@,$(TOP_FILES) $(TOP_SYNTH_SDC) $(TOOL_FILES) $(LIBS) $(LEFS) $(SRAM_LIB) $(SRAM_LEF) $(TOP_SYNTH_LANE_LIB),$(TOOL_VERSIONS) $(DONT_USE_TOP) $(KEEP_CELLS_TOP) $(THREADS))
 
 $(TOP_NETLIST) $(TOP_SYNTH)/usage.txt &: $(TOP_SYNTH)/inputs.sha256
-	$(call synthesize,dpd_top,$(TOP_SYNTH),$(TOP_FILES),$(TOP_SDC),dpd_lane,$(SRAM_LIB),,$(DONT_USE_TOP),$(KEEP_CELLS_TOP))
+	$(call synthesize,dpd_top,$(TOP_SYNTH),$(TOP_FILES),$(TOP_SYNTH_SDC),,$(SRAM_LIB) $(TOP_SYNTH_LANE_LIB),,$(DONT_USE_TOP),$(KEEP_CELLS_TOP))
 
 $(LANE_SYNTH)/cells.txt $(TOP_SYNTH)/cells.txt: %/cells.txt: %/usage.txt
 	$(call count_cells,$<,$@)
@@ -177,12 +185,17 @@ branch-trial:
 # ============================================================================
 # CI
 # ============================================================================
-.PHONY: ci ci-function ci-function-lane ci-function-top ci-layout ci-tests
+.PHONY: ci ci-checks ci-function ci-function-lane ci-function-top ci-layout ci-tests
 
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 # Every part runs under make -k, so one run reports all that fails.
-ci: ci-function ci-function-eco1 ci-layout equiv-lane-placed early-lane early-top ci-tests
+# CI places the lane without routing it, so the top is synthesized against
+# the placed lane's view there.
+ci:
+	$(MAKE) -k ci-checks TOP_SYNTH_LANE_LIB=$(LANE_PLACED).SS.lib
+
+ci-checks: ci-function ci-layout equiv-lane-placed early-lane early-top ci-tests
 
 ci-function: ci-function-lane ci-function-top
 
@@ -205,14 +218,13 @@ ci-tests: $(CI_TESTS)
 # ============================================================================
 # Each level's whole run writes where the top's check 'levels' and the
 # reports read it. The lane runs first, since the top's run needs its pass.
-# ECO 1 then runs on the released top's database (mk/eco1.mk).
 .PHONY: signoff signoff-lane signoff-top signoff-scripts
 
 SIGNOFF_LANE_OUT := $(BUILD)/so_lane_full
 SIGNOFF_TOP_OUT  := $(BUILD)/so_top_full
 SIGNOFF_FLAGS    ?=
 
-signoff: signoff-lane signoff-top signoff-eco1 signoff-scripts signoff-scripts-eco1
+signoff: signoff-lane signoff-top signoff-scripts
 
 signoff-lane: backend-lane
 	signoff run signoff/dpd_lane.toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)

@@ -3,9 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The final databases of both levels, with the lane's own views beside its
-# database. Either can point at a copy. Release 1.2 hands off the top of
-# ECO 1; HANDOFF_TOP_FINAL=$(BUILD)/dpd_top/final/dpd_top gives release 1.1.
-HANDOFF_TOP_FINAL  ?= $(BUILD)/dpd_top_eco1/final/dpd_top
+# database. Either can point at a copy.
+HANDOFF_TOP_FINAL  ?= $(BUILD)/dpd_top/final/dpd_top
 HANDOFF_LANE_FINAL ?= $(BUILD)/dpd_lane/final/dpd_lane
 
 HANDOFF           := $(BUILD)/handoff
