@@ -231,3 +231,74 @@ in the following table.
      - The ECO has its own description, ``designs/dpd_top_eco1.json``, which
        names the patched copy.
      - the ECO's whole sign-off run
+
+4. Release 1.3
+==============
+
+Release 1.3 takes ECO 1 into the RTL and adds spare cells at both levels
+(implementation plan, section 11). Its plan was read against the
+requirements, the plan of the release and the released design's documents,
+run records, layout scripts and constraints, and five faults were found.
+They are fixed in the plan and listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The top is synthesized with the lane as a black box. The counts'
+       second-sample path (lane output register, ``tx_out`` buffers,
+       full-scale detect, add into a clk_div2 count) has 904.2 ps, and
+       without its timing synthesis builds ripple adders. ECO 1's first
+       netlist built so missed setup at SS by 709.7 ps after placement.
+     - serious
+     - The top's synthesis reads the lane's SS view and keeps ECO 1's 700 ps
+       bound on the clk_lane to clk_div2 paths, in a file that synthesis
+       alone reads (``flow/constraints/dpd_top.synth.sdc``).
+     - the base's first-synthesis record and the placed timing of the CLIP
+       paths (runs/first_synthesis_2.rst)
+   * - B2
+     - Spares placed after global placement exist when the clock stage
+       stitches the chains. The stitcher groups every scan flop by the net on
+       its clock pin, so a spare with a tied clock stops the lane's clock
+       stage (one gated clock net expected) or joins a top chain behind a
+       lockup latch on a constant.
+     - serious
+     - Spare flops are left out of stitching by name, and the spare report
+       reads the clock stage's chain files and the final layout.
+     - the spare report and the scan shift simulation of all 32 chains
+   * - B3
+     - Spare flops kept off every tree cannot be joined in metal only. ECO
+       1's one join beside a leaf moved its latest register from 583.3 to
+       589.1 ps against 595, a tuning stage is a cell, and the top's
+       clk_lane sinks sit 33 um or more from the AHB-Lite slave.
+     - serious
+     - Spare flops are sinks of their domain's tree before the clock stage,
+       balanced like any register, with D and the scan pins tied and the mix
+       split by domain.
+     - the insertion, skew and crossing-spread reports with the spare flops
+       counted
+   * - B4
+     - The base is routed after the spares are placed, so M2 can cover their
+       M1 pins. A spare cannot move, and in ECO 1 the shut pins of two scan
+       flops made 38 released nets be routed again.
+     - serious
+     - The base route keeps every spare pin reachable (routing blockages on
+       M2 over the pins, removed after routing), and the spare report applies
+       the pin-access test of ECO 1's stages to every spare on the routed
+       base.
+     - the spare report
+   * - B5
+     - Locking release 1.2's testbench makes the lock check fail at the
+       commits of releases 1.1 and 1.2, and lifting the RTL lock left the RTL
+       freeze unenforced.
+     - moderate
+     - The lock holds release 1.2's RTL and testbench together. The README
+       states that the old commits rebuild their layouts and that their
+       sign-off stands in their release records.
+     - the lock check on main and the README

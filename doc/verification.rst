@@ -446,16 +446,16 @@ Throughput at 0.9042 ns               one sample per cycle, 1.10595 GS/s
 build. The testbench needs the cell and SRAM models of the simulation folder
 for the clock gates, clock muxes and SRAMs.
 
-8. ECO 1, release 1.2
-=====================
+8. Full-scale counts
+====================
 
-The full-scale counts of release 1.2 (specification, section 3.6) are
-checked by patches to the testbench and to the AHB unit bench
-(``eco/tb.patch``, ``eco/tests.patch``), which ``make eco1-sources``
-applies to a copy of the released files. The patches were written from the
-specification, separately from the RTL patch and without reading it. Every run
-still checks the released behaviour, and the twelve runs hold the new checks
-as listed below.
+The full-scale counts (specification, section 3.6) came with release 1.2 as
+ECO 1, and their checks were written then as patches to the testbench, the
+AHB unit bench and the four-state bench, from the specification, separately
+from the RTL patch and without reading it. Since release 1.3 the patches are
+applied in ``tb/`` and ``tests/``, which equal the locked files of release
+1.2. Every run still checks the behaviour of release 1.1, and the twelve runs
+hold the checks of the counts as listed below.
 
 ==============  ==============================================================
 Run             Checks of the counts
@@ -494,9 +494,9 @@ flag, 0 0 2 2 2 for both), the hold at 0xFFFF from 0xFFFE by one and by two,
 counts held at zero while ``rst_div2_n`` is low, and counts kept through
 ``hresetn`` alone.
 
-Run on the patched copy (the sign-off command's design, bench, mutants and
-coverage checks on ``signoff/dpd_top_eco1.toml``, with the patches of commit
-31e8f84), the twelve runs passed in 31.7 s of ``make bench``, coverage reached
+At release 1.2, run on the patched copy (the sign-off command's design,
+bench, mutants and coverage checks on the ECO's own configuration, with the
+patches of commit 31e8f84), the twelve runs passed in 31.7 s of ``make bench``, coverage reached
 98.2% of lines and 96.6% of branches with nothing uncovered in the new units,
 and the mutants were caught 28 of 30 over all modules and 18 of 20 in control
 logic. The three mutants drawn in the new logic were caught, and the four
