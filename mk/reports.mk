@@ -121,18 +121,23 @@ $(REPORTS)/arrivals.%.stamp: $(REPORTS)/arrivals.inputs.sha256
 
 arrival_tables = $(foreach corner,$(REPORT_CORNERS),$(corner)=$(REPORTS)/arrivals.$(corner))
 
+# The spare flops of both layouts must each have an arrival.
+arrival_spares = --lane-def $(REPORT_LANE_DEF) --top-def $(REPORT_TOP_DEF)
+
 report-crossing-spread: report-arrivals
 	mkdir -p $(REPORT_RUNS)
-	$(PYTHON) scripts/crossing_spread.py --arrivals $(arrival_tables) --lanes '$(REPORT_LANES)' \
+	$(PYTHON) scripts/crossing_spread.py --arrivals $(arrival_tables) --lanes '$(REPORT_LANES)' $(arrival_spares) \
 	  --pairs $(REPORTS)/crossing_spread.pairs.tsv --report $(REPORT_RUNS)/crossing_spread.txt
 
 report-clock-skew: report-arrivals
 	mkdir -p $(REPORT_RUNS)
-	$(PYTHON) scripts/clock_skew.py --arrivals $(arrival_tables) --report $(REPORT_RUNS)/clock_skew.txt
+	$(PYTHON) scripts/clock_skew.py --arrivals $(arrival_tables) --lanes '$(REPORT_LANES)' $(arrival_spares) \
+	  --report $(REPORT_RUNS)/clock_skew.txt
 
 report-insertion: report-arrivals
 	mkdir -p $(REPORT_RUNS)
-	$(PYTHON) scripts/clock_insertion.py --arrivals $(arrival_tables) --report $(REPORT_RUNS)/clock_insertion.txt
+	$(PYTHON) scripts/clock_insertion.py --arrivals $(arrival_tables) --lanes '$(REPORT_LANES)' $(arrival_spares) \
+	  --report $(REPORT_RUNS)/clock_insertion.txt
 
 # ============================================================================
 # Layout files and sign-off figures
@@ -215,20 +220,31 @@ test-report-no-tree:
 	rm -f $(REPORT_TESTS)/no_tree.*
 	! $(small_settings) REPORT_LEAF_FANOUT=1 REPORT_OUT=$(REPORT_TESTS)/no_tree \
 	  $(timer) scripts/clock_arrivals.tcl > $(REPORT_TESTS)/no_tree.log 2>&1
-	! $(PYTHON) scripts/clock_skew.py --arrivals SS=$(REPORT_TESTS)/no_tree --report $(REPORT_TESTS)/no_tree.txt
+	! $(PYTHON) scripts/clock_skew.py --arrivals SS=$(REPORT_TESTS)/no_tree $(test_no_spares) --report $(REPORT_TESTS)/no_tree.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/no_tree.txt 'no clock tree'
+
+# Layouts without spare flops, and a lane layout whose three spare flops
+# the arrival tables lack.
+test_no_spares = --lanes u_lane0 --lane-def tests/cases/layout_bad_lane.def --top-def tests/cases/layout_bad_top.def
+test_spares    = --lanes u_lane0 --lane-def tests/cases/spares_small.def --top-def tests/cases/layout_bad_top.def
+test_missed    = 'SS: 3 spare flops of the layouts have no arrival, such as u_lane0/spare_000_flop_0'
 
 test-report-arrivals:
 	mkdir -p $(REPORT_TESTS)
-	! $(PYTHON) scripts/crossing_spread.py --arrivals SS=tests/cases/arrivals_bad --lanes u_lane0 \
+	! $(PYTHON) scripts/crossing_spread.py --arrivals SS=tests/cases/arrivals_bad $(test_no_spares) \
 	  --report $(REPORT_TESTS)/crossing_spread.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/crossing_spread.txt 'u_lane0: spread 60.0 ps over 50 ps'
-	! $(PYTHON) scripts/clock_skew.py --arrivals SS=tests/cases/arrivals_bad --report $(REPORT_TESTS)/clock_skew.txt
+	! $(PYTHON) scripts/clock_skew.py --arrivals SS=tests/cases/arrivals_bad $(test_no_spares) --report $(REPORT_TESTS)/clock_skew.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/clock_skew.txt 'clk_lane: skew 172.0 ps over 100 ps'
-	! $(PYTHON) scripts/clock_insertion.py --arrivals SS=tests/cases/arrivals_bad --report $(REPORT_TESTS)/clock_insertion.txt
+	! $(PYTHON) scripts/clock_insertion.py --arrivals SS=tests/cases/arrivals_bad $(test_no_spares) --report $(REPORT_TESTS)/clock_insertion.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/clock_insertion.txt 'clk_lane: insertion 622.0 ps over 595 ps'
-	! $(PYTHON) scripts/clock_skew.py --arrivals SS=tests/cases/arrivals_broken --report $(REPORT_TESTS)/arrivals_broken.txt
+	! $(PYTHON) scripts/clock_skew.py --arrivals SS=tests/cases/arrivals_broken $(test_no_spares) --report $(REPORT_TESTS)/arrivals_broken.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/arrivals_broken.txt 'line 4 is not parsed'
+	for script in crossing_spread clock_skew clock_insertion; do \
+	  ! $(PYTHON) scripts/$$script.py --arrivals SS=tests/cases/arrivals_bad $(test_spares) \
+	    --report $(REPORT_TESTS)/$$script.spares.txt || exit 1; \
+	  scripts/expect_report.sh $(REPORT_TESTS)/$$script.spares.txt $(test_missed) || exit 1; \
+	done
 
 # From a small design through the timer: the capture clock runs through six
 # more buffers than the launch clock.
@@ -242,7 +258,7 @@ test-report-crossing:
 	rm -f $(REPORT_TESTS)/crossing_small.*
 	$(crossing_settings) REPORT_OUT=$(REPORT_TESTS)/crossing_small \
 	  $(timer) scripts/clock_arrivals.tcl > $(REPORT_TESTS)/crossing_small.log 2>&1
-	! $(PYTHON) scripts/crossing_spread.py --arrivals SS=$(REPORT_TESTS)/crossing_small --lanes u_lane0 \
+	! $(PYTHON) scripts/crossing_spread.py --arrivals SS=$(REPORT_TESTS)/crossing_small $(test_no_spares) \
 	  --pairs $(REPORT_TESTS)/crossing_small.listing.tsv --report $(REPORT_TESTS)/crossing_small.txt
 	scripts/expect_report.sh $(REPORT_TESTS)/crossing_small.txt 'u_lane0: spread .* over 50 ps'
 	grep -q '^every pair .*crossing_small.listing.tsv' $(REPORT_TESTS)/crossing_small.txt

@@ -5,6 +5,7 @@
 import argparse
 
 from report_files import Report, Unreadable, conclude, corner_arguments, corners, read_arrivals
+from spare_report import count_spare_flops, expected_spare_flops, spare_flop_arguments
 
 TIGHT_PS = 595.0
 LOOSE_PS = 714.0
@@ -25,9 +26,11 @@ def sink_groups(registers):
 
 def judge(report, arguments):
     report.line("limit", f"{TIGHT_PS:.0f} ps for clk_lane and crossing or boundary sinks, {LOOSE_PS:.0f} ps for other divided-clock sinks")
+    spares = expected_spare_flops(arguments)
     for corner, base in corners(arguments):
         registers, _ = read_arrivals(base)
         report.line("input", f"{corner}: {base}.registers.tsv")
+        count_spare_flops(report, corner, registers, spares)
         for clock in ["clk_lane"] + DIVIDED:
             if not any(row["clock"] == clock for row in registers):
                 raise Unreadable(f"{base}.registers.tsv has no register of {clock}")
@@ -45,6 +48,7 @@ def judge(report, arguments):
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion delay of clk_lane and the divided clocks.")
     corner_arguments(parser)
+    spare_flop_arguments(parser)
     arguments = parser.parse_args()
     report = Report("clock insertion delay, both levels flat", arguments.report)
     conclude(report, judge, arguments)

@@ -5,6 +5,7 @@
 import argparse
 
 from report_files import Report, Unreadable, conclude, corner_arguments, corners, read_arrivals
+from spare_report import count_spare_flops, expected_spare_flops, spare_flop_arguments
 
 LIMIT_PS = 100.0
 CLOCKS   = ["clk_lane", "clk_div2", "clk_div4", "hclk"]
@@ -12,9 +13,11 @@ CLOCKS   = ["clk_lane", "clk_div2", "clk_div4", "hclk"]
 
 def judge(report, arguments):
     report.line("limit", f"{LIMIT_PS:.0f} ps, latest minus earliest register clock arrival (late)")
+    spares = expected_spare_flops(arguments)
     for corner, base in corners(arguments):
         registers, _ = read_arrivals(base)
         report.line("input", f"{corner}: {base}.registers.tsv")
+        count_spare_flops(report, corner, registers, spares)
         for clock in CLOCKS:
             rows = [row for row in registers if row["clock"] == clock]
             if not rows:
@@ -33,6 +36,7 @@ def judge(report, arguments):
 def main():
     parser = argparse.ArgumentParser(description="Clock skew of each domain across both levels.")
     corner_arguments(parser)
+    spare_flop_arguments(parser)
     arguments = parser.parse_args()
     report = Report("clock skew per domain, both levels flat", arguments.report)
     conclude(report, judge, arguments)

@@ -6,6 +6,7 @@ import argparse
 import os
 
 from report_files import Report, Unreadable, conclude, corner_arguments, corners, read_arrivals
+from spare_report import count_spare_flops, expected_spare_flops, spare_flop_arguments
 
 LIMIT_PS     = 50.0
 PAIR_COLUMNS = ["spread_ps", "corner", "instance", "launch_clock", "launch", "launch_ps",
@@ -16,9 +17,11 @@ def judge(report, arguments):
     report.line("limit", f"{LIMIT_PS:.0f} ps, launch against capture clock arrival (late)")
     lanes = arguments.lanes.split()
     listed = []
+    spares = expected_spare_flops(arguments)
     for corner, base in corners(arguments):
         registers, pairs = read_arrivals(base)
         report.line("input", f"{corner}: {base}.registers.tsv, {base}.pairs.tsv")
+        count_spare_flops(report, corner, registers, spares)
         arrival = {(row["register"], row["clock"]): row for row in registers}
 
         # Each pair counts for the lane that holds either flop, else the top.
@@ -72,6 +75,7 @@ def main():
     corner_arguments(parser)
     parser.add_argument("--lanes", required=True, help="lane instance names")
     parser.add_argument("--pairs", help="listing of every pair, as TSV")
+    spare_flop_arguments(parser, lanes=False)
     arguments = parser.parse_args()
     if arguments.pairs and os.path.exists(arguments.pairs):
         os.remove(arguments.pairs)
