@@ -16,17 +16,20 @@ SPARE_LANE_RECORD  ?= $(SPARE_LANE)/place/dpd_lane.spares.tsv
 SPARE_TOP_RECORD   ?= $(SPARE_TOP)/place/dpd_top.spares.tsv
 
 CI_LAYOUT_TARGETS  += check-spares-lane check-spares-top
-CI_TESTS           += test-spare-report
+CI_TESTS           += test-spare-report test-spare-access
 REPORT_TARGETS     += report-spares
 
-.PHONY: check-spares-lane check-spares-top report-spares test-spare-report
+.PHONY: check-spares-lane check-spares-top report-spares test-spare-report test-spare-access
 
 # $(call spare_tables,LEVEL,DEF,SDC,BLOCK_LEF,BLOCK_LIB,ACCESS,OUT)
 # The tables or an error file are written whatever the outcome, and the
-# report fails on either a missing table or the error.
+# report fails on either a missing table or the error. They are read by the
+# layout program, since the pin access test walks wires through an odb
+# iterator that the open tool's Tcl lacks.
 spare_tables = mkdir -p $(dir $7) && rm -f $7.* && \
   { REPORT_LEVEL=$1 REPORT_DEF=$2 REPORT_SDC=$3 REPORT_BLOCK_LEF=$4 REPORT_BLOCK_LIB=$5 REPORT_ACCESS=$6 \
-    REPORT_CORNER=$(SPARE_CORNER) REPORT_OUT=$7 $(timer) scripts/spare_report.tcl > $7.log 2>&1 \
+    REPORT_CORNER=$(SPARE_CORNER) REPORT_OUT=$7 \
+    $(LAYOUT_TOOL) -exit -threads $(REPORT_THREADS) scripts/spare_report.tcl > $7.log 2>&1 \
     || { test -s $7.error || echo "the tables stopped, log in $7.log" > $7.error; }; }
 
 # $(call spare_report,LEVEL,DEF,RECORD,ITEMS,TABLES,CHAINS,BLOCK_LEF,REPORT)
@@ -101,3 +104,17 @@ test-spare-report:
 	  'item 5: spare_000_flop_1/SI on the final layout is on the chain net chain_1' \
 	  'item 6: spare_000_aoi22_0 is a AOI22xp5_ASAP7_75t_R, not the recorded AOI22x1_ASAP7_75t_R' \
 	  'item 6: spare_001_inv_0 moved from'
+
+# M2 of another net over every track of a spare inverter's pins must shut
+# them, and the same layout without it must leave every pin open.
+# $(call spare_access_case,NAME)
+spare_access_case = $(call spare_tables,dpd_lane,tests/cases/$1.def,tests/cases/spares_small.sdc,,,1,$(SPARE_TESTS)/$1.access) && \
+  $(PYTHON) scripts/spare_report.py --level dpd_lane --layout tests/cases/$1.def --spares tests/cases/$1.spares.tsv \
+    --items 7 --tables final=$(SPARE_TESTS)/$1.access --plan tests/cases/spares_plan.tcl \
+    --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --report $(SPARE_TESTS)/$1.access.txt > /dev/null
+
+test-spare-access:
+	$(call spare_access_case,spares_small) || { cat $(SPARE_TESTS)/spares_small.access.txt; exit 1; }
+	! { $(call spare_access_case,spares_shut); }
+	scripts/expect_report.sh $(SPARE_TESTS)/spares_shut.access.txt \
+	  'item 7: spare_000_inv_0/A is shut' 'item 7: spare_000_inv_0/Y is shut'

@@ -117,7 +117,10 @@ class Tables:
             raise Unreadable(f"{base}.registers.tsv lists no register")
 
     def access(self):
-        return read_rows(self.base + ".access.tsv", ["instance", "pin"])
+        if os.path.exists(self.base + ".access.error"):
+            with open(self.base + ".access.error") as stream:
+                raise Unreadable(f"{self.stage} pin access: {stream.read().strip()}")
+        return read_rows(self.base + ".access.tsv", ["instance", "pin", "reason"])
 
 
 def read_chains(path):
@@ -417,7 +420,7 @@ def item_unchanged(item, layout, spares):
 def item_access(item, tables):
     shut = tables.access()
     item.line("pins", f"{len(shut)} shut pins on the {tables.stage} layout")
-    item.fail_each([f"{row['instance']}/{row['pin']} is shut on the {tables.stage} layout" for row in shut])
+    item.fail_each([f"{row['instance']}/{row['pin']} is shut on the {tables.stage} layout: {row['reason']}" for row in shut])
 
 
 # ============================================================================

@@ -6,7 +6,7 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/flat_design.tcl
 
 set output [setting REPORT_OUT]
-foreach suffix {pins.tsv nets.tsv registers.tsv access.tsv error} {
+foreach suffix {pins.tsv nets.tsv registers.tsv access.tsv access.error error} {
   file delete -force $output.$suffix
 }
 
@@ -138,26 +138,34 @@ if {[catch {
   }
   write_lines $output.registers.tsv $lines
 
-  # Pin access of the routed spares. The test belongs to the layout
-  # library, and a missing test stops the report rather than passing it.
-  if {[setting REPORT_ACCESS] == 1} {
-    source [file dirname $script_dir]/flow/lib/access.tcl
-    if {[info commands shut_pins] eq ""} {
-      error "flow/lib/access.tcl has no proc shut_pins, so pin access is not tested"
-    }
-    set lines [list [join {instance pin} \t]]
-    foreach pin [shut_pins $spares] {
-      if {[catch {pin_name $pin} name]} {
-        set name $pin
-      }
-      lappend lines [join [list [file dirname $name] [file tail $name]] \t]
-    }
-    write_lines $output.access.tsv $lines
-  }
   puts "[llength $spares] spares, [dict size $nets] nets on their pins"
 } message]} {
   write_lines $output.error [list $message]
   puts "spare tables not written: $message"
   exit 1
+}
+
+# ============================================================================
+# Pin access
+# ============================================================================
+# The test belongs to the layout library. Where it is missing or stops, an
+# error file of its own fails the access item alone.
+if {[setting REPORT_ACCESS] == 1 && [catch {
+  source [file dirname $script_dir]/flow/lib/access.tcl
+  if {[info commands access_shut_pins] eq ""} {
+    error "flow/lib/access.tcl has no proc access_shut_pins, so pin access is not tested"
+  }
+  set lines [list [join {instance pin reason} \t]]
+  foreach entry [access_shut_pins [lmap inst $spares {$inst getName}]] {
+    if {[llength $entry] != 3} {
+      error "the pin access test gave $entry, not {instance pin reason}"
+    }
+    lappend lines [join $entry \t]
+  }
+  write_lines $output.access.tsv $lines
+  puts "pin access of [llength $spares] spares: [expr {[llength $lines] - 1}] shut pins"
+} message]} {
+  write_lines $output.access.error [list $message]
+  puts "pin access not tested: $message"
 }
 exit 0

@@ -20,6 +20,16 @@ ROW ROW_12 asap7sc7p5t 432 3780 N DO 304 BY 1 STEP 54 0 ;
 ROW ROW_13 asap7sc7p5t 432 4050 FS DO 304 BY 1 STEP 54 0 ;
 ROW ROW_14 asap7sc7p5t 432 4320 N DO 304 BY 1 STEP 54 0 ;
 ROW ROW_15 asap7sc7p5t 432 4590 FS DO 304 BY 1 STEP 54 0 ;
+TRACKS Y 45 DO 20 STEP 270 LAYER M2 ;
+TRACKS Y 81 DO 20 STEP 270 LAYER M2 ;
+TRACKS Y 117 DO 20 STEP 270 LAYER M2 ;
+TRACKS Y 153 DO 20 STEP 270 LAYER M2 ;
+TRACKS Y 189 DO 20 STEP 270 LAYER M2 ;
+TRACKS Y 225 DO 20 STEP 270 LAYER M2 ;
+TRACKS Y 270 DO 20 STEP 270 LAYER M2 ;
+TRACKS X 9 DO 480 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 480 STEP 36 LAYER M1 ;
+TRACKS Y 9 DO 150 STEP 36 LAYER M1 ;
 COMPONENTS 28 ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 432 540 ) N ;
     - FILLER_0 FILLER_ASAP7_75t_R + PLACED ( 540 540 ) N ;
