@@ -42,6 +42,10 @@ report-ir-drop          static drop of lane and top added, per      3% of the su
 report-cells            the top's cells by kind and by unit at      none                                                                         ``cells.txt``              ``cell_breakdown.py``
                         each stage from the floorplan to the
                         final layout
+report-spares           spare cells of each level: count and mix,   ``plan(spare_share)`` and the reach   plan figures of the layout library     ``spares_lane.txt``,       ``spare_report.py``,
+                        ties, distance to the nearest spare,        figures, every other item must hold                                          ``spares_top.txt``         ``spare_report.tcl``
+                        clock trees, scan chains, place against
+                        the record and pin access
 ======================  ==========================================  ====================================  =====================================  =========================  ==========================
 
 The implementation plan gives the starting utilizations but no tolerance. The
@@ -55,6 +59,16 @@ in ``build/reports/crossing_spread.pairs.tsv``.
 
 The cell report judges no figure. It fails when a stage's netlist and DEF do
 not hold the same cells, or when a name matches patterns of two kinds.
+
+The three clock reports also count the spare flops among the registers of
+each corner, per clock, and fail when a spare flop of the lane or top layout
+has no arrival. Every lane instance holds the lane's spare flops.
+
+The spare report judges each level on its final layout in seven items, each
+with a verdict of its own, listed in section 3.5. In CI, ``make
+check-spares-lane`` and ``make check-spares-top`` judge the placed levels on
+items 1, 2, 3 and 6 beside the floorplan check, and write their reports into
+``build/reports/spares``.
 
 ``make reports-eco1`` runs every report but the cell report on the top of
 ECO 1 (release 1.2), with the lane of release 1.1, and writes them into
@@ -84,7 +98,16 @@ Variable                 Default                                            Read
 ``REPORT_TOP_START``     ``build/dpd_top/floorplan/dpd_top.def``            utilization at the start of layout
 ``REPORT_LANE_SIGNOFF``  ``build/so_lane_full/report.json``                 IR drop
 ``REPORT_TOP_SIGNOFF``   ``build/so_top_full/report.json``                  IR drop
+``SPARE_LANE``           ``build/dpd_lane``                                 spare report, its clock, final and place stages
+``SPARE_TOP``            ``build/dpd_top``                                  spare report, its clock, final and place stages
+``SPARE_LANE_RECORD``    ``build/dpd_lane/place/dpd_lane.spares.tsv``       spare report
+``SPARE_TOP_RECORD``     ``build/dpd_top/place/dpd_top.spares.tsv``         spare report
+``SPARE_BLOCK_LEF``      ``build/dpd_lane/final/dpd_lane.lef``              spare report of the top
+``SPARE_BLOCK_LIB``      ``build/dpd_lane/final/dpd_lane.SS.lib``           spare report of the top
 =======================  =================================================  =============================================
+
+The clock reports take their spare flops from ``REPORT_LANE_DEF`` and
+``REPORT_TOP_DEF``.
 
 3. Method
 =========
@@ -148,6 +171,47 @@ A register, SRAM, lane or named RTL cell takes its unit from its name
 these in its fanout, searched breadth first, and of equally near ones the
 first. A cell that reaches only output ports is counted under ports.
 
+3.5 Spare cells
+---------------
+
+A spare is a cell named ``spare_<cluster>_<kind>_<n>``, or
+``spare_<cluster>_tie`` for a cluster's tie cell. The placement stage records
+every spare with its master, kind, cluster, clock domain, lower-left corner
+and orientation, and that record is the reference of the report. The layout
+program reads each layout from its DEF with the level's function-mode
+constraints at SS, and writes the pins of every spare with their nets and
+drivers, the clocks that the timer brings to every register clock pin and,
+on the final layout, the pins that the layout library's pin access test
+finds shut. The judged layout is the final one in ``make reports`` and the
+placed one in CI. The items are listed below.
+
+====  ==============================================================  ==========================
+Item  Rule                                                            Layouts
+====  ==============================================================  ==========================
+1     the spares found by name equal the record, every name follows   judged
+      the rule, their share of the placed cells (taps, fill and
+      decap left out, spares counted in) is within the plan's
+      tolerance, every kind and a tie in every cluster, and spare
+      flops in every domain of the level
+2     every spare gate input and the D, SE and SI of every spare      judged
+      flop are driven by a tie cell, every spare output has no load,
+      and no spare gate pin carries a clock
+3     the Manhattan distance between cell centres from every logic    judged
+      cell to the nearest spare of each gate kind, and from every
+      functional register of a domain to the nearest spare flop of
+      that domain, within the plan's reach figures
+4     the timer brings to every spare flop's clock pin its recorded   clock stage and final
+      domain alone
+5     no spare in any chain file, and every spare flop's SI tied and  clock stage and final
+      on no net of a chain member or scan input port
+6     master, place and orientation of every spare as recorded        judged
+7     no spare pin shut                                               final
+====  ==============================================================  ==========================
+
+The domains are clk_lane and clk_div2 in the lane, and clk_lane, clk_div2,
+clk_div4 and hclk at the top. A register is in the domain of each clock that
+reaches its clock pin, and SRAMs and lane blocks are left out.
+
 4. Bad cases
 ============
 
@@ -173,7 +237,21 @@ test-report-ir-drop        lane and top drops of 3.25% on VDD, and    VDD over 3
 test-report-cells          a netlist that lacks a cell of its DEF,    cells missing from the netlist and from the DEF,
                            holds a cell the DEF lacks and gives a     a cell of another master
                            third cell another master
+test-spare-report          a small lane with two spare clusters,      one item-named failure for each spoiled spare
+                           which passes, and a copy with a spare
+                           moved, one resized, one recorded and
+                           absent, an output with a load, an input
+                           untied, a gate input on a clock, a flop
+                           in a chain file, a flop on the other
+                           clock, an SI on a chain net and no
+                           clk_lane spare flop
+test-spare-access          the small lane, open, and a copy with M2   the inverter's input and output shut
+                           of another net on every track over a
+                           spare inverter
 =========================  =========================================  =================================================
+
+The clock report case ``test-report-arrivals`` also reads the small spare
+lane as the layout of its arrival tables, which lack its three spare flops.
 
 5. Limitations
 ==============
@@ -209,3 +287,9 @@ The reports have the following limits.
 * A cell whose fanout reaches several units at the same depth counts for the
   first of them only, so a buffer that feeds all four lanes counts for one
   lane.
+* The spare report's distances are between cell centres and take no account
+  of the route that a fix would take.
+* The spare report reads ties, clocks and chains from connectivity. It does
+  not read the dont_touch marks of the gates and ties, which the DEF does not
+  carry, nor whether a repair buffer was built from a spare.
+* The spare flops' clocks are read at SS in function mode only.
