@@ -44,13 +44,15 @@ def read_plan(path):
     return plan
 
 
-def plan_figure(plan, key, path):
-    if key not in plan:
-        raise Unreadable(f"{path} sets no plan({key})")
+def plan_figure(item, plan, key, path):
+    """A plan figure, or None after failing the item where it is not set."""
     try:
         return float(plan[key])
+    except KeyError:
+        item.fail(f"cannot be read: {path} sets no plan({key})")
     except ValueError:
-        raise Unreadable(f"plan({key}) is {plan[key]}, not a number")
+        item.fail(f"cannot be read: plan({key}) is {plan[key]}, not a number")
+    return None
 
 
 def read_rows(path, fields):
@@ -109,7 +111,8 @@ class Tables:
         self.pins = {}
         for row in read_rows(base + ".pins.tsv", PIN_FIELDS):
             self.pins.setdefault(row["instance"], {})[row["pin"]] = row
-        self.nets = {row["net"]: row["pins"].split(",") for row in read_rows(base + ".nets.tsv", ["net", "pins"])}
+        self.nets = {row["net"]: row["pins"].replace("\\", "").split(",")
+                     for row in read_rows(base + ".nets.tsv", ["net", "pins"])}
         self.clocks = {}
         for row in read_rows(base + ".registers.tsv", ["register", "master", "clocks"]):
             self.clocks[row["register"]] = set() if row["clocks"] == "-" else set(row["clocks"].split(","))
@@ -197,11 +200,11 @@ class Item:
             self.fail(f"{len(texts) - LISTED} more like the above")
 
 
-def run_item(report, number, title, judge, *arguments):
+def run_item(report, number, title, judge):
     before = len(report.failures)
     at = len(report.lines)
     try:
-        judge(Item(report, number), *arguments)
+        judge(Item(report, number))
     except Unreadable as error:
         report.fail(f"item {number}: cannot be read: {error}")
     except Exception as error:
@@ -243,12 +246,12 @@ def item_count(item, level, layout, spares, plan, plan_path):
 
     placed = len(layout.logic) + len(layout.spares & set(layout.cells))
     share = 100.0 * len(layout.spares) / placed if placed else 0.0
-    target = plan_figure(plan, "spare_share", plan_path)
-    tolerance = plan_figure(plan, "spare_share_tolerance", plan_path)
+    target = plan_figure(item, plan, "spare_share", plan_path)
+    tolerance = plan_figure(item, plan, "spare_share_tolerance", plan_path)
     clusters = sorted({row["cluster"] for row in spares.values()})
     item.line("spares", f"{len(layout.spares)} in the layout, {len(spares)} in the record, {len(clusters)} clusters")
-    item.line("share", f"{share:.2f} % of {placed} placed cells, physical cells left out (plan {target} +- {tolerance})")
-    if abs(share - target) > tolerance:
+    item.line("share", f"{share:.2f} % of {placed} placed cells, physical cells left out (plan {'unset' if target is None else target} +- {'unset' if tolerance is None else tolerance})")
+    if None not in (target, tolerance) and abs(share - target) > tolerance:
         item.fail(f"{share:.2f} % spares is outside {target} +- {tolerance} %")
 
     counts = {kind: 0 for kind in KINDS}
@@ -323,14 +326,14 @@ def farthest(item, label, cells, targets, limit, layout, noun="cells"):
         distance = nearest(points, *layout.cells[name]["centre"])
         if distance > worst:
             worst, worst_cell = distance, name
-    item.line(label, f"{worst:7.2f} um (limit {limit}) over {len(cells)} {noun}, farthest {worst_cell}")
-    if worst > limit:
+    item.line(label, f"{worst:7.2f} um (limit {'unset' if limit is None else limit}) over {len(cells)} {noun}, farthest {worst_cell}")
+    if limit is not None and worst > limit:
         item.fail(f"{label}: {worst:.2f} um from {worst_cell} to the nearest spare is over {limit} um")
 
 
 def item_distances(item, level, layout, spares, tables, plan, plan_path):
-    reach = plan_figure(plan, f"spare_reach_{PLAN_LEVEL[level]}", plan_path)
-    flop_reach = plan_figure(plan, f"spare_flop_reach_{PLAN_LEVEL[level]}", plan_path)
+    reach = plan_figure(item, plan, f"spare_reach_{PLAN_LEVEL[level]}", plan_path)
+    flop_reach = plan_figure(item, plan, f"spare_flop_reach_{PLAN_LEVEL[level]}", plan_path)
     item.line("measure", "Manhattan distance between cell centres")
     for kind in GATE_KINDS:
         targets = [name for name, row in spares.items() if row["kind"] == kind]
@@ -451,21 +454,21 @@ def judge(report, arguments):
 
     # Tables that can't be read fail the items that need them.
     loaded = []
-    def tables(index=None):
+    def tables():
         if not loaded:
             loaded.extend(Tables(stage, base) for stage, base in stages)
-        return loaded if index is None else loaded[index]
+        return loaded
 
-    checks = {1: (item_count, lambda: (arguments.level, layout, spares, plan, arguments.plan)),
-              2: (item_ties, lambda: (spares, tables(0))),
-              3: (item_distances, lambda: (arguments.level, layout, spares, tables(0), plan, arguments.plan)),
-              4: (item_trees, lambda: (spares, tables())),
-              5: (item_scan, lambda: (spares, arguments.chains, tables())),
-              6: (item_unchanged, lambda: (layout, spares)),
-              7: (item_access, lambda: (tables(0),))}
+    level = arguments.level
+    checks = {1: lambda item: item_count(item, level, layout, spares, plan, arguments.plan),
+              2: lambda item: item_ties(item, spares, tables()[0]),
+              3: lambda item: item_distances(item, level, layout, spares, tables()[0], plan, arguments.plan),
+              4: lambda item: item_trees(item, spares, tables()),
+              5: lambda item: item_scan(item, spares, arguments.chains, tables()),
+              6: lambda item: item_unchanged(item, layout, spares),
+              7: lambda item: item_access(item, tables()[0])}
     for number in items:
-        function, inputs = checks[number]
-        run_item(report, number, TITLES[number], lambda item: function(item, *inputs()))
+        run_item(report, number, TITLES[number], checks[number])
 
 
 def main():
