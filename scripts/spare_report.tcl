@@ -10,6 +10,9 @@ foreach suffix {pins.tsv nets.tsv registers.tsv access.tsv access.error error} {
   file delete -force $output.$suffix
 }
 
+# ============================================================================
+# Pins and nets
+# ============================================================================
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -64,6 +67,9 @@ proc net_loads {net} {
   return $count
 }
 
+# ============================================================================
+# Tables
+# ============================================================================
 if {[catch {
   set level [setting REPORT_LEVEL]
   source [file dirname $script_dir]/flow/$level/setup.tcl
