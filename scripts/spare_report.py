@@ -276,7 +276,10 @@ def item_ties(item, spares, tables):
     checked = 0
     faults = []
     for name, row in sorted(spares.items()):
-        if row["kind"] == "tie" or name not in tables.pins:
+        if row["kind"] == "tie":
+            continue
+        if name not in tables.pins:
+            faults.append(f"{name} has no pins on the {tables.stage} layout")
             continue
         pins = tables.pins[name]
         flop = row["kind"] == "flop"
@@ -317,10 +320,10 @@ def nearest(points, x, y):
 
 
 def farthest(item, label, cells, targets, limit, layout, noun="cells"):
-    if not targets:
+    points = sorted(layout.cells[name]["centre"] for name in targets if name in layout.cells)
+    if not points:
         item.fail(f"{label}: no spare to measure to")
         return
-    points = sorted(layout.cells[name]["centre"] for name in targets if name in layout.cells)
     worst, worst_cell = 0.0, "-"
     for name in cells:
         distance = nearest(points, *layout.cells[name]["centre"])
@@ -420,9 +423,11 @@ def item_unchanged(item, layout, spares):
     item.fail_each(faults)
 
 
-def item_access(item, tables):
+def item_access(item, spares, tables):
     shut = tables.access()
-    item.line("pins", f"{len(shut)} shut pins on the {tables.stage} layout")
+    untested = sorted(set(spares) - set(tables.pins))
+    item.line("pins", f"{len(shut)} shut pins of {len(spares) - len(untested)} spares tested on the {tables.stage} layout")
+    item.fail_each([f"{name} is not tested on the {tables.stage} layout" for name in untested])
     item.fail_each([f"{row['instance']}/{row['pin']} is shut on the {tables.stage} layout: {row['reason']}" for row in shut])
 
 
@@ -466,7 +471,7 @@ def judge(report, arguments):
               4: lambda item: item_trees(item, spares, tables()),
               5: lambda item: item_scan(item, spares, arguments.chains, tables()),
               6: lambda item: item_unchanged(item, layout, spares),
-              7: lambda item: item_access(item, tables()[0])}
+              7: lambda item: item_access(item, spares, tables()[0])}
     for number in items:
         run_item(report, number, TITLES[number], checks[number])
 
