@@ -458,20 +458,21 @@ def judge(report, arguments):
     plan = read_plan(arguments.plan)
 
     # Tables that can't be read fail the items that need them.
-    loaded = []
-    def tables():
-        if not loaded:
-            loaded.extend(Tables(stage, base) for stage, base in stages)
-        return loaded
+    loaded = {}
+    def tables(*indices):
+        for index in indices or range(len(stages)):
+            if index not in loaded:
+                loaded[index] = Tables(*stages[index])
+        return [loaded[index] for index in indices or range(len(stages))]
 
     level = arguments.level
     checks = {1: lambda item: item_count(item, level, layout, spares, plan, arguments.plan),
-              2: lambda item: item_ties(item, spares, tables()[0]),
-              3: lambda item: item_distances(item, level, layout, spares, tables()[0], plan, arguments.plan),
+              2: lambda item: item_ties(item, spares, tables(0)[0]),
+              3: lambda item: item_distances(item, level, layout, spares, tables(0)[0], plan, arguments.plan),
               4: lambda item: item_trees(item, spares, tables()),
               5: lambda item: item_scan(item, spares, arguments.chains, tables()),
               6: lambda item: item_unchanged(item, layout, spares),
-              7: lambda item: item_access(item, spares, tables()[0])}
+              7: lambda item: item_access(item, spares, tables(0)[0])}
     for number in items:
         run_item(report, number, TITLES[number], checks[number])
 
