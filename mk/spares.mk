@@ -71,7 +71,7 @@ report-spares:
 	exit $$status
 
 # ============================================================================
-# Bad case
+# Bad cases
 # ============================================================================
 # A small lane layout passes. Its spoiled copy has a spare moved, one
 # resized, one recorded and missing, an output with a load, an input left
