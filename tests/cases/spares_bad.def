@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# spares_bad.def : the small lane with spoiled spares
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

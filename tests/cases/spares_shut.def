@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# spares_shut.def : the small lane with a spare inverter's pins shut
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

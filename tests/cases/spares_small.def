@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# spares_small.def : two spare clusters of a small lane
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
