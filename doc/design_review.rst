@@ -217,8 +217,8 @@ in the following table.
      - Base cells locked, every other net's wiring held while the changed
        nets are routed, new cells seated where the held wires leave their
        pins room, and repair confined to the new cells and changed nets. 38
-       held signal nets are still let go at the faults of the first route
-       (``signoff/pending``).
+       held signal nets are still let go at the faults of the first route,
+       the open item of release 1.2.
      - the ECO's goals (``cells_moved`` of 0, ``cells_resized``,
        ``nets_rerouted``), the held-wire comparison of the route stage, the
        clock arrivals before and after, and runs/eco1_2.rst

@@ -866,6 +866,11 @@ Repair margins              not stated                          section 5.6
 10. ECO 1, release 1.2
 ======================
 
+This section describes ECO 1 as release 1.2 built it, at commit 2fefb29,
+whose files it names. Release 1.3 holds the same function in its RTL
+(section 11), and the ECO's stages left the flow with it, except for the
+pin-access test, which now checks the spare cells (``flow/lib/access.tcl``).
+
 10.1 Base and method
 --------------------
 

@@ -70,9 +70,9 @@ check-spares-lane`` and ``make check-spares-top`` judge the placed levels on
 items 1, 2, 3 and 6 beside the floorplan check, and write their reports into
 ``build/reports/spares``.
 
-``make reports-eco1`` runs every report but the cell report on the top of
-ECO 1 (release 1.2), with the lane of release 1.1, and writes them into
-``runs/reports/eco1``. Its IR drop report reads the ECO's own sign-off run.
+The excerpts in ``runs/reports/eco1`` come from the reports on the top of
+ECO 1 (release 1.2) at commit 2fefb29, whose make target left the flow with
+the ECO.
 
 2. Inputs
 =========
