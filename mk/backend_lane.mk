@@ -64,7 +64,7 @@ $(LANE_ECO).odb $(LANE_ECO).def &: $(LANE_ECO).inputs.sha256
 # Finish: fill check, final layout, netlist and parasitics
 # ============================================================================
 $(LANE_FINISHED).inputs.sha256: $(LANE_ECO).def FORCE
-	@$(call content_stamp,$@,$(LANE_ECO).def $(LANE_BACKEND_INPUTS) flow/dpd_lane/finish.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
+	@$(call content_stamp,$@,$(LANE_ECO).def $(LANE_PLACEMENT).spares.tsv $(LANE_BACKEND_INPUTS) flow/dpd_lane/finish.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
 LANE_FINAL_FILES := $(LANE_FINISHED).odb $(LANE_FINISHED).def $(LANE_FINAL).odb $(LANE_FINAL).def \
                     $(LANE_FINAL).v $(foreach corner,$(LANE_CORNERS),$(LANE_FINAL).$(corner).spef)

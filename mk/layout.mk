@@ -56,7 +56,7 @@ $(LANE_FLOORPLAN).odb $(LANE_FLOORPLAN).def &: $(LANE_FLOORPLAN).inputs.sha256
 $(LANE_PLACED).inputs.sha256: $(LANE_FLOORPLAN).def FORCE
 	@$(call content_stamp,$@,$(LANE_FLOORPLAN).def $(LANE_SDC) $(LANE_LAYOUT_LIBRARY) flow/dpd_lane/setup.tcl flow/dpd_lane/place.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
-$(LANE_PLACED).odb $(LANE_PLACED).def $(LANE_PLACED).v &: $(LANE_PLACED).inputs.sha256
+$(LANE_PLACED).odb $(LANE_PLACED).def $(LANE_PLACED).v $(LANE_PLACED).spares.tsv &: $(LANE_PLACED).inputs.sha256
 	$(call run_layout,flow/dpd_lane/place.tcl,$(LANE_LAYOUT)/place/place.log,)
 
 # Each corner's view comes from a session with that corner alone.
@@ -81,7 +81,7 @@ $(TOP_FLOORPLAN).odb $(TOP_FLOORPLAN).def &: $(TOP_FLOORPLAN).inputs.sha256
 $(TOP_PLACED).inputs.sha256: $(TOP_FLOORPLAN).def $(LANE_PLACED).SS.lib FORCE
 	@$(call content_stamp,$@,$(TOP_FLOORPLAN).def $(LANE_PLACED).SS.lib $(TOP_SDC) $(LAYOUT_LIBRARY) $(TOP_LAYOUT_HOOKS) flow/dpd_top/setup.tcl flow/dpd_top/place.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
-$(TOP_PLACED).odb $(TOP_PLACED).def $(TOP_PLACED).v &: $(TOP_PLACED).inputs.sha256
+$(TOP_PLACED).odb $(TOP_PLACED).def $(TOP_PLACED).v $(TOP_PLACED).spares.tsv &: $(TOP_PLACED).inputs.sha256
 	$(call run_layout,flow/dpd_top/place.tcl,$(TOP_LAYOUT)/place/place.log,LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS))
 
 # ============================================================================

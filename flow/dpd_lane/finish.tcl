@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts stitch route} {
+foreach library {cts stitch route spares} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -12,6 +12,17 @@ load_stage $build_dir/route/$design.eco.odb
 load_tree_constraints $sdc scan_en clk_lane
 set stage_dir $build_dir/finish
 set final_dir $build_dir/final
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The blockages over the spare outputs served the routing and its repairs
+# and leave no trace in the final layout. Every spare must stand as placed.
+unblock_spare_outputs
+set moved [spares_moved $build_dir/place/$design.spares.tsv]
+if {[llength $moved]} {
+  error "spares changed since placement: $moved"
+}
 
 # ============================================================================
 # Fill and checks

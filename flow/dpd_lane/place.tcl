@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
+foreach library {stitch spares} {
+  source $flow_dir/lib/$library.tcl
+}
 
 read_timing $corner
 load_stage $build_dir/floorplan/$design.odb
@@ -21,6 +24,21 @@ global_placement -timing_driven -density $density
 save_stage $build_dir/place $design.global
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Clusters on a grid over the core and at the units named in the settings,
+# legalized with the rest and then fixed, ahead of any repair.
+set core [[ord::get_db_block] getCoreArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set registers [spare_registers]
+spare_obstacles {} 0.0
+set clusters [spare_clusters [list [list $core_box $spare_columns $spare_rows]] $spare_shift \
+  $spare_units {} $registers]
+puts "spares: [llength [insert_spares $clusters $registers]] cells in [llength $clusters] clusters"
+fix_spares
+write_spare_table $build_dir/place/$design.spares.tsv
+
+# ============================================================================
 # Repair and detailed placement
 # ============================================================================
 # Setup is repaired here as well as after the tree, because the slew repair
@@ -36,6 +54,11 @@ check_placement
 # ============================================================================
 estimate_parasitics -placement
 report_stage $build_dir/place $design $utilization $keepout_area
+report_spare_reach $registers
+set moved [spares_moved $build_dir/place/$design.spares.tsv]
+if {[llength $moved]} {
+  error "spares moved or changed after legalization: $moved"
+}
 
 save_stage $build_dir/place $design
 write_verilog -remove_cells [list $tap_master] $build_dir/place/$design.v

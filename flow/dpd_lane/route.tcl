@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts stitch route} {
+foreach library {cts stitch route spares access} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -16,6 +16,7 @@ set stage_dir $build_dir/route
 # Global routing
 # ============================================================================
 set_route_layers $signal_layers $clock_route_layers $route_adjustment
+block_spare_outputs
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_clock_arrivals {clk_lane clk_div2} $repair_corners $stage_dir/global.arrivals.rpt
@@ -42,6 +43,7 @@ fill_rows $filler_cells
 detailed_route -output_drc $stage_dir/$design.drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
 save_stage $stage_dir $design
+report_spare_access $stage_dir/$design.spare_access.rpt
 
 extract_for_corners $extraction_rules $stage_dir/$design.spef $repair_corners
 report_clock_arrivals {clk_lane clk_div2} $repair_corners $stage_dir/routed.arrivals.rpt

@@ -29,6 +29,23 @@ set east_south    {rst_div2_n lane_en tap_phase coef_we coef_addr coef_arm coef_
                    coef_armed coef_bank coef_wdata tap_iq}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# The placed lane of release 1.2 holds 22,016 cells, so 2% is 440 spares or
+# 37 clusters of 12. A grid of 11 columns by 3 rows over the core gives 33,
+# one a 15.3 x 11.3 um cell, and the coefficient bank, the swap control and
+# the output stage get four more: 444 spares.
+#   setting          value
+set spare_columns    11
+set spare_rows       3
+set spare_shift      5.0
+set spare_units {
+  u_coef_bank.*  clk_div2  clk_div2  1
+  u_swap.*       clk_div2  clk_div2  1
+  tx_out_iq*     clk_lane  clk_lane  2
+}
+
+# ============================================================================
 # Scan, clock trees and repair
 # ============================================================================
 set repair_corners   {SS FF}

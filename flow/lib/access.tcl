@@ -1,48 +1,57 @@
 # ----------------------------------------------------------------------------
-# access.tcl : ECO 1 pin access of new cells among held wires
+# access.tcl : pin access of placed cells among routed wires
 # ----------------------------------------------------------------------------
-# Sourced by the stages that place new cells: legalization and the repairs
-# before and after routing. The ECO routes its nets with every other wire
-# held, so a new cell must stand where those wires leave its pins room.
 
-# Every fault that the router leaves among held wires lies on M2, at the
-# pins of new cells: their via pads and short M2 pieces need a free track
-# and, for the rules of line ends, free neighbouring tracks, and the scan
-# flop carries M2 of its own across the cell (runs/eco1_2.rst). A new cell
-# is open when each of its pins has an M2 track over its M1 shape whose via
-# finds no held M2 within the line-end reach on that track and the tracks
-# next to it, nor held M1 or vias beside it, when pins side by side need
-# not share one track, and when no held M2 comes within line-end reach of
-# the cell's own M2. A cell that is not open moves to the nearest free
-# place, in its row or the rows around it, where it is. A first pass looks
-# near each cell, the next ones further for those left.
-set access_passes     {10 150 40 300 80 600}
-set access_cell       [dbu 0.5]
-set access_m2_reach   [list [dbu 0.074] [dbu 0.045]]
-set access_m1_reach   [list [dbu 0.027] [dbu 0.029]]
-set access_pin_end    [dbu 0.011]
-set access_own_reach  [list [dbu 0.031] [dbu 0.02]]
-set access_pair_gap   [dbu 0.11]
+# A cell that cannot move, such as a spare on a routed layout, is reached
+# through its pins' via places alone. Every fault that the router left among
+# held wires in ECO 1 lay on M2 at new cells' pins: their via pads and short
+# M2 pieces need a free track and, for the rules of line ends, free
+# neighbouring tracks, and the scan flop carries M2 of its own across the
+# cell. A pin is open when an M2 track over its M1 shape has a via place
+# with no other net's M2 within the line-end reach on that track and the
+# tracks beside it, and no other net's M1 or via beside it. The pins of a
+# cell must take places of their own, since pins side by side on one track
+# would meet end to end, and no other net's M2 may come within line-end
+# reach of the cell's own M2.
+#   setting                   um
+set access_settings(cell)       0.5
+set access_settings(m2_reach)   {0.074 0.045}
+set access_settings(m1_reach)   {0.027 0.029}
+set access_settings(pin_end)    0.011
+set access_settings(own_reach)  {0.031 0.02}
+set access_settings(pair_gap)   0.11
+set access_settings(margin)     1.0
 
 # ============================================================================
-# Held wires, rows and occupied places
+# Routed wires
 # ============================================================================
-# Reads the held wires, the rows and every cell east of the lanes. Every
-# wire that the layout holds at the call counts as held.
-proc access_prepare {} {
-  global access_grid access_cell access_west channel_east m1 m2 m2_tracks \
-    occupancy place_cell rows row_ys plan lane_master
-  set block [ord::get_db_block]
-  set lane_east 0
-  foreach lane [instances_of $lane_master] {
-    set lane_east [expr {max($lane_east, [[$lane getBBox] xMax])}]
+# M1 and M2 shapes of every signal net that come near the given instances,
+# by cell of a 0.5 um grid. Power and ground are left out: their rails run
+# between the rows, clear of the pins.
+proc access_prepare {insts} {
+  global access_grid access_cell access_margin m1 m2 m2_tracks access_settings
+  foreach setting {cell pin_end pair_gap margin} {
+    set ::access_$setting [dbu $access_settings($setting)]
   }
-  set channel_east [expr {$lane_east + [dbu $plan(root_channel)]}]
-  set tech [[ord::get_db] getTech]
-  set m1   [$tech findLayer M1]
-  set m2   [$tech findLayer M2]
+  foreach setting {m2_reach m1_reach own_reach} {
+    set ::access_$setting [lmap value $access_settings($setting) {dbu $value}]
+  }
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  set m1    [$tech findLayer M1]
+  set m2    [$tech findLayer M2]
   set m2_tracks [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
-  set access_west [expr {$channel_east - [dbu 20.0]}]
+
+  set near [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    for {set gx [expr {([$box xMin] - $access_margin) / $access_cell}]} {$gx <= ([$box xMax] + $access_margin) / $access_cell} {incr gx} {
+      for {set gy [expr {([$box yMin] - $access_margin) / $access_cell}]} {$gy <= ([$box yMax] + $access_margin) / $access_cell} {incr gy} {
+        dict set near $gx,$gy 1
+      }
+    }
+  }
+
   set access_grid [dict create]
   set shapes [odb::dbWireShapeItr]
   set shape  [odb::dbShape]
@@ -51,11 +60,13 @@ proc access_prepare {} {
     if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set bbox [$wire getBBox]
+    if {![access_touches $near [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
+      continue
+    }
+    set name [$net getName]
     $shapes begin $wire
     while {[$shapes next $shape]} {
-      if {[$shape xMax] < $access_west} {
-        continue
-      }
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
@@ -78,55 +89,69 @@ proc access_prepare {} {
       } else {
         continue
       }
-      set entry [list $kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      for {set gx [expr {[$shape xMin] / $access_cell}]} {$gx <= [$shape xMax] / $access_cell} {incr gx} {
-        for {set gy [expr {[$shape yMin] / $access_cell}]} {$gy <= [$shape yMax] / $access_cell} {incr gy} {
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      if {![access_touches $near $x1 $y1 $x2 $y2]} {
+        continue
+      }
+      set entry [list $kind $name $x1 $y1 $x2 $y2]
+      for {set gx [expr {$x1 / $access_cell}]} {$gx <= $x2 / $access_cell} {incr gx} {
+        for {set gy [expr {$y1 / $access_cell}]} {$gy <= $y2 / $access_cell} {incr gy} {
           dict lappend access_grid $gx,$gy $entry
         }
       }
     }
   }
-
-  set place_cell [dbu 1.0]
-  set occupancy  [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getBBox] xMax] >= $access_west} {
-      occupy $inst add
-    }
-  }
-  set rows [dict create]
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] row_x row_y
-    set site [$row getSite]
-    dict set rows $row_y [list $row_x [$site getWidth] [$row getSiteCount] [$row getOrient]]
-  }
-  set row_ys [lsort -integer [dict keys $rows]]
 }
 
-proc held_hits {kind x1 y1 x2 y2} {
+proc access_touches {near x1 y1 x2 y2} {
   for {set gx [expr {$x1 / $::access_cell}]} {$gx <= $x2 / $::access_cell} {incr gx} {
     for {set gy [expr {$y1 / $::access_cell}]} {$gy <= $y2 / $::access_cell} {incr gy} {
-      if {![dict exists $::access_grid $gx,$gy]} {
-        continue
-      }
-      foreach entry [dict get $::access_grid $gx,$gy] {
-        lassign $entry shape_kind sx1 sy1 sx2 sy2
-        if {$shape_kind eq $kind && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
-          return 1
-        }
+      if {[dict exists $near $gx,$gy]} {
+        return 1
       }
     }
   }
   return 0
 }
 
-# The via places of a pin that have room: one for each M2 track over its
-# M1 shapes whose via finds no held metal within reach, as {x y}. A pin
-# that no track crosses gives {any}.
+# The first net, other than those to ignore, whose shape of the kind comes
+# into the box. Empty when none does.
+proc held_hit {kind x1 y1 x2 y2 ignore} {
+  for {set gx [expr {$x1 / $::access_cell}]} {$gx <= $x2 / $::access_cell} {incr gx} {
+    for {set gy [expr {$y1 / $::access_cell}]} {$gy <= $y2 / $::access_cell} {incr gy} {
+      if {![dict exists $::access_grid $gx,$gy]} {
+        continue
+      }
+      foreach entry [dict get $::access_grid $gx,$gy] {
+        lassign $entry shape_kind net sx1 sy1 sx2 sy2
+        if {$shape_kind eq $kind && $net ni $ignore && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+          return $net
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# ============================================================================
+# Via places
+# ============================================================================
+# The via places of a pin that have room, as {x y}, and the nets that took
+# the others. A pin that no track crosses gives the place {any}. The pin's
+# own net never blocks it: for a tied spare input that is the tie net, whose
+# branch a fix removes first.
 proc pin_places {iterm} {
   set transform [[$iterm getInst] getTransform]
-  set places {}
-  set tracks 0
+  set ignore {}
+  if {[$iterm getNet] ne "NULL"} {
+    lappend ignore [[$iterm getNet] getName]
+  }
+  set places   {}
+  set blockers {}
+  set tracks   0
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach pin_box [$mpin getGeometry] {
       if {[$pin_box getTechLayer] ne $::m1} {
@@ -141,29 +166,30 @@ proc pin_places {iterm} {
           break
         }
         incr tracks
-        set blocked 0
+        set blocker ""
         foreach {kind reach} [list M2 $::access_m2_reach M1 $::access_m1_reach] {
           lassign $reach dx dy
-          if {[held_hits $kind [expr {$x - $dx}] [expr {$y - $dy}] [expr {$x + $dx}] [expr {$y + $dy}]]} {
-            set blocked 1
+          set blocker [held_hit $kind [expr {$x - $dx}] [expr {$y - $dy}] [expr {$x + $dx}] [expr {$y + $dy}] $ignore]
+          if {$blocker ne ""} {
+            lappend blockers "$kind of $blocker"
             break
           }
         }
-        if {!$blocked} {
+        if {$blocker eq ""} {
           lappend places [list $x $y]
         }
       }
     }
   }
   if {$tracks == 0} {
-    return {any}
+    return [list {any} {}]
   }
-  return $places
+  return [list $places [lsort -unique $blockers]]
 }
 
 # 1 when each pin can take a via place of its own such that no two pins
-# closer than the pair gap share a track, since their M2 pieces would then
-# meet end to end. Pins are few, so a search over all choices serves.
+# closer than the pair gap share a track. Pins are few, so a search over all
+# choices serves.
 proc places_fit {choices chosen} {
   if {![llength $choices]} {
     return 1
@@ -189,15 +215,8 @@ proc places_fit {choices chosen} {
   return 0
 }
 
-proc signal_iterms {inst} {
-  set iterms {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend iterms $iterm
-    }
-  }
-  return $iterms
+proc compare_choice_count {a b} {
+  return [expr {[llength $a] - [llength $b]}]
 }
 
 # M2 of the cell's own, pins and obstructions, by master.
@@ -224,173 +243,67 @@ proc own_m2 {master} {
   return $boxes
 }
 
-proc cell_open {inst} {
-  set transform [$inst getTransform]
-  lassign $::access_own_reach dx dy
-  foreach box [own_m2 [$inst getMaster]] {
-    set rect [odb::Rect {*}$box]
-    $transform apply $rect
-    if {[held_hits M2 [expr {[$rect xMin] - $dx}] [expr {[$rect yMin] - $dy}] \
-          [expr {[$rect xMax] + $dx}] [expr {[$rect yMax] + $dy}]]} {
-      return 0
-    }
-  }
-  set choices {}
-  foreach iterm [signal_iterms $inst] {
-    set places [pin_places $iterm]
-    if {![llength $places]} {
-      return 0
-    }
-    lappend choices $places
-  }
-  return [places_fit [lsort -command compare_choice_count $choices] {}]
-}
-
-proc compare_choice_count {a b} {
-  return [expr {[llength $a] - [llength $b]}]
-}
-
-# Occupied places by cell of a 1 um grid, for the search of free places.
-proc occupy {inst how} {
-  set box [$inst getBBox]
-  for {set gx [expr {[$box xMin] / $::place_cell}]} {$gx <= ([$box xMax] - 1) / $::place_cell} {incr gx} {
-    for {set gy [expr {[$box yMin] / $::place_cell}]} {$gy <= ([$box yMax] - 1) / $::place_cell} {incr gy} {
-      if {$how eq "add"} {
-        dict lappend ::occupancy $gx,$gy $inst
-      } elseif {[dict exists $::occupancy $gx,$gy]} {
-        set list [dict get $::occupancy $gx,$gy]
-        set at [lsearch -exact $list $inst]
-        dict set ::occupancy $gx,$gy [lreplace $list $at $at]
-      }
-    }
-  }
-}
-proc place_free {inst x1 y1 x2 y2} {
-  for {set gx [expr {$x1 / $::place_cell}]} {$gx <= ($x2 - 1) / $::place_cell} {incr gx} {
-    for {set gy [expr {$y1 / $::place_cell}]} {$gy <= ($y2 - 1) / $::place_cell} {incr gy} {
-      if {![dict exists $::occupancy $gx,$gy]} {
-        continue
-      }
-      foreach other [dict get $::occupancy $gx,$gy] {
-        if {$other eq $inst} {
-          continue
-        }
-        set box [$other getBBox]
-        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-          return 0
-        }
-      }
-    }
-  }
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-      return 0
-    }
-  }
-  return 1
-}
-
-
-# Moves a cell that is not open to the nearest free place within the given
-# rows and sites around it where it is open. Returns 1 when it moved.
-proc seat_cell {inst reach_rows reach_sites} {
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set width  [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set row_at [lsearch -exact -integer $::row_ys $y]
-  set candidates {}
-  for {set r [expr {max(0, $row_at - $reach_rows)}]} {$r <= min([llength $::row_ys] - 1, $row_at + $reach_rows)} {incr r} {
-    set row_y [lindex $::row_ys $r]
-    lassign [dict get $::rows $row_y] row_x site_width site_count row_orient
-    set site_at [expr {($x - $row_x) / $site_width}]
-    for {set s [expr {$site_at - $reach_sites}]} {$s <= $site_at + $reach_sites} {incr s} {
-      if {$s < 0 || $s + $width / $site_width > $site_count} {
-        continue
-      }
-      set cx [expr {$row_x + $s * $site_width}]
-      if {$cx < $::channel_east} {
-        continue
-      }
-      lappend candidates [list [expr {abs($cx - $x) + abs($row_y - $y)}] $cx $row_y $row_orient]
-    }
-  }
-  occupy $inst remove
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate distance cx cy row_orient
-    if {$distance == 0 || ![place_free $inst $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]} {
-      continue
-    }
-    $inst setOrient $row_orient
-    $inst setLocation $cx $cy
-    if {[cell_open $inst]} {
-      occupy $inst add
-      return 1
-    }
-  }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  occupy $inst add
-  return 0
-}
-
 # ============================================================================
-# Seating
+# Test
 # ============================================================================
-# Checks the named cells and moves each one that is not open, in widening
-# passes, by default those of the settings. Cells with M2 of their own, the scan flops, are the hardest to
-# seat and choose first; the others follow by their count of pins. Writes
-# the outcome to the report and returns the names left.
-proc seat_cells {names report {passes ""}} {
-  global access_passes
-  if {$passes eq ""} {
-    set passes $access_passes
-  }
+# Shut pins of the named instances on the loaded layout, as a list of
+# {instance pin reason}. Every signal pin counts, connected or not. Pin *
+# stands for the whole cell where its own M2 is crowded or its pins cannot
+# each take a place of their own.
+proc access_shut_pins {names} {
   set block [ord::get_db_block]
-  set access_order {}
-  foreach name [lsort $names] {
+  set insts {}
+  foreach name $names {
     set inst [$block findInst $name]
-    lappend access_order [list [llength [own_m2 [$inst getMaster]]] [llength [signal_iterms $inst]] $name]
-  }
-  set access_order [lsort -integer -decreasing -index 1 $access_order]
-  set access_order [lsort -integer -decreasing -index 0 $access_order]
-  set shut {}
-  foreach entry $access_order {
-    set name [lindex $entry 2]
-    if {![cell_open [$block findInst $name]]} {
-      lappend shut $name
+    if {$inst eq "NULL"} {
+      error "no instance $name for the pin access test"
     }
+    lappend insts $inst
   }
-  set shut_before [llength $shut]
-  set mended {}
-  foreach {reach_rows reach_sites} $passes {
-    set left {}
-    foreach name $shut {
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] from_x from_y
-      if {[seat_cell $inst $reach_rows $reach_sites]} {
-        lassign [$inst getLocation] to_x to_y
-        lappend mended [list $name [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
-      } else {
-        lappend left $name
+  access_prepare $insts
+
+  set shut {}
+  foreach inst $insts {
+    set name [$inst getName]
+    set own_nets {}
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend iterms $iterm
+      if {[$iterm getNet] ne "NULL"} {
+        lappend own_nets [[$iterm getNet] getName]
       }
     }
-    puts "pin access within $reach_rows rows and $reach_sites sites: [expr {[llength $shut] - [llength $left]}] cells moved to open places"
-    set shut $left
+
+    set transform [$inst getTransform]
+    lassign $::access_own_reach dx dy
+    foreach box [own_m2 [$inst getMaster]] {
+      set rect [odb::Rect {*}$box]
+      $transform apply $rect
+      set blocker [held_hit M2 [expr {[$rect xMin] - $dx}] [expr {[$rect yMin] - $dy}] \
+        [expr {[$rect xMax] + $dx}] [expr {[$rect yMax] + $dy}] $own_nets]
+      if {$blocker ne ""} {
+        lappend shut [list $name * "M2 of $blocker within line-end reach of the cell's own M2"]
+        break
+      }
+    }
+
+    set choices {}
+    set all_open 1
+    foreach iterm $iterms {
+      lassign [pin_places $iterm] places blockers
+      if {![llength $places]} {
+        lappend shut [list $name [[$iterm getMTerm] getName] "every via place taken: [join $blockers {, }]"]
+        set all_open 0
+      } else {
+        lappend choices $places
+      }
+    }
+    if {$all_open && ![places_fit [lsort -command compare_choice_count $choices] {}]} {
+      lappend shut [list $name * "the pins cannot each take a via place of their own"]
+    }
   }
-  set distances [lsort -integer [lmap entry $mended {lindex $entry 1}]]
-  set summary "new cells not open: $shut_before, moved to open places: [llength $mended], left: [llength $shut]"
-  if {[llength $distances]} {
-    append summary [format "; moves of %.2f um at the median and %.2f um at most" \
-      [microns [lindex $distances [expr {[llength $distances] / 2}]]] [microns [lindex $distances end]]]
-  }
-  puts "pin access: $summary"
-  set channel [open $report w]
-  puts $channel $summary
-  foreach name $shut {
-    puts $channel "left\t$name\t[[[$block findInst $name] getMaster] getName]"
-  }
-  close $channel
   return $shut
 }

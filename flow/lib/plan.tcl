@@ -49,6 +49,28 @@ set plan(pair_gap)               3.024
 set plan(row_gap)                6.48
 set plan(pin_gap)               10.8
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+# Spares are 2% of each level's placed cells, in clusters of 12 (the
+# settings of each level derive the cluster count). The reaches are
+# Manhattan distances on the placed layouts of the first build with spares.
+# In the lane, a grid cell of 15.3 x 11.3 um puts any cell within 13.3 um
+# of its cluster, and legalization spreads a cluster by about a micron, so
+# 14.0 um was found. Its clk_div2 registers are far fewer than its clk_lane
+# ones, and those of the tap selection stand 24.5 um from the nearest of the
+# clusters at the coefficient bank and swap control. At the top the farthest
+# cells stand at the south end of the channels between facing capture SRAMs
+# (49.8 um), and the farthest register is a clk_div2 one of the correlator
+# (56.2 um). Each figure is what was found, rounded up with a little margin.
+#   setting                      value
+set plan(spare_share)            2.0
+set plan(spare_share_tolerance)  0.5
+set plan(spare_reach_lane)       15.0
+set plan(spare_flop_reach_lane)  26.0
+set plan(spare_reach_top)        52.0
+set plan(spare_flop_reach_top)   58.0
+
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }

@@ -7,10 +7,11 @@
 # ============================================================================
 # Scan flops by the net on their clock pin. Before the tree is built that net
 # stands for one clock tree: a clock port, or the output of a clock gate.
+# Spare flops are in no chain, so they are left out by name.
 proc scan_domains {{pattern SDFH*}} {
   set domains [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [[$inst getMaster] getName]]} {
+    if {![string match $pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
