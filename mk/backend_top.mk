@@ -91,7 +91,7 @@ $(TOP_ECO).odb $(TOP_ECO).def &: $(TOP_ECO).inputs.sha256
 # Finish: fill check, final layout, netlist and parasitics
 # ============================================================================
 $(TOP_FINISHED).inputs.sha256: $(TOP_ECO).def FORCE
-	@$(call content_stamp,$@,$(TOP_ECO).def $(TOP_BACKEND_INPUTS) flow/dpd_top/finish.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS) $(TOP_LANE_DIR))
+	@$(call content_stamp,$@,$(TOP_ECO).def $(TOP_PLACEMENT).spares.tsv $(TOP_BACKEND_INPUTS) flow/dpd_top/finish.tcl,$(LAYOUT_VERSION) $(LAYOUT_THREADS) $(TOP_LANE_DIR))
 
 TOP_FINAL_FILES := $(TOP_FINISHED).odb $(TOP_FINISHED).def $(TOP_FINAL).odb $(TOP_FINAL).def \
                    $(TOP_FINAL).v $(TOP_FINAL).scan_chains.tsv \

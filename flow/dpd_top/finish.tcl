@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts route stitch top_timing} {
+foreach library {cts route stitch top_timing spares} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -16,6 +16,17 @@ set stage_dir $build_dir/finish
 set final_dir $build_dir/final
 file mkdir $stage_dir $final_dir
 set lanes [instances_of $lane_master]
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The blockages over the spare outputs served the routing and its repairs
+# and leave no trace in the final layout. Every spare must stand as placed.
+unblock_spare_outputs
+set moved [spares_moved $build_dir/place/$design.spares.tsv]
+if {[llength $moved]} {
+  error "spares changed since placement: $moved"
+}
 
 set filler_cells {}
 foreach vt_tag {R L SL} {

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts route stitch top_timing} {
+foreach library {cts route stitch top_timing spares access} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -26,6 +26,7 @@ set route_adjustment   0.25
 set setup_margin       15.0
 set hold_margin        15.0
 set_route_layers $signal_layers $clock_route_layers $route_adjustment
+block_spare_outputs
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_lane_clocks $stage_dir/$design.global.clocks.rpt {clk_lane clk_div2 clk_div4 hclk} \
@@ -69,6 +70,7 @@ fill_rows $filler_cells
 detailed_route -output_drc $stage_dir/$design.drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
 save_stage $stage_dir $design
+report_spare_access $stage_dir/$design.spare_access.rpt
 
 # ============================================================================
 # Timing on extracted wires

@@ -42,3 +42,27 @@ set reset_pins   {rst_n hresetn}
 set scan_pins    {scan_mode scan_en scan_in scan_out}
 set ahb_pins     {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot
                   ahb_hwdata ahb_hready ahb_hrdata ahb_hreadyout ahb_hresp ahb_irq}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# The top of release 1.2 places 39,967 cells of its own, so 2% is 799
+# spares or 67 clusters of 12. A grid of 9 x 9 over the cell area east of
+# the root channel, one a 14.5 x 17.2 um cell, keeps 57 points clear of the
+# SRAMs and the keep-out. Each channel between lanes gets one for the
+# sample input buffers there, and the bus slave, the register file, the
+# scheduler, the capture control and the clip counts get eight more: 68
+# clusters or 816 spares. The channels and the strip along the root channel
+# take clk_lane, as do the clip counts beside the lane outputs.
+#   setting           value
+set spare_columns     9
+set spare_rows        9
+set spare_shift       6.0
+set spare_lane_strip  12.0
+set spare_units {
+  u_ahb_regs.*   hclk      hclk      2
+  u_ahb_regs.*   clk_div2  clk_div2  1
+  u_scheduler.*  clk_div2  clk_div2  2
+  u_capture.*    clk_div2  clk_div2  2
+  u_clip_flag*   clk_lane  clk_lane  1
+}

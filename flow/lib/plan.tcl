@@ -60,16 +60,16 @@ set plan(pin_gap)               10.8
 # 14.0 um was found. Its clk_div2 registers are far fewer than its clk_lane
 # ones, and those of the tap selection stand 24.5 um from the nearest of the
 # clusters at the coefficient bank and swap control. At the top the farthest
-# cells stand at the south end of the channels between facing capture SRAMs
-# (49.8 um), and the farthest register is a clk_div2 one of the correlator
-# (56.2 um). Each figure is what was found, rounded up with a little margin.
+# cells and clk_div2 registers stand at the south end of the root channel,
+# which takes no spare, beside the capture SRAMs (63.4 and 67.7 um). Each
+# figure is what was found, rounded up with a little margin.
 #   setting                      value
 set plan(spare_share)            2.0
 set plan(spare_share_tolerance)  0.5
 set plan(spare_reach_lane)       15.0
 set plan(spare_flop_reach_lane)  26.0
-set plan(spare_reach_top)        52.0
-set plan(spare_flop_reach_top)   58.0
+set plan(spare_reach_top)        66.0
+set plan(spare_flop_reach_top)   70.0
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]

@@ -126,7 +126,7 @@ proc spare_point_free {x y} {
   }
   foreach box $::spare_avoid {
     lassign $box x1 y1 x2 y2
-    if {$x > $x1 - $reach && $x < $x2 + $reach && $y > $y1 - 1.0 && $y < $y2 + 1.0} {
+    if {$x > $x1 - $reach && $x < $x2 + $reach && $y > $y1 - 0.3 && $y < $y2 + 0.3} {
       return 0
     }
   }
@@ -137,7 +137,7 @@ proc spare_point_free {x y} {
       incr rows
     }
   }
-  return [expr {$rows >= 4}]
+  return [expr {$rows >= 2}]
 }
 
 # Grid points over the area {x1 y1 x2 y2}, one in the middle of each of
