@@ -431,10 +431,18 @@ proc source_port {net} {
   return ""
 }
 
+# Spare flops have SE, SI and D tied and stay out of the chains; the spare
+# report checks them.
 set plain_flops [count_plain_flops]
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops $inst
   }
 }
@@ -453,7 +461,7 @@ foreach flop $scan_flops {
     }
   }
 }
-set detail "[llength $scan_flops] scan flops, $plain_flops plain DFFHQN flops, $loose_enable without scan_en on SE"
+set detail "[llength $scan_flops] scan flops, $plain_flops plain DFFHQN flops, $loose_enable without scan_en on SE, $spare_flops spare flops left out"
 if {$plain_flops == 0 && $loose_enable == 0 && [llength $scan_flops] > 0} {
   result PASS scan-flops $detail
 } else {
