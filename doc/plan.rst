@@ -1050,3 +1050,187 @@ cells_resized      0      released cells are kept from repair
 nets_rerouted      2,484  the 1,656 nets that the import changes, and at most half as
                           many held neighbours let go at the faults of the new wiring
 =================  =====  ==============================================================
+
+11. Release 1.3
+===============
+
+Release 1.3 is the next base of the engine. It holds the full-scale counts
+of ECO 1 in its RTL, so that RTL, netlist and layout agree again without a
+patch, and it carries spare cells at both levels, so that a later fix of a
+few gates can be made in metal only with every cell of the base in its
+place. Function, ports, register map, latency, outline, pins and port
+budgets are those of release 1.2.
+
+11.1 RTL and synthesis
+----------------------
+
+``rtl/`` and ``tb/`` are release 1.1's files with ECO 1's RTL and testbench
+patches applied, and equal the locked files of release 1.2. The lane's RTL
+did not change. The AHB unit bench and the four-state bench carry ECO 1's
+changes in the same way.
+
+The top keeps what ECO 1 needed to close the counts (section 10.2). It is
+synthesized with the lanes timed through the lane's SS view instead of a
+black box, the final lane's view in ``make signoff`` and the placed lane's
+in CI, which does not route the lane. The 700 ps bound on the paths from
+clk_lane to clk_div2 stands in ``flow/constraints/dpd_top.synth.sdc``, which
+synthesis alone reads. The slack of the count paths at synthesis and after
+placement is given in runs/first_synthesis_2.rst.
+
+11.2 What a fix needs
+---------------------
+
+A fix of a few gates is built from the cells that the spares offer, so the
+mix follows the cells that the design's own logic and ECO 1's patch use.
+The shares of the cell types in the final layouts of release 1.2 (lane
+22,966 and top 44,306 cells) and in ECO 1's patch of 960 cells are given
+below, as a percentage of each set's logic cells, with fill, decap and tap
+cells left out.
+
+============================  ====  ====  =============
+Cell type                     Lane  Top   ECO 1's patch
+============================  ====  ====  =============
+Inverters                     21.6  20.8  33.6
+Buffers                       5.8   11.2  0.3
+Flops, latches, clock gates   14.9  15.4  7.1
+Adders (FA, HA, MAJ)          14.3  6.8   0.4
+AND-OR and OR-AND (AO, OA)    20.2  30.9  36.8
+AND, OR                       6.5   9.5   16.9
+XOR2, XNOR2                   12.9  1.1   1.0
+NAND, NOR, AOI, OAI           3.7   4.2   3.9
+============================  ====  ====  =============
+
+Inverters are the most common cell in every set, and a third of ECO 1's
+patch, so a cluster holds two. A buffer serves a long wire or a load split.
+The AND-OR and OR-AND gates that synthesis uses are built in a fix from
+NAND2, NOR2, AOI22 and OAI22 with inverters, one of each per cluster. The
+lane's datapath is adders, whose sum bits need XOR2 and XNOR2, one each.
+Flops are 7% of ECO 1's patch and 15% of both levels, and a fix that adds a
+status bit or a pipeline stage needs one on the right tree, so a cluster
+holds two SDFHx1 flops, the type that every register of the design uses. A
+TIELOx1 ties the cluster's inputs. Every spare is of the RVT flavour. A
+cluster thus holds 12 cells:
+
+================  =========================  =====
+Kind              Cell                       Count
+================  =========================  =====
+Inverter          INVx1_ASAP7_75t_R          2
+Buffer            BUFx2_ASAP7_75t_R          1
+NAND2, NOR2       NAND2x1, NOR2x1            1 each
+AOI22, OAI22      AOI22x1, OAI22x1           1 each
+XOR2, XNOR2       XOR2x2, XNOR2x2            1 each
+Scan flop         SDFHx1_ASAP7_75t_R         2
+Tie               TIELOx1_ASAP7_75t_R        1
+================  =========================  =====
+
+11.3 Quantity and spread
+------------------------
+
+Spares are about 2% of each level's placed cells. The placed lane of release
+1.2 held 22,016 cells, so 440 spares or 37 clusters, and the top 39,967 of
+its own, so 799 spares or 67 clusters. The clusters stand on a regular grid,
+with more where late fixes are likeliest, as listed below
+(``flow/dpd_lane/setup.tcl``, ``flow/dpd_top/setup.tcl``).
+
+=====  =================================  ==================================  ========
+Level  Grid                               More clusters                       Clusters
+=====  =================================  ==================================  ========
+Lane   11 x 3 over the core, cells of     coefficient bank 1, swap control    37
+       15.3 x 11.3 um                     1, output stage 2
+Top    9 x 9 over the cell area east of   one in each channel between lanes,  68
+       the root channel, cells of 14.5 x  AHB-Lite slave 2 (hclk), register
+       17.2 um, 57 points clear of the    file 1, scheduler 2, capture
+       SRAMs and the keep-out             control 2, clip counts 1
+=====  =================================  ==================================  ========
+
+No cluster stands in the keep-out, on an SRAM or a lane or within their
+halos, or in the root channel, whose middle carries the clock trunks. The
+cells of a cluster stand within 3.5 x 1.9 um of each other.
+
+The largest distance from any logic cell to the nearest spare of each gate
+kind, and from any register of a domain to the nearest spare flop of that
+domain, measured between cell centres along x and y, is given below with
+the bound that the spare report holds each level to (``flow/lib/plan.tcl``).
+
+=====  ===================  ==============================================  ==========
+Level  Gate of each kind    Flop of the register's domain                   Bounds
+=====  ===================  ==============================================  ==========
+Lane   13.8 um              clk_lane 12.6 um, clk_div2 24.8 um              15 / 26 um
+Top    63.4 um              clk_lane 46.9, clk_div2 67.7, clk_div4 26.8,    66 / 70 um
+                            hclk 31.1 um
+=====  ===================  ==============================================  ==========
+
+At the top the farthest cells and clk_div2 registers are the correlator's
+basis registers at the south end of the root channel, beside the capture
+SRAMs. Between the trunks and the SRAMs' halo the channel leaves no room
+for a cluster there. A column of four clusters in the channel's east half,
+2.5 um or more from the trunks, was tried: the two beside the capture SRAMs
+found no free place, and the reaches did not change, so it was not kept
+(runs/spares_1.rst). Elsewhere at the top
+every logic cell is within about 20 um of each kind.
+
+11.4 Connections, trees and scan
+--------------------------------
+
+Every input of a spare gate, and D, SI and SE of a spare flop, is on the
+cluster's tie net. Outputs are open. The gates, ties and tie nets get
+``dont_touch``, so repair neither sizes, removes nor buffers them, and every
+spare is placed as fixed after legalization. The flops get no
+``dont_touch``, since the tree builder does not take a sink that has it.
+Each stage from the clock stage on checks every spare against the placement
+record (``place/<design>.spares.tsv``), and the finish stage fails if one
+moved or changed.
+
+Spare flops are sinks of their domain's tree from the start of the clock
+stage, so the tree builder balances them like any register. A cluster's
+flops take the domain of the registers around it, or of the unit or area
+that the settings give, and their clock pin goes on the clock net of the
+nearest register of that domain. The mix by domain follows the plan of the
+release: clk_lane at the lane outputs and along the root channel, clk_div2
+at the register file and capture, clk_div4 at the solver and hclk at the
+AHB-Lite slave. The flops of each level by domain are given below.
+
+=====  ========  ========  ========  ====
+Level  clk_lane  clk_div2  clk_div4  hclk
+=====  ========  ========  ========  ====
+Lane   70        4         -         -
+Top    18        60        52        6
+=====  ========  ========  ========  ====
+
+The insertion, skew and crossing-spread reports count the spare flops among
+the registers of each domain, 432 in all with the four lane instances.
+
+No spare flop is in a scan chain. The stitching leaves every ``spare_*``
+flop out by name, so no spare's clock net is taken for a tree of its own,
+and the chains keep their counts and lengths (section 7). The spare report
+checks this on the clock stage's chain file and on the final layout.
+
+11.5 Pin access
+---------------
+
+A spare cannot move once the base is routed, so each of its pins must still
+be reachable by a fix. The test is that of ECO 1's stages (section 10.5,
+``flow/lib/access.tcl``): a pin is open when an M2 track over its M1 shape
+gives a via place with no other net's M2 within the line-end reach, pins
+closer than 110 nm get tracks of their own, and no other net's M2 comes
+within line-end reach of the cell's own M2. A tied input's own tie net does
+not count, since a fix removes that branch first. Before routing, M2
+blockages keep one via place free over each spare output, with the
+line-end reach along one track over the pin and the tracks beside it. They
+stay through the routed repairs and are removed before the final layout is
+written. The route stage reports the shut pins, and the spare report fails
+on any shut pin of the final layout.
+
+11.6 Utilization
+----------------
+
+The spares and the counts of release 1.2 add to the standard-cell area at
+the start of layout. The figures are given below against the
+specification's starting utilization.
+
+=====  =======  ===============================  ============  ======
+Level  Target   Floorplan (scripts/utilization)  With spares   Routed
+=====  =======  ===============================  ============  ======
+Lane   58%      58.1%                            59.2%         62.5%
+Top    52%      52.8%                            53.3%         55.2%
+=====  =======  ===============================  ============  ======
