@@ -30,19 +30,3 @@ dpd_top,setup_slack_ns,0.017987
 dpd_top,synth_cells,37825
 dpd_top,timed_endpoints,36177
 dpd_top,wire_length_um,323911
-dpd_top_eco1,bench_tx_gsps,1.10595
-dpd_top_eco1,bench_tx_latency_cycles,16
-dpd_top_eco1,bench_tx_latency_spread,0
-dpd_top_eco1,cell_area_um2,6384.45
-dpd_top_eco1,core_area_um2,48370.6
-dpd_top_eco1,die_area_um2,50409.5
-dpd_top_eco1,excepted_endpoints,1032
-dpd_top_eco1,exceptions,11
-dpd_top_eco1,hold_slack_ns,0.014372
-dpd_top_eco1,max_delays_ns,2.712
-dpd_top_eco1,period_ns,0.9042
-dpd_top_eco1,power_mw,108.879
-dpd_top_eco1,setup_slack_ns,0.013525
-dpd_top_eco1,synth_cells,38651
-dpd_top_eco1,timed_endpoints,36517
-dpd_top_eco1,wire_length_um,339096
