@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts stitch route} {
+foreach library {cts stitch route spares access} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -27,7 +27,8 @@ set misses [routed_misses $repair_corners $setup_margin $hold_margin]
 # ============================================================================
 # Only where setup or hold is short of its margin. Fillers make way for the
 # new cells, only the nets whose pins changed are routed again, and the rows
-# are filled once more.
+# are filled once more. The new wires may shut spare pins that routing left
+# open, so the spares are repaired again.
 if {$misses > 0} {
   remove_fillers
   global_route -start_incremental
@@ -38,6 +39,7 @@ if {$misses > 0} {
   fill_rows $filler_cells
   detailed_route -output_drc $stage_dir/$design.eco.drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+  repair_spare_access $stage_dir $design.eco 3 [lindex $signal_layers 0] [lindex $signal_layers end]
   extract_for_corners $extraction_rules $stage_dir/$design.eco.spef $repair_corners
   report_corner_slack $stage_dir $design.eco $repair_corners
 } else {

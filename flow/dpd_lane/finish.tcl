@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts stitch route spares} {
+foreach library {cts stitch route spares access} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -16,13 +16,15 @@ set final_dir $build_dir/final
 # ============================================================================
 # Spare cells
 # ============================================================================
-# The blockages over the spare outputs served the routing and its repairs
-# and leave no trace in the final layout. Every spare must stand as placed.
+# The blockages over the spare pins served the routing and its repairs and
+# leave no trace in the final layout. Every spare must stand as placed.
 unblock_spare_outputs
+unblock_spare_access
 set moved [spares_moved $build_dir/place/$design.spares.tsv]
 if {[llength $moved]} {
   error "spares changed since placement: $moved"
 }
+report_spare_access $stage_dir/$design.spare_access.rpt
 
 # ============================================================================
 # Fill and checks

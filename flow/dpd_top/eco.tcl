@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts route stitch} {
+foreach library {cts route stitch spares access} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -61,7 +61,8 @@ report_corner_slack $stage_dir $pass.before [list $eco_corner]
 # Repair and incremental routing
 # ============================================================================
 # Only where the check is short of its margin. Fillers make way for the new
-# cells, and only the nets whose pins changed are routed again.
+# cells, and only the nets whose pins changed are routed again. Spare pins
+# that the new wires shut are repaired again.
 set side  [expr {$eco_check eq "setup" ? "max" : "min"}]
 set worst [worst_slack -$side -scene $eco_corner]
 set goal  [expr {$eco_check eq "setup" ? $setup_margin : $hold_margin}]
@@ -78,6 +79,7 @@ if {$worst < $goal} {
   fill_rows $filler_cells
   detailed_route -output_drc $stage_dir/$pass.drc.rpt \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+  repair_spare_access $stage_dir $pass 3 [lindex $signal_layers 0] [lindex $signal_layers end]
   save_stage [file dirname $eco_output] [file tail $eco_output]
   extract_for_corners $extraction_rules $stage_dir/$pass.spef [list $eco_corner]
   report_corner_slack $stage_dir $pass.after [list $eco_corner]

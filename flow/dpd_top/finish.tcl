@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [file normalize [info script]]]/setup.tcl
-foreach library {cts route stitch top_timing spares} {
+foreach library {cts route stitch top_timing spares access} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -20,13 +20,15 @@ set lanes [instances_of $lane_master]
 # ============================================================================
 # Spare cells
 # ============================================================================
-# The blockages over the spare outputs served the routing and its repairs
-# and leave no trace in the final layout. Every spare must stand as placed.
+# The blockages over the spare pins served the routing and its repairs and
+# leave no trace in the final layout. Every spare must stand as placed.
 unblock_spare_outputs
+unblock_spare_access
 set moved [spares_moved $build_dir/place/$design.spares.tsv]
 if {[llength $moved]} {
   error "spares changed since placement: $moved"
 }
+report_spare_access $stage_dir/$design.spare_access.rpt
 
 set filler_cells {}
 foreach vt_tag {R L SL} {

@@ -69,6 +69,13 @@ foreach vt_tag {R L SL} {
 fill_rows $filler_cells
 detailed_route -output_drc $stage_dir/$design.drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+
+# ============================================================================
+# Spare pin access
+# ============================================================================
+# Nets that shut a spare pin are routed again around M2 obstructions over
+# the pin's via place, which stay through the repairs until the finish.
+repair_spare_access $stage_dir $design 3 [lindex $signal_layers 0] [lindex $signal_layers end]
 save_stage $stage_dir $design
 report_spare_access $stage_dir/$design.spare_access.rpt
 

@@ -136,6 +136,45 @@ proc held_hit {kind x1 y1 x2 y2 ignore} {
   return ""
 }
 
+# Every net, other than those to ignore, whose shape of the kind comes into
+# the box.
+proc held_nets {kind x1 y1 x2 y2 ignore} {
+  set nets {}
+  for {set gx [expr {$x1 / $::access_cell}]} {$gx <= $x2 / $::access_cell} {incr gx} {
+    for {set gy [expr {$y1 / $::access_cell}]} {$gy <= $y2 / $::access_cell} {incr gy} {
+      if {![dict exists $::access_grid $gx,$gy]} {
+        continue
+      }
+      foreach entry [dict get $::access_grid $gx,$gy] {
+        lassign $entry shape_kind net sx1 sy1 sx2 sy2
+        if {$shape_kind eq $kind && $net ni $ignore && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Shapes of the named nets that come into the box, as {kind net x1 y1 x2 y2}.
+proc held_shapes {x1 y1 x2 y2 nets} {
+  set shapes {}
+  for {set gx [expr {$x1 / $::access_cell}]} {$gx <= $x2 / $::access_cell} {incr gx} {
+    for {set gy [expr {$y1 / $::access_cell}]} {$gy <= $y2 / $::access_cell} {incr gy} {
+      if {![dict exists $::access_grid $gx,$gy]} {
+        continue
+      }
+      foreach entry [dict get $::access_grid $gx,$gy] {
+        lassign $entry shape_kind net sx1 sy1 sx2 sy2
+        if {$net in $nets && $sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+          lappend shapes $entry
+        }
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
 # ============================================================================
 # Via places
 # ============================================================================
@@ -185,6 +224,41 @@ proc pin_places {iterm} {
     return [list {any} {}]
   }
   return [list $places [lsort -unique $blockers]]
+}
+
+# Every via place of a pin, free or not, as {x y nets} with the other nets
+# that the test finds within reach of it. Same places and reaches as
+# pin_places. Empty when no track crosses the pin.
+proc pin_place_holders {iterm} {
+  set transform [[$iterm getInst] getTransform]
+  set ignore {}
+  if {[$iterm getNet] ne "NULL"} {
+    lappend ignore [[$iterm getNet] getName]
+  }
+  set places {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach pin_box [$mpin getGeometry] {
+      if {[$pin_box getTechLayer] ne $::m1} {
+        continue
+      }
+      set rect [odb::Rect [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+      $transform apply $rect
+      set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+      set first [lsearch -sorted -integer -bisect $::m2_tracks [expr {[$rect yMin] + $::access_pin_end - 1}]]
+      foreach y [lrange $::m2_tracks [expr {$first + 1}] end] {
+        if {$y > [$rect yMax] - $::access_pin_end} {
+          break
+        }
+        set nets {}
+        foreach {kind reach} [list M2 $::access_m2_reach M1 $::access_m1_reach] {
+          lassign $reach dx dy
+          lappend nets {*}[held_nets $kind [expr {$x - $dx}] [expr {$y - $dy}] [expr {$x + $dx}] [expr {$y + $dy}] $ignore]
+        }
+        lappend places [list $x $y [lsort -unique $nets]]
+      }
+    }
+  }
+  return $places
 }
 
 # 1 when each pin can take a via place of its own such that no two pins

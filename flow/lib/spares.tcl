@@ -647,3 +647,380 @@ proc report_spare_access {file} {
   puts "spare pins shut: [llength $shut] of [llength $names] spares"
   return [llength $shut]
 }
+
+# ============================================================================
+# Pin access repair on the routed layout
+# ============================================================================
+# Each cell that the test shuts gets one via place a pin, chosen so that the
+# fewest other nets must move. Those nets lose their wires, and M2
+# obstructions cover the zones that the test reads: the line-end reach
+# around each chosen place on its track and the tracks beside it, and for a
+# cell with M2 of its own the line-end reach around that M2. Each zone is
+# widened to whole M2 tracks and cut back by the line-end and corner spacing
+# around every wire that stays and around the M2 of the cells, so that the
+# router meets no obstruction on a route it keeps. The nets are then routed again.
+# An obstruction that the router still meets is taken away at the end, and
+# the router runs once more, since a clean layout comes before an open pin.
+#   setting                  um
+set spare_access_spacing     {0.031 0.02}
+set spare_access_half_width  0.009
+
+# Via places {x y nets}, one a pin, that fit the pair rule with the fewest
+# nets to move. Empty when no choice fits.
+proc spare_place_choice {choices} {
+  set ::spare_choice      {}
+  set ::spare_choice_cost 1000000
+  spare_place_search $choices {} {}
+  return $::spare_choice
+}
+
+proc spare_place_search {choices chosen nets} {
+  set cost [llength [lsort -unique $nets]]
+  if {$cost >= $::spare_choice_cost} {
+    return
+  }
+  if {![llength $choices]} {
+    set ::spare_choice      $chosen
+    set ::spare_choice_cost $cost
+    return
+  }
+  set rest [lassign $choices places]
+  foreach place $places {
+    lassign $place x y holders
+    set clash 0
+    foreach other $chosen {
+      lassign $other ox oy
+      if {$oy == $y && abs($ox - $x) < $::access_pair_gap} {
+        set clash 1
+        break
+      }
+    }
+    if {!$clash} {
+      spare_place_search $rest [concat $chosen [list $place]] [concat $nets $holders]
+    }
+  }
+}
+
+# A box widened across to the whole M2 tracks that it touches.
+proc spare_track_box {x1 y1 x2 y2} {
+  set half [dbu $::spare_access_half_width]
+  set low  $y1
+  set high $y2
+  foreach track $::m2_tracks {
+    if {$track + $half > $y1 && $track - $half < $y2} {
+      set low  [expr {min($low, $track - $half)}]
+      set high [expr {max($high, $track + $half)}]
+    }
+  }
+  return [list $x1 $low $x2 $high]
+}
+
+# Parts of each box outside the cut.
+proc spare_box_minus {boxes cut} {
+  lassign $cut cx1 cy1 cx2 cy2
+  set parts {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+      lappend parts $box
+      continue
+    }
+    if {$cy1 > $y1} {
+      lappend parts [list $x1 $y1 $x2 $cy1]
+    }
+    if {$cy2 < $y2} {
+      lappend parts [list $x1 $cy2 $x2 $y2]
+    }
+    set my1 [expr {max($y1, $cy1)}]
+    set my2 [expr {min($y2, $cy2)}]
+    if {$cx1 > $x1} {
+      lappend parts [list $x1 $my1 $cx1 $my2]
+    }
+    if {$cx2 < $x2} {
+      lappend parts [list $cx2 $my1 $x2 $my2]
+    }
+  }
+  return $parts
+}
+
+# M2 of the cells' own (pins and obstructions) by grid cell, for the cells
+# that have any.
+proc spare_cell_m2 {} {
+  set ::spare_cell_m2 [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set boxes [own_m2 [$inst getMaster]]
+    if {![llength $boxes]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach box $boxes {
+      set rect [odb::Rect {*}$box]
+      $transform apply $rect
+      set entry [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      for {set gx [expr {[$rect xMin] / $::access_cell}]} {$gx <= [$rect xMax] / $::access_cell} {incr gx} {
+        for {set gy [expr {[$rect yMin] / $::access_cell}]} {$gy <= [$rect yMax] / $::access_cell} {incr gy} {
+          dict lappend ::spare_cell_m2 $gx,$gy $entry
+        }
+      }
+    }
+  }
+}
+
+# Obstruction boxes for one zone: widened to whole tracks, less the wires
+# that stay and the cells' M2, each with the end-to-end spacing along the
+# track and the corner spacing across it. With the minimum spacing alone the
+# router left end-of-line faults at the obstructions.
+proc spare_zone_boxes {zone moved} {
+  lassign [lmap value $::spare_access_spacing {dbu $value}] spacing across
+  set boxes [list [spare_track_box {*}$zone]]
+  lassign [lindex $boxes 0] x1 y1 x2 y2
+  set cuts {}
+  foreach entry [held_shapes [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
+      [expr {$x2 + $spacing}] [expr {$y2 + $spacing}] [spare_zone_nets $x1 $y1 $x2 $y2 $spacing]] {
+    lassign $entry kind net sx1 sy1 sx2 sy2
+    if {$net ni $moved} {
+      lappend cuts [list $sx1 $sy1 $sx2 $sy2]
+    }
+  }
+  for {set gx [expr {($x1 - $spacing) / $::access_cell}]} {$gx <= ($x2 + $spacing) / $::access_cell} {incr gx} {
+    for {set gy [expr {($y1 - $spacing) / $::access_cell}]} {$gy <= ($y2 + $spacing) / $::access_cell} {incr gy} {
+      if {[dict exists $::spare_cell_m2 $gx,$gy]} {
+        lappend cuts {*}[dict get $::spare_cell_m2 $gx,$gy]
+      }
+    }
+  }
+  foreach cut [lsort -unique $cuts] {
+    lassign $cut cx1 cy1 cx2 cy2
+    set boxes [spare_box_minus $boxes [list [expr {$cx1 - $spacing}] [expr {$cy1 - $across}] \
+      [expr {$cx2 + $spacing}] [expr {$cy2 + $across}]]]
+  }
+  return $boxes
+}
+
+# Every net with an M1 or M2 shape near the box.
+proc spare_zone_nets {x1 y1 x2 y2 spacing} {
+  set nets {}
+  foreach kind {M1 M2} {
+    lappend nets {*}[held_nets $kind [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
+      [expr {$x2 + $spacing}] [expr {$y2 + $spacing}] {}]
+  }
+  return [lsort -unique $nets]
+}
+
+# Zones {x1 y1 x2 y2} and the nets to move for the shut cells.
+proc spare_access_plan {names} {
+  set block [ord::get_db_block]
+  set insts [lmap name $names {$block findInst $name}]
+  access_prepare $insts
+  lassign $::access_m2_reach reach_x reach_y
+  lassign $::access_own_reach own_x own_y
+  set zones {}
+  set moved {}
+  foreach inst $insts {
+    set own_nets {}
+    set choices  {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend own_nets [[$iterm getNet] getName]
+      }
+      set places [pin_place_holders $iterm]
+      if {[llength $places]} {
+        lappend choices [lsort -command spare_compare_holders $places]
+      }
+    }
+    set chosen [spare_place_choice [lsort -command compare_choice_count $choices]]
+    if {![llength $chosen]} {
+      set chosen [lmap places $choices {lindex $places 0}]
+    }
+    foreach place $chosen {
+      lassign $place x y holders
+      lappend zones [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
+      lappend moved {*}$holders
+    }
+
+    set transform [$inst getTransform]
+    foreach box [own_m2 [$inst getMaster]] {
+      set rect [odb::Rect {*}$box]
+      $transform apply $rect
+      set zone [list [expr {[$rect xMin] - $own_x}] [expr {[$rect yMin] - $own_y}] \
+        [expr {[$rect xMax] + $own_x}] [expr {[$rect yMax] + $own_y}]]
+      lappend zones $zone
+      lappend moved {*}[held_nets M2 {*}$zone $own_nets]
+    }
+  }
+  return [list $zones [lsort -unique $moved]]
+}
+
+proc spare_compare_holders {a b} {
+  return [expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}]
+}
+
+# Takes the wires of the nets away and marks them for incremental global
+# routing by connecting one pin again. A dont_touch net or instance is
+# freed for that moment.
+proc spare_unroute {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterms [lmap iterm [$net getITerms] {expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm}}]
+    if {![llength $iterms]} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst  [$iterm getInst]
+    set net_kept  [$net isDoNotTouch]
+    set inst_kept [$inst isDoNotTouch]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $inst_kept
+    $net setDoNotTouch $net_kept
+  }
+}
+
+proc spare_drc_count {file} {
+  if {![file exists $file]} {
+    error "no violation report $file from the router"
+  }
+  set channel [open $file r]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Rounds of repair while the shut count falls. The obstructions are listed
+# in a property of the block, so that the finish stage takes exactly these
+# away. Returns the last shut count.
+proc repair_spare_access {directory design rounds bottom top} {
+  set block [ord::get_db_block]
+  set m2    [[[ord::get_db] getTech] findLayer M2]
+  set names [lmap inst [spare_instances] {$inst getName}]
+  set shut  [access_shut_pins $names]
+  set count [llength $shut]
+  set report ""
+  puts "spare access round 0: [llength $shut] shut"
+  spare_cell_m2
+  set listed [odb::dbStringProperty_find $block spare_access_blockages]
+  if {$listed eq "NULL"} {
+    set listed [odb::dbStringProperty_create $block spare_access_blockages ""]
+  }
+  for {set round 1} {$round <= $rounds && $count > 0} {incr round} {
+    lassign [spare_access_plan [lsort -unique [lmap entry $shut {lindex $entry 0}]]] zones moved
+    set boxes {}
+    foreach zone $zones {
+      lappend boxes {*}[spare_zone_boxes $zone $moved]
+    }
+    global_route -start_incremental
+    spare_unroute $moved
+    set made [$listed getValue]
+    foreach box [lsort -unique $boxes] {
+      odb::dbObstruction_create $block $m2 {*}$box
+      lappend made $box
+    }
+    $listed setValue $made
+    global_route -end_incremental
+    set report $directory/$design.access$round.drc.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top
+    set violations [spare_drc_count $report]
+    set shut [access_shut_pins $names]
+    puts "spare access round $round: [llength $moved] nets moved, [llength $boxes] M2 obstructions,\
+      [llength $shut] shut, $violations router violations"
+    if {[llength $shut] >= $count} {
+      set count [llength $shut]
+      break
+    }
+    set count [llength $shut]
+  }
+
+  # obstructions the router met
+  if {$report ne "" && [spare_drc_count $report] > 0} {
+    set removed [spare_unblock_faults $report $listed]
+    set report $directory/$design.access_clean.drc.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top
+    set violations [spare_drc_count $report]
+    set shut [access_shut_pins $names]
+    set count [llength $shut]
+    puts "spare access clean-up: $removed M2 obstructions taken away, $count shut, $violations router violations"
+  }
+  return $count
+}
+
+# Takes away the listed obstructions that touch a fault on M2 between a net
+# and an obstruction in the router's report. Returns the count.
+proc spare_unblock_faults {report listed} {
+  set block [ord::get_db_block]
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set faults {}
+  foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {^\s*srcs: (.*)\n\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $text] {
+    if {$layer eq "M2" && [string match *obstruction* $sources]} {
+      lappend faults [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+    }
+  }
+  set boxes {}
+  set kept {}
+  set reach [dbu 0.031]
+  foreach box [$listed getValue] {
+    lassign $box x1 y1 x2 y2
+    set hit 0
+    foreach fault $faults {
+      lassign $fault fx1 fy1 fx2 fy2
+      if {$fx1 <= $x2 + $reach && $fx2 >= $x1 - $reach && $fy1 <= $y2 + $reach && $fy2 >= $y1 - $reach} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      dict set boxes $box 1
+    } else {
+      lappend kept $box
+    }
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[dict exists $boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  $listed setValue $kept
+  return $removed
+}
+
+# Takes away the obstructions that repair_spare_access listed.
+proc unblock_spare_access {} {
+  set block  [ord::get_db_block]
+  set listed [odb::dbStringProperty_find $block spare_access_blockages]
+  if {$listed eq "NULL"} {
+    return 0
+  }
+  set boxes [dict create]
+  foreach box [$listed getValue] {
+    dict set boxes $box 1
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$box getTechLayer] getName] eq "M2" && [dict exists $boxes $key]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  odb::dbProperty_destroy $listed
+  puts "removed $removed M2 blockages of spare pin access"
+  return $removed
+}
