@@ -1156,13 +1156,15 @@ the bound that the spare report holds each level to (``flow/lib/plan.tcl``).
 Level  Gate of each kind    Flop of the register's domain                   Bounds
 =====  ===================  ==============================================  ==========
 Lane   13.8 um              clk_lane 12.6 um, clk_div2 24.8 um              15 / 26 um
-Top    63.4 um              clk_lane 46.9, clk_div2 67.7, clk_div4 26.8,    66 / 70 um
+Top    63.4 um              clk_lane 46.9, clk_div2 67.7, clk_div4 26.8,    68 / 74 um
                             hclk 31.1 um
 =====  ===================  ==============================================  ==========
 
-At the top the farthest cells and clk_div2 registers are the correlator's
-basis registers at the south end of the root channel, beside the capture
-SRAMs. Between the trunks and the SRAMs' halo the channel leaves no room
+The bounds hold the larger figure of two builds, rounded up: in CI the top
+is synthesized against the placed lane's view, places a little differently
+and reads 64.3 um to a gate and 70.2 um from a clk_div2 register. At the
+top the farthest cells and clk_div2 registers are the correlator's basis
+registers at the south end of the root channel, beside the capture SRAMs. Between the trunks and the SRAMs' halo the channel leaves no room
 for a cluster there. A column of four clusters in the channel's east half,
 2.5 um or more from the trunks, was tried: the two beside the capture SRAMs
 found no free place, and the reaches did not change, so it was not kept

@@ -61,15 +61,17 @@ set plan(pin_gap)               10.8
 # ones, and those of the tap selection stand 24.5 um from the nearest of the
 # clusters at the coefficient bank and swap control. At the top the farthest
 # cells and clk_div2 registers stand at the south end of the root channel,
-# which takes no spare, beside the capture SRAMs (63.4 and 67.7 um). Each
-# figure is what was found, rounded up with a little margin.
+# which takes no spare, beside the capture SRAMs: 63.4 and 67.7 um with the
+# final lane's view, 64.3 and 70.2 um in CI, whose top is synthesized
+# against the placed lane's view and places a little differently. Each
+# figure is the larger one found, rounded up with a little margin.
 #   setting                      value
 set plan(spare_share)            2.0
 set plan(spare_share_tolerance)  0.5
 set plan(spare_reach_lane)       15.0
 set plan(spare_flop_reach_lane)  26.0
-set plan(spare_reach_top)        66.0
-set plan(spare_flop_reach_top)   70.0
+set plan(spare_reach_top)        68.0
+set plan(spare_flop_reach_top)   74.0
 
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
