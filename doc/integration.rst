@@ -17,7 +17,9 @@ made at commit f9d784f from the final layouts of release 1.0, unless another
 run is named. The release 1.1 run at 9bdd06d rebuilt the same layouts from
 a clean checkout and wrote views that gave the same figures
 (runs/release_2.rst). Release 1.2 is release 1.1 with ECO 1, and section 9
-gives what changed in it and what did not.
+gives what changed in it and what did not. Release 1.3 rebuilds both levels
+from the RTL of release 1.2 with spare cells, and section 10 gives what
+changed in it.
 
 2. Outline
 ==========
@@ -348,4 +350,53 @@ clk_lane   SS      473.9             543.5
 clk_lane   FF      249.0             307.4
 hclk       SS      97.0              105.0
 hclk       FF      57.7              62.3
+=========  ======  ================  ================
+
+10. Release 1.3
+===============
+
+10.1 What changed
+-----------------
+
+Release 1.3 builds the function of release 1.2 from its RTL and adds spare
+cells at both levels. Both layouts are new. The changes that a chip sees
+are listed below, with figures from runs/handoff_5.rst.
+
+==============  ===============================================================
+Item            Release 1.3
+==============  ===============================================================
+Layouts         both levels placed and routed anew from the RTL of release
+                1.2; the GDS, netlists, SPEF, LEF obstructions and Liberty
+                views of both levels are new
+Spares          444 spare cells in each lane (37 clusters) and 816 at the top
+                (68 clusters): inverters, buffers, NAND2, NOR2, AOI22, OAI22,
+                XOR2, XNOR2 and SDFHx1 flops with a tie cell each, inputs
+                tied low, outputs open, every pin reachable on the routed
+                layout (implementation plan, section 11). The spare flops
+                are sinks of the clock trees and in no scan chain.
+Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 795.7 ps
+                (810.7 ps in release 1.2, 800.8 ps in release 1.1)
+Insertion       as given in section 10.2
+Netlist         the top's netlist holds 748 spare outputs with no load, the
+                lane's 407
+==============  ===============================================================
+
+10.2 What did not change
+------------------------
+
+The register map (CLIP0 to CLIP3, ``ID.VERSION`` 0x02), the function and
+latency, the outline, the keep-out, the pins, their layers, shapes and
+order, the port budgets of section 5, the clocks and resets of sections 3
+and 4, the power grid and its pins, and the scan chains' ports and counts
+are those of release 1.2. The Liberty views have the same ports and arcs.
+The insertion of release 1.3's views at a clock slew of 0 ps is given
+below.
+
+=========  ======  ================  ================
+Clock      Corner  Shortest (ps)     Longest (ps)
+=========  ======  ================  ================
+clk_lane   SS      470.5             534.7
+clk_lane   FF      251.6             307.0
+hclk       SS      108.9             118.2
+hclk       FF      66.3              72.7
 =========  ======  ================  ================

@@ -247,8 +247,10 @@ def trace_chain(module, drivers, index, sub_chains):
             raise ChainError(f"chain {index} passes through {name} ({cell}) pin {pin}")
 
 
+# Spare flops have SI, SE and D tied and stand in no chain; the spare report
+# checks them.
 def trace_module(module, count, sub_chains, lane_ports):
-    flops = [name for cell, name, pins in module.instances if SCAN_FLOP.match(cell)]
+    flops = [name for cell, name, pins in module.instances if SCAN_FLOP.match(cell) and not name.startswith("spare_")]
     plain = [name for cell, name, pins in module.instances if PLAIN_FLOP.match(cell)]
     if not flops:
         raise ChainError(f"{module.name}: chains not stitched, no scan flops ({len(plain)} plain flops)")
@@ -256,7 +258,7 @@ def trace_module(module, count, sub_chains, lane_ports):
     tie_cells = {name: cell for cell, name, pins in module.instances if TIE.match(cell)}
     si_ties = 0
     for cell, name, pins in module.instances:
-        if SCAN_FLOP.match(cell):
+        if SCAN_FLOP.match(cell) and not name.startswith("spare_"):
             driver = drivers.get(pins["SI"][0])
             if driver is not None and driver[1] in tie_cells:
                 si_ties += 1
