@@ -1149,27 +1149,29 @@ cells of a cluster stand within 3.5 x 1.9 um of each other.
 
 The largest distance from any logic cell to the nearest spare of each gate
 kind, and from any register of a domain to the nearest spare flop of that
-domain, measured between cell centres along x and y, is given below with
-the bound that the spare report holds each level to (``flow/lib/plan.tcl``).
+domain, measured between cell centres along x and y on the final layouts of
+the release run (runs/release_5.rst, ``runs/reports/spares_*.txt``), is
+given below with the bound that the spare report holds each level to
+(``flow/lib/plan.tcl``).
 
 =====  ===================  ==============================================  ==========
 Level  Gate of each kind    Flop of the register's domain                   Bounds
 =====  ===================  ==============================================  ==========
 Lane   13.8 um              clk_lane 12.6 um, clk_div2 24.8 um              15 / 26 um
-Top    63.4 um              clk_lane 46.9, clk_div2 67.7, clk_div4 26.8,    68 / 74 um
-                            hclk 31.1 um
+Top    64.1 um              clk_lane 43.0, clk_div2 65.1, clk_div4 62.9,    68 / 74 um
+                            hclk 33.6 um
 =====  ===================  ==============================================  ==========
 
-The bounds hold the larger figure of two builds, rounded up: in CI the top
-is synthesized against the placed lane's view, places a little differently
-and reads 64.3 um to a gate and 70.2 um from a clk_div2 register. At the
-top the farthest cells and clk_div2 registers are the correlator's basis
-registers at the south end of the root channel, beside the capture SRAMs. Between the trunks and the SRAMs' halo the channel leaves no room
-for a cluster there. A column of four clusters in the channel's east half,
-2.5 um or more from the trunks, was tried: the two beside the capture SRAMs
-found no free place, and the reaches did not change, so it was not kept
-(runs/spares_1.rst). Elsewhere at the top
-every logic cell is within about 20 um of each kind.
+The bounds hold the larger figure of the builds measured, rounded up: in CI
+the top is synthesized against the placed lane's view, places a little
+differently and read 64.3 um to a gate and 70.2 um from a clk_div2
+register. At the top the farthest cells and clk_div2 registers are the
+correlator's basis registers at the south end of the root channel, beside
+the capture SRAMs. Between the trunks and the SRAMs' halo the channel
+leaves no room for a cluster there. A column of four clusters in the
+channel's east half, 2.5 um or more from the trunks, was tried: the two
+beside the capture SRAMs found no free place, and the reaches did not
+change, so it was not kept (runs/spares_1.rst).
 
 11.4 Connections, trees and scan
 --------------------------------
@@ -1196,7 +1198,7 @@ AHB-Lite slave. The flops of each level by domain are given below.
 Level  clk_lane  clk_div2  clk_div4  hclk
 =====  ========  ========  ========  ====
 Lane   70        4         -         -
-Top    18        60        52        6
+Top    18        58        54        6
 =====  ========  ========  ========  ====
 
 The insertion, skew and crossing-spread reports count the spare flops among

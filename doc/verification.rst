@@ -503,6 +503,11 @@ logic. The three mutants drawn in the new logic were caught, and the four
 survivors are those listed in section 3.3. The results of the release runs
 are in runs/release_3.rst and, for the seated ECO, runs/release_4.rst, where
 the same figures came out (28 of 30, 18 of 20, 98.2% and 96.6%).
+At release 1.3, with the checks in the locked bench, the release run of
+commit 1a14e4b (runs/release_5.rst) gave the same figures at the top (28 of
+30, 18 of 20, 98.2% and 96.6%) and the lane's of release 1.1 (29 of 30, 16
+of 20, 97.3% and 95.7%), and the AHB unit bench and the four-state bench
+passed in CI and in that run.
 
 Each group of new checks was seen to fail on a deliberate fault in a build
 that was not kept: the model dropping a sample, a missed Q code of -32768, no

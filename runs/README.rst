@@ -350,3 +350,43 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 22,966 / 43,334 placed, 44,306 placed after the ECO
      - release_4.rst
+   * - first synthesis of the base, top with the lane's view
+     - 1a14e4b
+     - synthesis and placement; count paths timed at SS
+     - +250.0 on the count paths (placed)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 38,431 cells, 5,299.6 um2
+     - first_synthesis_2.rst
+   * - spare cells in both levels, pin access repaired on the routed base
+     - cb60d3a
+     - GDS of both levels; spare report PASS (0 shut pins)
+     - +7.2 lane, +19.5 top (flow's own)
+     - 0
+     - +16.8 lane, +15.3 top (FF, flow's own)
+     - few edges over adjusted capacity, as released
+     - 0
+     - 444 spares a lane, 816 at the top
+     - spares_1.rst
+   * - hand-off views of release 1.3
+     - cb60d3a
+     - views of both levels read back and timed against the netlist (PASS)
+     - +41.30 top (flow's extraction)
+     - 0
+     - +7.08 (FF)
+     - n/a
+     - n/a
+     - outline and pins as released
+     - handoff_5.rst
+   * - release 1.3, clean checkout
+     - 1a14e4b
+     - GDS of both levels, whole sign-off of dpd_lane and dpd_top (PASS), every own report and simulation within the run
+     - +29.9 lane, +17.2 top
+     - 0
+     - +16.4 lane, +14.3 top
+     - 0
+     - 0 beyond stock
+     - 23,534 / 43,733 placed
+     - release_5.rst

@@ -25,8 +25,8 @@ Level  Clusters  Spares  Share, placed      Spare flops by domain
                          / final
 =====  ========  ======  =================  =============================
 Lane   37        444     1.97% / 1.89%      clk_lane 70, clk_div2 4
-Top    68        816     2.02% / 1.87%      clk_lane 18, clk_div2 60,
-                                            clk_div4 52, hclk 6
+Top    68        816     2.02% / 1.87%      clk_lane 18, clk_div2 58,
+                                            clk_div4 54, hclk 6
 =====  ========  ======  =================  =============================
 
 The share falls after placement because the tree and the repairs add cells
@@ -37,10 +37,12 @@ The top's grid keeps 57 of its 81 points. The others fall on the SRAMs,
 their halos or the keep-out and find no free place within 6 um, and are
 dropped, as the placement log lists them. A column of four clusters in the
 east half of the root channel, 2.5 um or more from the trunks, was tried
-for the correlator's basis registers there. The two points beside the
-capture SRAMs found no free place, the largest distances did not change
-(63.4 um to a gate, 67.7 um from a clk_div2 register to a spare flop), and
-the column was not kept.
+for the correlator's basis registers there, in the build of commit
+7991ec0. The two points beside the capture SRAMs found no free place, the
+largest distances did not change (63.4 um to a gate, 67.7 um from a
+clk_div2 register to a spare flop in that build), and the column was not
+kept. On the release layouts the figures are 64.1 and 65.1 um (plan,
+section 11.3).
 
 3. Scan and trees
 =================
@@ -54,8 +56,9 @@ flops (74 in the lane and 136 at the top), since their SE is tied.
 4. Pin access
 =============
 
-The first route, with M2 blockages over the spare outputs only, left 91
-shut entries in the lane and 118 at the top on the final layouts. Flops
+The first scheme, M2 blockages over the spare outputs only before routing,
+left 91 shut entries in the lane and 118 at the top on the final layouts of
+commit 7991ec0. Flops
 failed the line-end check of their own M2 pins (another net's M2 on the
 track beside D, SE or SI), tied inputs had every via place taken by other
 nets, and some AOI22 and OAI22 could not give each pin a track of its own.
@@ -74,7 +77,7 @@ cover the zones that the test checks, cut back 31 nm along the track and 20
 nm across from every wire and pin shape of the spare's own nets. The nets
 are then routed again. With the blockages cut back by only the minimum
 spacing of 18 nm, the lane had 92 router faults after the first round. The
-rounds are listed below.
+rounds of the release build are listed below.
 
 ==========  ========  ==================  =========  ============
 Level       Start     Round 1             Round 2    Clean-up
