@@ -132,7 +132,10 @@ The observation converter must receive the same pulse and launch ``obs_iq`` on
 the clk_div2 edges, and ``fbsw_sel`` is launched on them too. A later pulse at
 edge ``t1`` with ``(t1 - t0) mod 4`` not zero moves nothing and sets
 ``STATUS.SYNC_ERR``. Until the first pulse the learning path stays in reset
-and the lanes pass their samples with the identity coefficients.
+and the lanes pass their samples with the identity coefficients. Each output
+then equals its input, except that since release 1.4 an input part of -32768
+leaves as -32767 (engine specification, section 3.1). Up to release 1.3 the
+lanes pass the samples unchanged.
 
 4. Resets
 =========

@@ -104,7 +104,8 @@ Registers are 32 bits wide at word addresses. Bits that are not listed read as
 zero and ignore writes. RW1C bits clear when written with 1, and a write of
 any value clears a WC register. The registers are listed below. CLIP0 to
 CLIP3 were added at release 1.2, and the ID register's VERSION field then
-changed from 0x01 to 0x02.
+changed from 0x01 to 0x02. Release 1.4 changed VERSION to 0x03 and the
+negative full-scale value that CLIP0 to CLIP3 count, with the map unchanged.
 
 ==========  ================  ======  ===========  ===================================
 Offset      Name              Access  Reset        Domain
@@ -144,7 +145,7 @@ The fields of each register are given in the following table.
 Register          Bits     Field           Meaning
 ================  =======  ==============  ==============================================
 ID                31:16    DEVICE          0x4450
-ID                15:8     VERSION         0x02 (0x01 up to release 1.1)
+ID                15:8     VERSION         0x03 (0x02 in releases 1.2 and 1.3, 0x01 up to release 1.1)
 ID                7:0      BRANCHES        value of the parameter BRANCHES
 HSTATUS           0        ENGINE_READY    engine-ready flag, synchronised into hclk
 HSTATUS           1        HS_READY        handshake ready, with the engine ready and the far end out of reset
@@ -182,8 +183,9 @@ ENERGY_Z          31:0     ENERGY          Ez >> 12 of the last turn, saturated
 ENERGY_O          31:0     ENERGY          Eo >> 12 of the last turn, saturated
 SOLVE_INFO        3:0      ITERATIONS      CG iterations run in the last turn
 CLIPn             15:0     COUNT           samples that left on tx_out<n>_iq with the I or
-                                           the Q part at -32768 or +32767, holding at
-                                           0xFFFF (specification, section 3.6)
+                                           the Q part at -32767 or +32767 (-32768 or
+                                           +32767 up to release 1.3), holding at 0xFFFF
+                                           (specification, section 3.6)
 ================  =======  ==============  ==============================================
 
 5. Memory windows

@@ -28,17 +28,25 @@ All values are two's complement unless stated. A complex sample occupies one
 32-bit word with the real part (I) in bits 31:16 and the imaginary part (Q) in
 bits 15:0. The formats in the table below are used throughout.
 
-=============================  ============  =============  ===============
+=============================  ============  =============  =========================
 Quantity                       Bits/part     Format         Full scale
-=============================  ============  =============  ===============
-Sample x, output y, obs, o, z  16            Q1.15          [-1, 1)
+=============================  ============  =============  =========================
+Sample x, obs, o               16            Q1.15          [-1, 1)
+Output y, capture z            16            Q1.15          [-1 + 2^-15, 1 - 2^-15]
 Coefficient c                  16            Q2.14          [-2, 2)
 Envelope e                     16 unsigned   U1.15          [0, 2)
-=============================  ============  =============  ===============
+=============================  ============  =============  =========================
+
+The full scale of the output and of its capture became symmetric with
+release 1.4, whose lanes send -32768 as -32767. Up to release 1.3 it is
+[-1, 1), as for the samples.
 
 ``round14(v)`` is ``(v + 2^13) >> 14`` and ``round15(v)`` is
 ``(v + 2^14) >> 15``, where ``>>`` is an arithmetic shift (floor).
-``sat16(v)`` clips v to [-32768, 32767]. A complex product ``a * b`` is
+``sat16(v)`` clips v to [-32768, 32767]. ``sym16(v)`` is v, except that
+-32768 becomes -32767. It came with release 1.4 and is applied at the lane
+output alone (section 3.1), so every other use of ``sat16`` keeps the
+range [-32768, 32767]. A complex product ``a * b`` is
 formed exactly per part: ``re = ar*br - ai*bi``, ``im = ar*bi + ai*br``.
 
 3. Actuator
@@ -61,11 +69,23 @@ lane samples back per branch, ``x_m = x[n-2m]`` and ``e_m = e[n-2m]``::
     v_m = round14(x_m * c[m][1])          (per part, 19 bits, LSB 2^-15)
     w_m = v_m * e_m                       (per part, LSB 2^-30)
     acc = sum over m of (2*u_m + w_m)     (per part, LSB 2^-30)
-    y[n] = sat16(round15(acc))            (per part)
+    y[n] = sym16(sat16(round15(acc)))     (per part)
+
+The output register applies ``sym16`` since release 1.4. A part that leaves
+the sum as -32768, whether ``sat16`` limited it there or it rounded to
+-32768 exactly, therefore leaves the lane as -32767 (0x8001), and no output
+holds -32768. Release 1.3 sends ``sat16(round15(acc))`` unchanged. The zero
+that the output register holds in reset, while the lane is disabled and
+while it fills after an enable (section 3.4) stays zero. The capture tap
+samples ``tx_out_iq``, so the captures and the learning path see the values
+that leave the lane.
 
 With the identity set (``c[0][0] = 1.0 = 0x4000``, all others zero) the output
-equals the input exactly. Samples before the first one accepted after reset
-count as zero in the delayed terms.
+equals the input, except that since release 1.4 an input part of -32768
+leaves as -32767. This holds for the identity-set outputs that the lanes pass
+before the first sync too. Up to release 1.3 the identity output equals the
+input exactly. Samples before the first one accepted after reset count as
+zero in the delayed terms.
 
 3.2 Latency
 -----------
@@ -86,7 +106,7 @@ Stage  Work
        stages of the root and delayed alongside it
 12-13  Rounding of the envelope, ``v_m * e_m``
 14-15  Sum of ``2*u_m + w_m`` over branches, rounding, saturation
-16     Output register
+16     Output register, -32768 sent as -32767 (release 1.4)
 =====  ============================================================
 
 3.3 Coefficient banks and swap
@@ -143,8 +163,11 @@ edges. With ``tap_phase = P``, the value that ``tap_iq`` takes at clk_div2 edge
 Added at release 1.2. The top counts, for each lane ``n``, the output samples
 that reach full scale, where the actuator saturates and the converter would
 clip. A value on ``tx_out<n>_iq`` is at full scale when its I or its Q part is
--32768 (0x8000) or +32767 (0x7FFF). The count is ``CLIPn.COUNT`` in the
-interface description, 16 bits wide, and it holds at 0xFFFF.
+-32767 (0x8001) or +32767 (0x7FFF). The count is ``CLIPn.COUNT`` in the
+interface description, 16 bits wide, and it holds at 0xFFFF. This rule came
+with release 1.4, whose lanes never send -32768 (section 3.1). Up to release
+1.3 a part is at full scale when it is -32768 (0x8000) or +32767, and -32767
+is not counted.
 
 Let ``y(t)`` be the value on ``tx_out<n>_iq`` in the clk_lane cycle that
 follows edge ``t``, with the clk_div2 rising edges on even clk_lane edges, as

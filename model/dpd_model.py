@@ -19,6 +19,12 @@ def sat16(v):
     return np.clip(v, -32768, 32767)
 
 
+def sym16(v):
+    """-32768 becomes -32767, every other value is kept."""
+    v = np.asarray(v)
+    return np.where(v == -32768, -32767, v)
+
+
 def to_signed(value, bits):
     value = int(value) & ((1 << bits) - 1)
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -87,11 +93,13 @@ def delay(x, d):
 # ----------------------------------------------------------------------------
 # Actuator
 # ----------------------------------------------------------------------------
-def actuator(samples, coefs, branches):
+def actuator(samples, coefs, branches, symmetric=False):
     """Lane output y for samples x (N, 2) in Q1.15.
 
     coefs is one set (2B, 2) in Q2.14, or one set per output sample
-    (N, 2B, 2), the set in force for y[n] in every branch.
+    (N, 2B, 2), the set in force for y[n] in every branch. With symmetric
+    set, a part at -32768 leaves as -32767, as from the output stage of
+    release 1.4. The default is the output of release 1.3.
     """
     x = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
     coefs = np.asarray(coefs, dtype=np.int64)
@@ -107,7 +115,10 @@ def actuator(samples, coefs, branches):
         v = round14(cmul(x_m, coefs[:, 2 * m + 1]))
         w = v * e_m[:, None]
         acc = acc + 2 * u + w
-    return sat16(round15(acc))
+    y = sat16(round15(acc))
+    if symmetric:
+        y = sym16(y)
+    return y
 
 
 # ----------------------------------------------------------------------------
