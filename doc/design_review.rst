@@ -302,3 +302,71 @@ They are fixed in the plan and listed in the following table.
        states that the old commits rebuild their layouts and that their
        sign-off stands in their release records.
      - the lock check on main and the README
+
+5. Release 1.4, ECO 2
+=====================
+
+ECO 2 clamps -32768 to -32767 at the lane outputs in metal only on release
+1.3 (implementation plan, section 12). Its plan was read against the
+requirements, the plan of release 1.3, the spare layout and the design's
+documents, and five faults were found. They are fixed in the plan and
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The change takes every NAND- and NOR-type spare of eight or more lane
+       clusters beside the output stage, so the base's reach bounds (15 um,
+       read at 13.3 to 13.8 um) fail on the ECO'd lane, and new wires can
+       shut unused spares' pins once the base's blockages are gone.
+     - serious
+     - The spare report judges an ECO'd level against reach bounds of ECO
+       2's own settings, and the ECO route puts the base's M2 blockages back
+       over the pins of every unused spare before the new nets are routed.
+     - the spare report on the ECO'd levels, with its own reach bounds and
+       the pin access of every unused spare
+   * - G2
+     - A change to a file that the base build reads, or a base that does not
+       rebuild byte for byte, makes the change list wire the wrong
+       synthesized nets.
+     - serious
+     - Checksums of both start DEFs and netlists and of the lane's views are
+       committed beside the change lists. The apply stage stops when a start
+       differs from them, writes the change list again from the start and
+       stops when it differs from the committed one.
+     - the committed start checksums, the apply stage's stop on a mismatch,
+       and its test on a changed start (``make test-eco2-start``)
+   * - G3
+     - Held wiring of the tie nets and of the rewired pins' old nets lands
+       on the reconnected pins and shorts the new nets, and a bound counted
+       from new nets alone fails at the first neighbour moved.
+     - serious
+     - The changed nets include the used spares' tie nets and the old nets
+       of rewired pins, whose wiring is cut back and routed anew. The bound
+       on rerouted nets counts them and adds an allowance for released
+       neighbours.
+     - the ECO's routing, DRC and LVS, and the ``nets_rerouted`` goal
+   * - G4
+     - The DRC deck's sample of windows can miss every window with ECO
+       wiring, so a pass says nothing of the change.
+     - moderate
+     - The run record lists the 10 um windows that hold ECO wiring, and
+       further draws of the command's DRC are run until each is checked, or
+       the record names those that stayed unchecked.
+     - the run record's list of those windows (``make eco2-drc-windows``)
+   * - G5
+     - The specification's ``sat16`` range, the identity case of section 3.1
+       and the bench's case at -32767 become false.
+     - moderate
+     - The specification, interface description and integration notes state
+       the range of release 1.4, and the patched bench moves its case one
+       step inside negative full scale to -32766.
+     - the patched bench's identity and near-full-scale cases and the
+       updated documents

@@ -29,7 +29,7 @@ layers = []
 reason = "ECO 2 clamps the output register's input to -32767 with spare gates of release 1.3 and rewired pins of its cells; every cell, the fill included, keeps its master and place"
 
 # ============================================================================
-# Goals of the ECO, bounds derived in the plan (section 12)
+# Goals of the ECO, bounds derived in the plan (section 12.4)
 # ============================================================================
 [[goal]]
 figure = "cells_added"
@@ -47,9 +47,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The 73 changed nets (32 new nets, the 32 sum-register outputs and 9 tie nets), and
+# one released neighbour for every five of them
 [[goal]]
 figure = "nets_rerouted"
-max = 999
+max = 88
 
 # ============================================================================
 # Modes

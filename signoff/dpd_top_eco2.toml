@@ -26,7 +26,7 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "ECO 2 changes the full-scale detects and the VERSION field with spare gates of release 1.3 and rewired pins of its cells; every cell, the fill included, keeps its master and place"
 
 # ============================================================================
-# Goals of the ECO, bounds derived in the plan (section 12)
+# Goals of the ECO, bounds derived in the plan (section 12.4)
 # ============================================================================
 [[goal]]
 figure = "cells_added"
@@ -44,9 +44,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The 22 changed nets (2 new nets, 2 tie nets and the 18 nets of the rewired pins), and
+# one released neighbour for every five of them
 [[goal]]
 figure = "nets_rerouted"
-max = 999
+max = 27
 
 # ============================================================================
 # Modes
