@@ -532,3 +532,78 @@ The following points of the counts are checked only in part.
   clearly before or after the write. In between either result is allowed and
   printed.
 * The hold at 0xFFFF is reached by lane 3 alone in the top testbench.
+
+9. Symmetric full scale, release 1.4
+====================================
+
+ECO 2 (specification, sections 2, 3.1 and 3.6) clamps a lane output part
+of -32768 to -32767, counts 0x8001 and 0x7FFF as full scale, and reads
+``ID.VERSION`` as 0x03. Its checks are patches in ``eco/`` that make
+applies to a copy with the RTL patch: ``tb.patch`` for the testbench,
+``tests.patch`` for the unit benches. The testbench patch was written from
+the specification without reading the RTL patch. The base bench in ``tb/``
+keeps checking release 1.3, and both benches run in ``make signoff``, each
+against its own RTL.
+
+The bench's reference ends in the clamp, and each lane's checker also fails
+any judged output with a part at 0x8000 and counts the parts at 0x8001. The
+case one step inside negative full scale moves from -32767, now full scale,
+to -32766. The runs hold the new checks as listed below.
+
+==============  ==============================================================
+Run             Checks of ECO 2
+==============  ==============================================================
+every run       ``ID.VERSION`` reads 0x03, also while ``rst_n`` is held
+workload        through the identity set, in every lane and in I and Q:
+                -32768, -32767, -32766, +32767, +32766 and 0, every value of
+                0x8000 with one bit flipped, and 50 words with -32768 (a
+                stream that left as 0x8000 before the ECO), each output and
+                each CLIPn against its exact value
+swap            in every lane, with the set c[0][0] = 1 + 0.5j, 22 words
+                computed by hand with their outputs: the lowest sum that
+                rounds exactly to -32768, -32768 exactly, -32767 reached by
+                the sum, the highest sum that saturates below -32768, +32767
+                exactly and saturated, one step inside (-32766), in I and in
+                Q; CLIPn reads exactly 20. -32768 into disabled lanes gives
+                zero and no count, and across the enable the outputs stay
+                zero until the lane fills, then read 0xC0008001
+sync            edge words through the identity set before the first sync,
+                and every CLIPn zero after it
+gram            the 2,048-sample capture of lane 3 reads back samples at
+                -32767 (16 of the 25 read)
+reset_engine    lane 0 at full scale on every third input in the four turns,
+                at both tap phases, with samples at -32767 read back
+==============  ==============================================================
+
+The lane unit bench reads vectors that the model writes with its symmetric
+option (``tests/cases/lane_vectors_eco2.hex``, 662 outputs that differ from
+the base file's), and checks every output for a part at 0x8000. A new unit
+bench (``tests/clip/tb_clip_flag.sv``) drives every 16-bit value of each
+part of the full-scale detect. The AHB unit bench and the four-state bench
+expect VERSION 0x03.
+
+On the patched copy, the sign-off command's checks gave the figures below
+(working runs at commit 14dbcbd). The two mutants drawn in the new logic (a
+bit of the clamp's compare constant, and the I-part flag of a detect held
+at 1) were both caught by the swap run, and the survivors are those of
+section 3.3.
+
+=====================  =====================  ==============================
+Check                  Top bench              Lane configuration
+=====================  =====================  ==============================
+bench                  pass, 17 of 17 items   pass
+mutants, all           28 of 30               29 of 30
+mutants, control       18 of 20               16 of 20
+coverage, lines        98.2%                  97.3%
+coverage, branches     96.6%                  96.1%
+=====================  =====================  ==============================
+
+Each new check was seen to fail. The patched bench fails all twelve runs on
+the base RTL. The base lane bench misses 882 of 9,073 checks on the patched
+RTL and the patched one 1,763 on the base RTL, the base AHB bench fails its
+two ID checks on the patched RTL, and the clip-flag bench fails 30 checks on
+the base detect. The draws hit only two mutants in the new logic and none in
+the lane's draw, so the VERSION constant and most of the clamp's gates were
+never mutated. Three count checks (zero before the first sync, zero in a
+switched-off lane, the count after the enable) were not seen to fail on a
+design fault, since the base behaves the same there.

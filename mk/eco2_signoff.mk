@@ -20,8 +20,10 @@ signoff-lane-eco2: eco2-finish-lane eco2-synth-lane eco2-sources | signoff-top
 signoff-top-eco2: eco2-finish-top eco2-synth-top eco2-sources | signoff-lane-eco2
 	signoff run signoff/dpd_top_eco2.toml --out $(SIGNOFF_TOP_ECO2_OUT) $(SIGNOFF_FLAGS)
 
+# The further draws of the DRC deck over the windows with ECO wiring run
+# apart, with make eco2-drc-windows, since each draw is a sign-off run.
 signoff-scripts-eco2: | signoff-top-eco2
-	$(MAKE) -k reports-eco2 scan-sim-eco2 xsim-eco2 eco2-drc-windows
+	$(MAKE) -k reports-eco2 scan-sim-eco2 xsim-eco2
 
 # ============================================================================
 # Checks in CI
