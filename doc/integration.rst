@@ -403,3 +403,59 @@ clk_lane   FF      251.6             307.0
 hclk       SS      108.9             118.2
 hclk       FF      66.3              72.7
 =========  ======  ================  ================
+
+11. Release 1.4
+===============
+
+11.1 What changed
+-----------------
+
+Release 1.4 is release 1.3 with ECO 2, made in metal only on its final
+layouts at both levels (implementation plan, section 12). Every cell of
+release 1.3 keeps its master and place, the fill included, and only wires
+and vias changed. The changes that a chip sees are listed below, with
+figures from runs/handoff_6.rst.
+
+==============  ===============================================================
+Item            Release 1.4
+==============  ===============================================================
+Lane outputs    a part of ``tx_out<n>_iq`` never carries -32768 (0x8000); a
+                part that would be -32768 leaves as -32767 (0x8001), so every
+                part lies in [-32767, +32767] (engine specification, sections
+                2 and 3.1). Zero outputs, latency and every other value are
+                those of release 1.3
+Full scale      CLIP0 to CLIP3 count outputs with a part at -32767 or +32767
+                (interface description, section 4)
+VERSION         ``ID.VERSION`` reads 0x03
+Lane views      the lane's LEF lists the same pins and obstructions (its
+                supply pins come first in the file), and its Liberty views
+                differ from release 1.3's by about 1 ps in the clock-to-output
+                arcs of ``tx_out_iq``, from the coupling of the new wires
+Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 801.4 ps
+                (795.7 ps in release 1.3)
+Netlist         the lane uses 32 of its spares and the top 2; the top's
+                netlist holds two inverters whose outputs have no load
+==============  ===============================================================
+
+11.2 What did not change
+------------------------
+
+The pins, their layers, shapes and order, the outline and keep-out, the
+port budgets of section 5, the clocks and resets of sections 3 and 4, the
+clock trees, the power grid and its pins, the register map (apart from the
+VERSION value), and the scan chains' ports, counts and lengths are those of
+release 1.3. The Liberty views have the same ports and arcs. The insertion
+of release 1.4's top views at a clock slew of 0 ps is given below, within
+0.3 ps of release 1.3's.
+
+=========  ======  ================  ================
+Clock      Corner  Shortest (ps)     Longest (ps)
+=========  ======  ================  ================
+clk_lane   SS      470.5             534.7
+clk_lane   FF      251.6             307.2
+hclk       SS      108.9             118.2
+hclk       FF      66.3              72.7
+=========  ======  ================  ================
+
+An identity set passes input to output as before, except that an input part
+of -32768 leaves as -32767 (section 3.3).

@@ -139,6 +139,8 @@ def parse_net(text, net, shapes, pins, widths, units, grow_via, path):
 # (drc/window<N>.gds): the routed vias of a clip lie within its window and
 # a halo of about 0.6 um, so the middle of their extent names the window.
 # A via that a clip keeps whole may reach past the halo, hence the margin.
+# Wires and cells are kept whole too and reach far past it, so only the
+# vias (V1 to V8 of the kit's layer map) are read.
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
 HALO_UM    = 1.0
 
