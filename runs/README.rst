@@ -390,3 +390,33 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 23,534 / 43,733 placed
      - release_5.rst
+   * - ECO 2, working runs
+     - 14dbcbd
+     - change lists, connections, held routing and whole sign-off of both ECO'd levels (record and levels open until a recorded run)
+     - +29.9 lane, +17.2 top
+     - 0
+     - +16.1 lane, +14.0 top
+     - 0
+     - 0 beyond stock
+     - same cells as release 1.3; 73 and 22 nets rerouted
+     - eco2_1.rst
+   * - release 1.4 hand-off views
+     - 444f27c
+     - views of both ECO'd levels read back and timed (PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - outline and pins as released
+     - handoff_6.rst
+   * - release 1.4, clean checkout
+     - a13977f
+     - GDS of both levels and ECO 2 on both, whole sign-off of dpd_lane, dpd_top, dpd_lane_eco2 and dpd_top_eco2 (PASS), every own report and simulation within the run
+     - +29.9 lane, +17.2 top (ECO'd)
+     - 0
+     - +16.1 lane, +14.0 top (ECO'd)
+     - 0
+     - 0 beyond stock
+     - 23,534 / 43,733 placed, unchanged by ECO 2
+     - release_6.rst

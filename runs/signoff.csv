@@ -14,6 +14,21 @@ dpd_lane,setup_slack_ns,0.029893
 dpd_lane,synth_cells,20923
 dpd_lane,timed_endpoints,17120
 dpd_lane,wire_length_um,109465
+dpd_lane_eco2,bench_tx_gsps,1.10595
+dpd_lane_eco2,bench_tx_latency_cycles,16
+dpd_lane_eco2,bench_tx_latency_spread,0
+dpd_lane_eco2,cell_area_um2,3580.26
+dpd_lane_eco2,core_area_um2,5731.69
+dpd_lane_eco2,die_area_um2,5943.97
+dpd_lane_eco2,excepted_endpoints,0
+dpd_lane_eco2,exceptions,1
+dpd_lane_eco2,hold_slack_ns,0.016065
+dpd_lane_eco2,period_ns,0.9042
+dpd_lane_eco2,power_mw,15.2106
+dpd_lane_eco2,setup_slack_ns,0.029901
+dpd_lane_eco2,synth_cells,20803
+dpd_lane_eco2,timed_endpoints,17120
+dpd_lane_eco2,wire_length_um,109992
 dpd_top,bench_tx_gsps,1.10595
 dpd_top,bench_tx_latency_cycles,16
 dpd_top,bench_tx_latency_spread,0
@@ -30,3 +45,19 @@ dpd_top,setup_slack_ns,0.01721
 dpd_top,synth_cells,38431
 dpd_top,timed_endpoints,36517
 dpd_top,wire_length_um,330366
+dpd_top_eco2,bench_tx_gsps,1.10595
+dpd_top_eco2,bench_tx_latency_cycles,16
+dpd_top_eco2,bench_tx_latency_spread,0
+dpd_top_eco2,cell_area_um2,6366.75
+dpd_top_eco2,core_area_um2,48370.6
+dpd_top_eco2,die_area_um2,50409.5
+dpd_top_eco2,excepted_endpoints,1030
+dpd_top_eco2,exceptions,11
+dpd_top_eco2,hold_slack_ns,0.014033
+dpd_top_eco2,max_delays_ns,2.712
+dpd_top_eco2,period_ns,0.9042
+dpd_top_eco2,power_mw,108.94
+dpd_top_eco2,setup_slack_ns,0.017182
+dpd_top_eco2,synth_cells,38348
+dpd_top_eco2,timed_endpoints,36517
+dpd_top_eco2,wire_length_um,330415
