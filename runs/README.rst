@@ -420,3 +420,13 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 23,534 / 43,733 placed, unchanged by ECO 2
      - release_6.rst
+   * - release 1.4, second clean checkout, lock compared
+     - c91313b
+     - as release_6.rst on a new machine, lock PASS at all four configurations, recorded figures unchanged
+     - +29.9 lane, +17.2 top (ECO'd)
+     - 0
+     - +16.1 lane, +14.0 top (ECO'd)
+     - 0
+     - 0 beyond stock
+     - 23,534 / 43,733 placed, unchanged by ECO 2
+     - release_7.rst

@@ -24,11 +24,14 @@ signoff SIGNOFF_FLAGS=--record` from a clean checkout at commit a13977f
 (runs/release_6.rst) rebuilt release 1.3's levels, ran ECO 2 on both and
 gave SIGNOFF PASS for `dpd_lane`, `dpd_top`, `dpd_lane_eco2` and
 `dpd_top_eco2`, and every own report, scan shift and four-state simulation
-of both releases passed within that run. The release clone had no lock
-folder beside it, so its four lock checks read N/A; the lock check passed at
-all four configurations in the working checkout of the same commit. Later
-commits change only documents, run records, report excerpts, pictures and
-`runs/signoff.csv`, and one comment in `scripts/eco2_drc_windows.py`. Of
+of both releases passed within that run. Later commits change only documents, run records, report
+excerpts, pictures and `runs/signoff.csv`, and one comment in
+`scripts/eco2_drc_windows.py`. The release clone had no lock folder beside
+it, so its four lock checks read N/A. A second clean run at commit
+c91313b, which builds the same layouts, stood beside the locked files on a
+new machine and gave SIGNOFF PASS at all four configurations with the lock
+check passing, every own report and simulation passing and the recorded
+figures unchanged (runs/release_7.rst). Of
 the 48 DRC windows that hold ECO wiring, 43 were checked by the command's
 deck over its further draws; five top windows were drawn by none of 36
 probed draws and stay unchecked (runs/release_6.rst).
