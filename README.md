@@ -176,8 +176,8 @@ Closed:
   the flow through placement, equivalence, early sign-off, floorplan and
   spare checks, unit tests, and the lock, design and bench of both ECO'd
   levels with the patched unit benches and the ECO stages' own tests. Green
-  on a clean checkout of a13977f in 39 minutes with an empty HOME, beside
-  the release run.
+  on clean checkouts with an empty HOME of a13977f in 39 minutes and of
+  c91313b in 25 minutes, each beside a release run.
 - ECO 1 of release 1.2 (runs/eco1_1.rst, runs/eco1_2.rst, plan section 10),
   whose function the RTL now holds.
 
