@@ -88,7 +88,10 @@ TOP_SYNTH_LANE_LIB ?= $(BUILD)/dpd_lane/final/dpd_lane.SS.lib
 EQUIV        := $(BUILD)/eq
 
 include tools/tools.mk
-include $(wildcard mk/*.mk)
+
+# ECO 2's includes build it on release 1.3's layouts, which this RTL no longer
+# rebuilds, so they stay out of the build. They run at commit c91313b.
+include $(filter-out mk/eco2%.mk,$(wildcard mk/*.mk))
 
 # Set by the layout's own include: the placed lane (netlist and layout) and
 # the targets that CI runs through global placement and the floorplan check.

@@ -56,3 +56,21 @@ test-ahb: lint-ahb
 	timeout 60 $(AHB_BUILD)/tb_ahb_regs
 
 CI_TESTS += test-ahb
+
+# ============================================================================
+# Full-scale flag
+# ============================================================================
+.PHONY: test-clip-flag
+
+CLIP_BUILD ?= build/clip
+
+test-clip-flag:
+	verilator --lint-only -Wall rtl/dpd_clip_flag.sv --top-module dpd_clip_flag
+	mkdir -p $(CLIP_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -j 2 -CFLAGS -O0 \
+	  --top-module tb_clip_flag --Mdir $(CLIP_BUILD) -o tb_clip_flag \
+	  rtl/dpd_clip_flag.sv tests/clip/tb_clip_flag.sv > $(CLIP_BUILD)/build.log 2>&1 \
+	  || { tail -n 30 $(CLIP_BUILD)/build.log; exit 1; }
+	timeout 60 $(CLIP_BUILD)/tb_clip_flag
+
+CI_TESTS += test-clip-flag

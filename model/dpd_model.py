@@ -93,13 +93,13 @@ def delay(x, d):
 # ----------------------------------------------------------------------------
 # Actuator
 # ----------------------------------------------------------------------------
-def actuator(samples, coefs, branches, symmetric=False):
+def actuator(samples, coefs, branches, symmetric=True):
     """Lane output y for samples x (N, 2) in Q1.15.
 
     coefs is one set (2B, 2) in Q2.14, or one set per output sample
-    (N, 2B, 2), the set in force for y[n] in every branch. With symmetric
-    set, a part at -32768 leaves as -32767, as from the output stage of
-    release 1.4. The default is the output of release 1.3.
+    (N, 2B, 2), the set in force for y[n] in every branch. A part at
+    -32768 leaves the output register as -32767. With symmetric cleared, the
+    result is that of the saturation stage, before the output register.
     """
     x = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
     coefs = np.asarray(coefs, dtype=np.int64)

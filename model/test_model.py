@@ -117,43 +117,27 @@ def indirect_learning(turns, seed=5):
 # Tests
 # ----------------------------------------------------------------------------
 def test_identity():
-    rng = np.random.default_rng(11)
-    x = np.concatenate([rng.integers(-32768, 32768, (4000, 2)),
-                        np.array([[-32768, -32768], [32767, 32767], [-32768, 32767]])])
-    for branches in (2, 3):
-        assert (dm.actuator(x, dm.identity_set(branches), branches) == x).all()
-
-
-def test_actuator_saturates():
-    x = np.array([[32767, 32767]] * 4)
-    coefs = np.full((4, 2), 32767)
-    assert dm.actuator(x, coefs, 2).tolist() == [[0, 32767]] * 4
-    x = np.array([[-32768, -32768]] * 4)
-    coefs = np.array([[32767, -32768]] * 4)
-    y = dm.actuator(x, coefs, 2).tolist()
-    assert y == [[-32768, 5], [-32768, 5], [-32768, 10], [-32768, 10]], y
-
-
-def test_symmetric_identity():
     rng = np.random.default_rng(12)
     x = np.concatenate([rng.integers(-32768, 32768, (4000, 2)),
                         np.array([[-32768, -32768], [32767, 32767], [-32768, 32767],
                                   [-32767, 0], [0, -32768]])])
     expected = np.where(x == -32768, -32767, x)
     for branches in (2, 3):
-        y = dm.actuator(x, dm.identity_set(branches), branches, symmetric=True)
+        y = dm.actuator(x, dm.identity_set(branches), branches)
         assert (y == expected).all()
-        assert (dm.actuator(x, dm.identity_set(branches), branches) != expected).any()
+        assert (dm.actuator(x, dm.identity_set(branches), branches, symmetric=False) == x).all()
 
 
-def test_symmetric_saturates():
+def test_actuator_saturates():
     x = np.array([[-32768, -32768]] * 4)
     coefs = np.array([[32767, -32768]] * 4)
-    y = dm.actuator(x, coefs, 2, symmetric=True).tolist()
+    y = dm.actuator(x, coefs, 2).tolist()
     assert y == [[-32767, 5], [-32767, 5], [-32767, 10], [-32767, 10]], y
+    y = dm.actuator(x, coefs, 2, symmetric=False).tolist()
+    assert y == [[-32768, 5], [-32768, 5], [-32768, 10], [-32768, 10]], y
     x = np.array([[32767, 32767]] * 4)
     coefs = np.full((4, 2), 32767)
-    assert dm.actuator(x, coefs, 2, symmetric=True).tolist() == [[0, 32767]] * 4
+    assert dm.actuator(x, coefs, 2).tolist() == [[0, 32767]] * 4
 
 
 def test_symmetric_changes_minus_full_scale_only():
@@ -161,37 +145,29 @@ def test_symmetric_changes_minus_full_scale_only():
     x = rng.integers(-32768, 32768, (4000, 2))
     for branches in (2, 3):
         coefs = rng.integers(-32768, 32768, (4000, 2 * branches, 2))
-        base = dm.actuator(x, coefs, branches)
-        y = dm.actuator(x, coefs, branches, symmetric=True)
-        assert (base == -32768).sum() > 100
-        assert (y == np.where(base == -32768, -32767, base)).all()
+        saturated = dm.actuator(x, coefs, branches, symmetric=False)
+        y = dm.actuator(x, coefs, branches)
+        assert (saturated == -32768).sum() > 100
+        assert (y == np.where(saturated == -32768, -32767, saturated)).all()
         assert y.min() == -32767
 
 
 def test_symmetric_zero():
     x = np.zeros((64, 2), dtype=np.int64)
     coefs = np.full((4, 2), -32768)
-    assert not dm.actuator(x, coefs, 2, symmetric=True).any()
-    assert not dm.actuator(x, dm.identity_set(2), 2, symmetric=True).any()
+    assert not dm.actuator(x, coefs, 2).any()
+    assert not dm.actuator(x, dm.identity_set(2), 2).any()
 
 
-def test_lane_vectors_eco2():
-    """The vectors of release 1.4 differ from the base's in -32768 parts alone."""
+def test_lane_vectors():
+    """The lane vectors hold negative full scale as -32767 and never -32768."""
     cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    rows = []
-    for name in ("lane_vectors.hex", "lane_vectors_eco2.hex"):
-        with open(os.path.join(cases, name)) as handle:
-            rows.append([line.split() for line in handle if not line.startswith("#")])
-    base, eco = rows
-    assert len(base) == len(eco) == 2048
-    changed = 0
-    for old, new in zip(base, eco):
-        assert old[0] == new[0] and old[2:] == new[2:]
-        parts = [new[1][:4], new[1][4:]]
-        expected = ["8001" if part == "8000" else part for part in (old[1][:4], old[1][4:])]
-        assert parts == expected, (old, new)
-        changed += old[1] != new[1]
-    assert changed > 100, changed
+    with open(os.path.join(cases, "lane_vectors.hex")) as handle:
+        rows = [line.split() for line in handle if not line.startswith("#")]
+    assert len(rows) == 2048
+    parts = [part for row in rows for part in (row[1][:4], row[1][4:])]
+    assert "8000" not in parts
+    assert parts.count("8001") > 100, parts.count("8001")
 
 
 def test_recovery():

@@ -140,7 +140,7 @@ module dpd_ahb_front
   // ==========================================================================
   // Address decode
   // ==========================================================================
-  localparam logic [31:0] ID_VALUE = {16'h4450, 8'h02, 8'(BRANCHES)};
+  localparam logic [31:0] ID_VALUE = {16'h4450, 8'h03, 8'(BRANCHES)};
 
   logic address_valid;
   logic word_access;

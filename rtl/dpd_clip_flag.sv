@@ -11,9 +11,9 @@ module dpd_clip_flag (
   logic i_full;
   logic q_full;
 
-  // -32768 and +32767 are the only parts whose bits 14:0 all differ from bit 15
-  assign i_full   = sample[30:16] == {15{~sample[31]}};
-  assign q_full   = sample[14:0] == {15{~sample[15]}};
+  // Full scale is -32767 or +32767, since the lanes never send -32768
+  assign i_full   = sample[31:16] == 16'h7FFF || sample[31:16] == 16'h8001;
+  assign q_full   = sample[15:0] == 16'h7FFF || sample[15:0] == 16'h8001;
   assign full_now = i_full || q_full;
 
   // The first sample of each clk_div2 cycle waits here for the second

@@ -193,11 +193,18 @@ module dpd_lane
     end
   end
 
+  // -32768 leaves as -32767, so that the output range is symmetric
+  logic [15:0] clamped_i;
+  logic [15:0] clamped_q;
+
+  assign clamped_i = (result[31:16] == 16'h8000) ? 16'h8001 : result[31:16];
+  assign clamped_q = (result[15:0] == 16'h8000) ? 16'h8001 : result[15:0];
+
   always_ff @(posedge clk_lane) begin
     if (!rst_lane_n) begin
       tx_out_iq <= '0;
     end else if (lane_enable && fill == FILLED) begin
-      tx_out_iq <= result;
+      tx_out_iq <= {clamped_i, clamped_q};
     end else begin
       tx_out_iq <= '0;
     end

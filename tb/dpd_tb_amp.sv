@@ -202,7 +202,7 @@ module dpd_tb_amp
   endfunction
 
   function automatic bit is_full(logic [31:0] word);
-    return word[31:16] == 16'h7FFF || word[31:16] == 16'h8000 || word[15:0] == 16'h7FFF || word[15:0] == 16'h8000;
+    return word[31:16] == 16'h7FFF || word[31:16] == 16'h8001 || word[15:0] == 16'h7FFF || word[15:0] == 16'h8001;
   endfunction
 
   // full-scale outputs y(t) of a lane for first <= t <= last

@@ -82,6 +82,13 @@ package dpd_tb_pkg;
     return value;
   endfunction
 
+  // A lane output part never leaves at -32768, which goes out as -32767.
+  function automatic longint symmetric16(longint value);
+    if (value < -32767)
+      return -32767;
+    return sat16(value);
+  endfunction
+
   function automatic longint part_re(logic [31:0] word);
     return longint'(signed'(word[31:16]));
   endfunction
@@ -209,6 +216,8 @@ package dpd_tb_pkg;
     longint       checked;
     longint       mismatches;
     longint       unjudged;
+    longint       negative_full;
+    longint       forbidden;
     longint       window_start;
     longint       window_end;
     longint       window_checked;
@@ -238,6 +247,8 @@ package dpd_tb_pkg;
       checked         = 0;
       mismatches      = 0;
       unjudged        = 0;
+      negative_full   = 0;
+      forbidden       = 0;
       window_start    = -1;
       window_end      = -1;
       window_checked  = 0;
@@ -288,7 +299,7 @@ package dpd_tb_pkg;
         acc_re += 2 * ur + vr * e;
         acc_im += 2 * ui + vi * e;
       end
-      return pack(sat16(round15(acc_re)), sat16(round15(acc_im)));
+      return pack(symmetric16(round15(acc_re)), symmetric16(round15(acc_im)));
     endfunction
 
     function automatic logic [31:0] predict(longint index, longint swap_at);
@@ -367,6 +378,17 @@ package dpd_tb_pkg;
       // sets that give equal outputs leave many hypotheses alive, so keep the ends
       if (hypotheses.size() > 64)
         hypotheses = {hypotheses[0:1], hypotheses[hypotheses.size()-32:hypotheses.size()-1]};
+
+      // -32768 in either part, whatever the reference says
+      if (item.rule != RULE_ANY) begin
+        if (item.value[31:16] == 16'h8001 || item.value[15:0] == 16'h8001)
+          negative_full++;
+        if (item.value[31:16] == 16'h8000 || item.value[15:0] == 16'h8000) begin
+          forbidden++;
+          fail($sformatf("lane %0d sample %0d (%0.3f ns): %08h has a part at -32768", lane, item.index, item.stamp,
+                         item.value));
+        end
+      end
 
       case (item.rule)
         RULE_ANY: begin

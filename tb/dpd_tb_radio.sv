@@ -57,6 +57,9 @@ module dpd_tb_radio
   int          full_step     [LANES];
   bit          full_near     [LANES];
 
+  // single words placed by edge, ahead of every other source
+  logic [31:0] placed_words  [LANES][longint];
+
   // ==========================================================================
   // Observation of the stream
   // ==========================================================================
@@ -172,14 +175,20 @@ module dpd_tb_radio
   // one step inside full scale in both parts
   function automatic logic [31:0] near_word(longint index);
     case (index % 4)
-      0:       return pack(32766, -32767);
-      1:       return pack(-32767, 32766);
+      0:       return pack(32766, -32766);
+      1:       return pack(-32766, 32766);
       2:       return pack(32766, 32766);
-      default: return pack(-32767, -32767);
+      default: return pack(-32766, -32766);
     endcase
   endfunction
 
   function automatic logic [31:0] placed_sample(int lane, longint index, logic [31:0] sample);
+    logic [31:0] word;
+    if (placed_words[lane].exists(index)) begin
+      word = placed_words[lane][index];
+      placed_words[lane].delete(index);
+      return word;
+    end
     if (full_from[lane] < 0 || index < full_from[lane] || index >= full_to[lane])
       return sample;
     if ((index - full_from[lane]) % full_step[lane] == 0)
@@ -194,6 +203,10 @@ module dpd_tb_radio
     full_to[lane]   = first + count;
     full_step[lane] = step;
     full_near[lane] = near;
+  endfunction
+
+  function automatic void place_word(int lane, longint index, logic [31:0] word);
+    placed_words[lane][index] = word;
   endfunction
 
   function automatic bit frame_at(longint index);

@@ -811,7 +811,7 @@ module tb_ahb_regs;
     logic [31:0] data;
 
     // Answers before the engine is ready
-    expect_read(16'h0000, {16'h4450, 8'h02, 8'(dpd_pkg::BRANCHES)}, "boot, ID");
+    expect_read(16'h0000, {16'h4450, 8'h03, 8'(dpd_pkg::BRANCHES)}, "boot, ID");
     ahb_read(16'h0004, outcome, data);
     check(outcome == OUTCOME_OKAY && data[1] == 1'b0, "boot, HSTATUS before ready");
     check(t_waits[0] == 0, "boot, HSTATUS without wait state");
@@ -887,7 +887,7 @@ module tb_ahb_regs;
     expect_write(16'h0004, 32'h0, OUTCOME_OKAY, "HSTATUS write");
     expect_write(16'h0050, 32'hFFFF_FFFF, OUTCOME_OKAY, "ACTIVE0 write");
     expect_read(16'h0050, 32'h0000_0001, "ACTIVE0 unchanged");
-    expect_read(16'h0000, {16'h4450, 8'h02, 8'(dpd_pkg::BRANCHES)}, "ID unchanged");
+    expect_read(16'h0000, {16'h4450, 8'h03, 8'(dpd_pkg::BRANCHES)}, "ID unchanged");
 
     // IDLE transfers and a pipelined mix
     queue_transfer(1'b0, 16'h0010, 32'h0, 3'b010, 1'b1);

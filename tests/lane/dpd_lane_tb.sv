@@ -142,6 +142,11 @@ module dpd_lane_tb;
     return v;
   endfunction
 
+  // The output register sends -32768 as -32767
+  function automatic longint sym16(longint v);
+    return (v == -32768) ? -32767 : v;
+  endfunction
+
   logic [31:0] sets [MAX_SETS][COEFS];
   int          set_total = 0;
 
@@ -175,7 +180,8 @@ module dpd_lane_tb;
       acc_re += 2 * ur + vr * e;
       acc_im += 2 * ui + vi * e;
     end
-    return {16'(sat16((acc_re + 16384) >>> 15)), 16'(sat16((acc_im + 16384) >>> 15))};
+    return {16'(sym16(sat16((acc_re + 16384) >>> 15))),
+            16'(sym16(sat16((acc_im + 16384) >>> 15)))};
   endfunction
 
   // ==========================================================================
@@ -298,6 +304,7 @@ module dpd_lane_tb;
   int          swap_edge       = -1;
   int          outputs_checked = 0;
   int          vectors_checked = 0;
+  int          symmetric_parts = 0;
 
   // clk_div2 view of lane_en, as the lane's port register holds it
   always @(posedge clk_div2) begin
@@ -358,6 +365,9 @@ module dpd_lane_tb;
                                                cycle, tx_out_iq, expected));
       end
       outputs_checked++;
+      check(tx_out_iq[31:16] != 16'h8000 && tx_out_iq[15:0] != 16'h8000,
+            $sformatf("edge %0d: tx_out_iq %08x has a part at -32768", cycle, tx_out_iq));
+      symmetric_parts += int'(tx_out_iq[31:16] == 16'h8001) + int'(tx_out_iq[15:0] == 16'h8001);
       if (open && vector_of_edge[from] >= 0 && tx_out_iq == expected) begin
         vectors_checked++;
       end
@@ -509,7 +519,7 @@ module dpd_lane_tb;
     int    first;
 
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "tests/cases/lane_vectors.hex";
+      path = "tests/cases/lane_vectors_eco2.hex";
     end
     read_vectors(path);
     $display("lane testbench: BRANCHES=%0d, %0d vectors, %0d sets from %s", BRANCHES,
@@ -696,7 +706,8 @@ module dpd_lane_tb;
 
     $display("lane testbench: %0d outputs, %0d vector outputs, %0d tap words checked",
              outputs_checked, vectors_checked, taps_checked);
-    if (failures == 0 && outputs_checked > 3000 && taps_checked > 1000) begin
+    $display("lane testbench: %0d output parts at -32767", symmetric_parts);
+    if (failures == 0 && outputs_checked > 3000 && taps_checked > 1000 && symmetric_parts > 100) begin
       $display("1 passed, 0 failed (%0d checks)", checks);
     end else begin
       $display("0 passed, 1 failed (%0d of %0d checks missed)", failures, checks);
