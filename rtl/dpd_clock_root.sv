@@ -150,12 +150,19 @@ module dpd_clock_root (
   // ==========================================================================
   // aligned rises just after the common edge t0 + 4. Four clk_div2 stages and
   // two clk_div4 stages then release both domains at the same edge, t0 + 12.
+  // aligned clears one clk_lane edge after rst_n falls, so the release is also
+  // held by rst_lane_n, which falls with rst_n. Otherwise a pulse of rst_n
+  // that ends before that edge lets the first stages load a 1.
+  logic divided_release;
+
+  assign divided_release = aligned && rst_lane_n;
+
   dpd_reset_sync #(
     .STAGES (4)
   ) u_div2_reset (
     .clk            (clk_div2),
     .async_rst_n    (rst_n),
-    .release_enable (aligned),
+    .release_enable (divided_release),
     .rst_sync_n     (rst_div2_n)
   );
 
@@ -164,7 +171,7 @@ module dpd_clock_root (
   ) u_div4_reset (
     .clk            (clk_div4),
     .async_rst_n    (rst_n),
-    .release_enable (aligned),
+    .release_enable (divided_release),
     .rst_sync_n     (rst_div4_n)
   );
 

@@ -151,7 +151,7 @@ module dpd_scheduler (
 
   // Turn state
   logic        host_load;
-  logic        enabled_at_start;
+  logic        lane_was_enabled;
   logic        aborting;
   logic        timed_out;
   logic        armed_seen;
@@ -203,7 +203,7 @@ module dpd_scheduler (
 
   assign lane_armed   = coef_armed[cur_lane];
   assign lane_bank    = coef_bank[cur_lane];
-  assign lane_dropped = enabled_at_start & ~set_lane_en[cur_lane];
+  assign lane_dropped = lane_was_enabled & ~set_lane_en[cur_lane];
   assign stopping     = aborting | lane_dropped;
 
   function automatic logic [3:0] lane_onehot(input logic [1:0] lane);
@@ -222,7 +222,7 @@ module dpd_scheduler (
       engine_ready     <= 1'b0;
       init_index       <= 4'd0;
       host_load        <= 1'b0;
-      enabled_at_start <= 1'b0;
+      lane_was_enabled <= 1'b0;
       aborting         <= 1'b0;
       timed_out        <= 1'b0;
       armed_seen       <= 1'b0;
@@ -307,6 +307,12 @@ module dpd_scheduler (
         aborting <= 1'b1;
       end
 
+      // A host load may start on a disabled lane, so an enable seen later in
+      // the turn counts too, and a fall after it ends the turn.
+      if (busy && set_lane_en[cur_lane]) begin
+        lane_was_enabled <= 1'b1;
+      end
+
       case (state)
         // ---- identity set into entry 0 of every lane ----
         INIT_REQUEST: begin
@@ -358,13 +364,13 @@ module dpd_scheduler (
               load_pending     <= load_go;
               cur_lane         <= pending_lane;
               target_entry     <= pending_entry;
-              enabled_at_start <= set_lane_en[pending_lane];
+              lane_was_enabled <= set_lane_en[pending_lane];
             end else begin
               host_load        <= 1'b0;
               iterations_run   <= 4'd0;
               cur_lane         <= next_lane;
               last_lane        <= next_lane;
-              enabled_at_start <= 1'b1;
+              lane_was_enabled <= 1'b1;
             end
             state <= OWN;
           end
