@@ -119,6 +119,19 @@ module tb_clock_root;
     sync_error_last = sync_error;
   end
 
+  int div2_reset_rises;
+  int div4_reset_rises;
+
+  initial forever begin
+    @(posedge rst_div2_n);
+    div2_reset_rises++;
+  end
+
+  initial forever begin
+    @(posedge rst_div4_n);
+    div4_reset_rises++;
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -192,6 +205,64 @@ module tb_clock_root;
           $sformatf("%s: divided reset not released at t0 + 12", what));
   endtask
 
+  // Divided resets asserted at every edge in [first, last]
+  task automatic check_held(input int first, input int last, input string what);
+    int bad;
+    bad = 0;
+    for (int k = first; k <= last; k++) begin
+      if (div2_reset_at[k] !== 1'b0 || div4_reset_at[k] !== 1'b0) begin
+        bad++;
+        if (bad < 4) begin
+          $display("  edge %0d: rst_div2_n %b, rst_div4_n %b, want 0",
+                   k, div2_reset_at[k], div4_reset_at[k]);
+        end
+      end
+    end
+    check(bad == 0, $sformatf("%s: %0d edges in %0d..%0d with a divided reset released", what, bad, first, last));
+  endtask
+
+  // rst_n pulse of 100 ps ending 100 ps before edge t0 + offset, then a new t0
+  task automatic short_reset(inout int t0, input int offset, input string what);
+    int pulse_edge;
+    int div2_before;
+    int div4_before;
+
+    // Pulse in the low phase before the edge
+    pulse_edge = t0 + offset;
+    check(edge_index < pulse_edge - 1, $sformatf("%s: edge %0d already passed", what, pulse_edge));
+    after_edge(pulse_edge - 1);
+    check(rst_div2_n == 1'b1 && rst_div4_n == 1'b1, $sformatf("%s: divided resets not released before the pulse", what));
+    div2_before = div2_reset_rises;
+    div4_before = div4_reset_rises;
+    #(LANE_PERIOD - 0.4);
+    rst_n = 1'b0;
+    #0.01;
+    check(rst_lane_n == 1'b0 && rst_div2_n == 1'b0 && rst_div4_n == 1'b0,
+          $sformatf("%s: rst_n assertion not asynchronous", what));
+    #0.09;
+    rst_n = 1'b1;
+
+    // Held without a sync
+    after_edge(pulse_edge + 40);
+    check(div2_rose[pulse_edge] === (offset % 2 == 0) && div4_rose[pulse_edge] === (offset % 4 == 0),
+          $sformatf("%s: divided edges at edge %0d not as placed", what, pulse_edge));
+    check_held(pulse_edge, pulse_edge + 40, what);
+    check(div2_reset_rises == div2_before && div4_reset_rises == div4_before,
+          $sformatf("%s: divided reset rose %0d and %0d times without a sync", what,
+                    div2_reset_rises - div2_before, div4_reset_rises - div4_before));
+
+    // First sync after the pulse
+    t0 = pulse_edge + 44;
+    sync_at(t0);
+    after_edge(t0 + 40);
+    check_full_rate(pulse_edge + 1, t0, $sformatf("%s, before first sync", what));
+    check_phase(t0, t0 + 1, t0 + 40, what);
+    check_release(t0, what);
+    check(div2_reset_rises == div2_before + 1 && div4_reset_rises == div4_before + 1,
+          $sformatf("%s: divided reset rose %0d and %0d times up to t0 + 40, not once", what,
+                    div2_reset_rises - div2_before, div4_reset_rises - div4_before));
+  endtask
+
   // One reset, release and first sync at phase `t0`
   task automatic reset_and_sync(input int offset, input string what);
     int release_edge;
@@ -235,6 +306,8 @@ module tb_clock_root;
     sync_error_pulses = 0;
     sync_error_long = 0;
     sync_error_last = 1'b0;
+    div2_reset_rises = 0;
+    div4_reset_rises = 0;
     lane_running = 1'b1;
     scan_running = 1'b1;
     scan_mode = 1'b0;
@@ -302,6 +375,10 @@ module tb_clock_root;
       check_full_rate(release_edge + 1, t0, "sync at the release edge ignored");
       check_phase(t0, t0 + 1, t0 + 30, "first sync after the release edge");
     end
+
+    // Short rst_n pulses before a divided edge
+    short_reset(t0, 44, "short reset before a clk_div4 edge");
+    short_reset(t0, 46, "short reset before a clk_div2 edge only");
 
     // Engine reset into hclk, both edges on hclk
     @(posedge hclk);

@@ -307,6 +307,7 @@ module tb_scheduler;
   int          frame_delay      = 20;
   int          disarm_delay     = 2;
   logic [3:0]  swap_on_disarm   = 4'h0;
+  logic [3:0]  frame_strobe     = 4'h0;
   int          arm_wait [4];
   int          disarm_wait [4];
   logic [3:0]  disarm_pending;
@@ -348,6 +349,7 @@ module tb_scheduler;
 
         // A strobe that meets the disarm swaps.
         if (coef_armed[k] && ((auto_frame[k] && arm_wait[k] == frame_delay) ||
+                              frame_strobe[k] ||
                               (swap_on_disarm[k] && coef_disarm[k]))) begin
           coef_bank[k]      <= ~coef_bank[k];
           coef_armed[k]     <= 1'b0;
@@ -725,6 +727,17 @@ module tb_scheduler;
     end
   endtask
 
+  // Drops one lane's enable between two edges and counts the clk_div2 edges
+  // until busy is seen low, up to the limit.
+  task automatic drop_lane_and_count(input logic [1:0] lane, input int limit, output int edges);
+    set_lane_en = 4'hF & ~(4'b0001 << lane);
+    edges = 0;
+    while (busy && edges < limit) begin
+      wait_cycles(1);
+      edges++;
+    end
+  endtask
+
   // Runs exactly one learning turn: CTRL.RUN is cleared as soon as it starts.
   task automatic one_turn(input int limit);
     ctrl_run <= 1'b1;
@@ -744,6 +757,32 @@ module tb_scheduler;
         fail($sformatf("lane %0d active bank word %0d differs from history entry %0d", lane, w, entry));
       end
     end
+  endtask
+
+  task automatic check_shadow_set(input logic [1:0] lane, input logic [3:0] entry);
+    logic bank;
+    bank = ~coef_bank[lane];
+    for (int w = 0; w < B; w++) begin
+      logic [63:0] word;
+      word = history[{lane, entry, 2'(w)}];
+      if (bank_words[lane][bank][2 * w] != word[31:0] || bank_words[lane][bank][2 * w + 1] != word[63:32]) begin
+        fail($sformatf("lane %0d shadow bank word %0d differs from history entry %0d", lane, w, entry));
+      end
+    end
+  endtask
+
+  task automatic prefill_set(input logic [1:0] lane, input logic [3:0] entry);
+    for (int w = 0; w < B; w++) begin
+      @(posedge clk_div4);
+      #1;
+      prefill_addr <= {lane, entry, 2'(w)};
+      prefill_word <= {32'h9ABC_0000 | (32'(lane) << 8) | 32'(w), 32'hDEF0_0000 | (32'(lane) << 8) | 32'(w)};
+      prefill      <= 1'b1;
+      @(posedge clk_div4);
+      #1;
+      prefill <= 1'b0;
+    end
+    wait_cycles(1);
   endtask
 
   task automatic window_access(input logic write, input logic [3:0] sel, input logic [7:0] addr,
@@ -776,6 +815,7 @@ module tb_scheduler;
   // with BUSY low always holds TURN_DONE.
   localparam int CORRELATE_END_LIMIT = 3;
   localparam int SOLVE_END_LIMIT     = 16;
+  localparam int LOAD_END_LIMIT      = 200;
 
   logic [63:0] result;
   logic [3:0]  entry_before;
@@ -785,6 +825,70 @@ module tb_scheduler;
   int          aborted_before;
   int          edges;
   logic [63:0] saved_words [B];
+
+  // Host load started with its lane disabled, the lane enabled 150 cycles
+  // after the LOAD write and disabled again 50 cycles later, while the arm
+  // waits for a strobe. With strobe set, one frame strobe follows the end of
+  // the load, or the limit if the load has not ended.
+  task automatic load_enable_drop(input logic [1:0] lane, input bit strobe);
+    logic [3:0] entry_held;
+    logic       bank_held;
+    int         cycle_drop;
+    int         ended;
+
+    clear_counts();
+    auto_frame  <= 4'h0;
+    timeout     <= 24'h10000;
+    set_lane_en <= 4'hF & ~(4'b0001 << lane);
+    prefill_set(lane, 4'd5);
+    entry_held = active_entry[lane];
+    bank_held  = coef_bank[lane];
+
+    // load with the lane disabled
+    load_lane  <= lane;
+    load_entry <= 4'd5;
+    load_go    <= 1'b1;
+    wait_cycles(1);
+    load_go <= 1'b0;
+    wait_cycles(149);
+    check(busy && cur_lane == lane, $sformatf("load on lane %0d in progress", lane));
+    check(count_arm == 1 && coef_armed[lane], $sformatf("lane %0d armed by the load", lane));
+    check_shadow_set(lane, 4'd5);
+
+    // enable, then disable again
+    set_lane_en <= 4'hF;
+    wait_cycles(50);
+    check(busy && coef_armed[lane], $sformatf("lane %0d still armed after its enable", lane));
+    cycle_drop = int'(cycle);
+    drop_lane_and_count(lane, LOAD_END_LIMIT, ended);
+    if (busy) begin
+      $display("[%0d] lane %0d: load still busy %0d cycles after the disable", cycle, lane, ended);
+    end else begin
+      $display("[%0d] lane %0d: load ended %0d cycles after the disable", cycle, lane, ended);
+    end
+    check(!busy, $sformatf("load on lane %0d ended within %0d cycles of the disable", lane, LOAD_END_LIMIT));
+
+    if (strobe) begin
+      wait_cycles(2);
+      frame_strobe[lane] <= 1'b1;
+      wait_cycles(1);
+      frame_strobe[lane] <= 1'b0;
+    end
+
+    // recovery from a load left waiting for its time-out
+    wait_idle(70000);
+    wait_cycles(2);
+    check(count_disarm == 1 && cycle_disarm >= cycle_drop, "disarm sent after the disable");
+    check(!coef_armed[lane], $sformatf("no arm left on lane %0d", lane));
+    check(count_load_done == 1 && count_turn_done == 0, "LOAD_DONE only");
+    check(count_timeout == 0, "no TIMEOUT");
+    check(coef_bank[lane] == bank_held && active_bank[lane] == bank_held,
+          $sformatf("lane %0d keeps bank %0d: coef_bank %0d, recorded %0d", lane, bank_held,
+                    coef_bank[lane], active_bank[lane]));
+    check(active_entry[lane] == entry_held,
+          $sformatf("lane %0d keeps entry %0d: active entry %0d", lane, entry_held, active_entry[lane]));
+    check_lane_set(lane, entry_held);
+  endtask
 
   initial begin
     clear_counts();
@@ -1118,6 +1222,20 @@ module tb_scheduler;
     check(count_turn_done == 1 && count_load_done == 1, "turn, then load");
     check(turn_lanes.size() == 2 && turn_lanes[0] == 2'd0 && turn_lanes[1] == 2'd2, "load ran after the turn");
     check(active_entry[2] == 4'd1, "lane 2 entry 1");
+    end_test();
+
+    // A load that starts on a disabled lane must still end at a later fall of
+    // its enable, or its arm waits for the time-out and a strobe swaps the lane.
+    begin_test("host load, lane enabled and disabled again");
+    load_enable_drop(2'd1, 1'b0);
+    load_enable_drop(2'd3, 1'b0);
+    end_test();
+
+    begin_test("host load, lane enabled and disabled again, then a strobe");
+    load_enable_drop(2'd0, 1'b1);
+    load_enable_drop(2'd2, 1'b1);
+    auto_frame  <= 4'hF;
+    timeout     <= 24'h1000;
     end_test();
 
     // ---- memory window and ownership ----
