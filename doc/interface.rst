@@ -89,7 +89,7 @@ other than word, or to an address that is not mapped, ends with a two-cycle
 ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait
 OKAY. Registers in the hclk domain answer with no wait state. Every other
 register and the memory windows are reached through a handshake into clk_div2,
-and ``ahb_hreadyout`` stays low until it completes (about ten hclk cycles).
+and ``ahb_hreadyout`` stays low until it completes (at most 16 hclk cycles).
 
 An access through the handshake ends with ERROR, and changes nothing, when the
 engine is not ready (``HSTATUS.HS_READY`` low), when it targets a memory that
@@ -101,11 +101,9 @@ ends with ERROR.
 ===============
 
 Registers are 32 bits wide at word addresses. Bits that are not listed read as
-zero and ignore writes. RW1C bits clear when written with 1, and a write of
-any value clears a WC register. The registers are listed below. CLIP0 to
-CLIP3 were added at release 1.2, and the ID register's VERSION field then
-changed from 0x01 to 0x02. Release 1.4 changed VERSION to 0x03 and the
-negative full-scale value that CLIP0 to CLIP3 count, with the map unchanged.
+zero and ignore writes. A write to a read-only register (access RO) ends with
+OKAY and changes nothing. RW1C bits clear when written with 1, and a write of
+any value clears a WC register. The registers are listed below.
 
 ==========  ================  ======  ===========  ===================================
 Offset      Name              Access  Reset        Domain
@@ -145,7 +143,7 @@ The fields of each register are given in the following table.
 Register          Bits     Field           Meaning
 ================  =======  ==============  ==============================================
 ID                31:16    DEVICE          0x4450
-ID                15:8     VERSION         0x03 (0x02 in releases 1.2 and 1.3, 0x01 up to release 1.1)
+ID                15:8     VERSION         0x03
 ID                7:0      BRANCHES        value of the parameter BRANCHES
 HSTATUS           0        ENGINE_READY    engine-ready flag, synchronised into hclk
 HSTATUS           1        HS_READY        handshake ready, with the engine ready and the far end out of reset
@@ -179,13 +177,13 @@ LOAD              7:4      ENTRY           history entry of a host load
 LOAD              31       GO              write 1 to start a host load, reads as 0
 ACTIVEn           3:0      ENTRY           lane n's active history entry
 ACTIVEn           8        BANK            lane n's active bank (coef_bank)
-ENERGY_Z          31:0     ENERGY          Ez >> 12 of the last turn, saturated
-ENERGY_O          31:0     ENERGY          Eo >> 12 of the last turn, saturated
-SOLVE_INFO        3:0      ITERATIONS      CG iterations run in the last turn
+ENERGY_Z          31:0     ENERGY          Ez >> 12 of the last learning turn, saturated
+ENERGY_O          31:0     ENERGY          Eo >> 12 of the last learning turn, saturated
+SOLVE_INFO        3:0      ITERATIONS      CG updates in the last learning turn
+                                           (specification, section 6.5)
 CLIPn             15:0     COUNT           samples that left on tx_out<n>_iq with the I or
-                                           the Q part at -32767 or +32767 (-32768 or
-                                           +32767 up to release 1.3), holding at 0xFFFF
-                                           (specification, section 3.6)
+                                           the Q part at -32767 or +32767, holding at
+                                           0xFFFF (specification, section 3.6)
 ================  =======  ==============  ==============================================
 
 5. Memory windows
@@ -195,7 +193,8 @@ Each SRAM is mapped as a 2 KiB window of 256 64-bit words. Byte offset
 ``8*w`` reads or writes bits 31:0 of word ``w``, and ``8*w + 4`` bits 63:32.
 A write to the low half is held in a staging register, and a write to the high
 half then writes the whole word with the staged low half, so software writes a
-word low half first. A read returns the addressed half of the stored word.
+word low half first. One staging register serves all ten windows. A read
+returns the addressed half of the stored word.
 The windows are listed below.
 
 =================  ==========  ================================================
@@ -221,9 +220,9 @@ register, SRAM, shadow bank or handshake.
 Concurrent requests                     Outcome
 ======================================  ==========================================
 AHB write to a setting during a turn    written at once, used from the next turn
-AHB write to CTRL.LANE_EN during a      lane_en follows at once, and the turn of a
-turn                                    disabled lane ends (specification, section
-                                        6.1)
+AHB write to CTRL.LANE_EN during a      lane_en follows at the next clk_div2 edge,
+turn                                    and the turn of a disabled lane ends
+                                        (specification, section 6.1)
 CTRL.RUN cleared during a turn          the turn finishes, no new one starts
 AHB STATUS clear and a status event     the event wins, the bit stays set
 in the same clk_div2 cycle
@@ -231,8 +230,12 @@ AHB memory access and turn start in     the access completes, the turn starts af
 the same cycle
 AHB memory access during a turn         ERROR, nothing changes
 AHB LOAD while busy                     ERROR, nothing changes
+AHB write of LOAD and a turn start in   the write is accepted, and the load runs
+the same cycle                          after the turn
 AHB access and rst_n                    ERROR while the engine is not ready, and
-                                        a waiting transfer ends with ERROR
+                                        a waiting transfer ends with ERROR. A
+                                        memory write among the waiting transfers
+                                        may have been performed
 hresetn during a write through the      performed whole if it reached clk_div2,
 handshake                               else not performed
 coef_we and armed swap                  write ignored (never issued by the top)

@@ -37,17 +37,12 @@ Coefficient c                  16            Q2.14          [-2, 2)
 Envelope e                     16 unsigned   U1.15          [0, 2)
 =============================  ============  =============  =========================
 
-The full scale of the output and of its capture became symmetric with
-release 1.4, whose lanes send -32768 as -32767. Up to release 1.3 it is
-[-1, 1), as for the samples.
-
 ``round14(v)`` is ``(v + 2^13) >> 14`` and ``round15(v)`` is
 ``(v + 2^14) >> 15``, where ``>>`` is an arithmetic shift (floor).
 ``sat16(v)`` clips v to [-32768, 32767]. ``sym16(v)`` is v, except that
--32768 becomes -32767. It came with release 1.4 and is applied at the lane
-output alone (section 3.1), so every other use of ``sat16`` keeps the
-range [-32768, 32767]. A complex product ``a * b`` is
-formed exactly per part: ``re = ar*br - ai*bi``, ``im = ar*bi + ai*br``.
+-32768 becomes -32767. It is applied at the lane output alone (section 3.1),
+so every other use of ``sat16`` keeps the range [-32768, 32767]. A complex
+product ``a * b`` is formed exactly per part: ``re = ar*br - ai*bi``, ``im = ar*bi + ai*br``.
 
 3. Actuator
 ===========
@@ -71,21 +66,19 @@ lane samples back per branch, ``x_m = x[n-2m]`` and ``e_m = e[n-2m]``::
     acc = sum over m of (2*u_m + w_m)     (per part, LSB 2^-30)
     y[n] = sym16(sat16(round15(acc)))     (per part)
 
-The output register applies ``sym16`` since release 1.4. A part that leaves
-the sum as -32768, whether ``sat16`` limited it there or it rounded to
--32768 exactly, therefore leaves the lane as -32767 (0x8001), and no output
-holds -32768. Release 1.3 sends ``sat16(round15(acc))`` unchanged. The zero
+The output register applies ``sym16``. A part that leaves the sum as -32768,
+whether ``sat16`` limited it there or it rounded to -32768 exactly, therefore
+leaves the lane as -32767 (0x8001), and no output holds -32768. The zero
 that the output register holds in reset, while the lane is disabled and
 while it fills after an enable (section 3.4) stays zero. The capture tap
 samples ``tx_out_iq``, so the captures and the learning path see the values
 that leave the lane.
 
 With the identity set (``c[0][0] = 1.0 = 0x4000``, all others zero) the output
-equals the input, except that since release 1.4 an input part of -32768
-leaves as -32767. This holds for the identity-set outputs that the lanes pass
-before the first sync too. Up to release 1.3 the identity output equals the
-input exactly. Samples before the first one accepted after reset count as
-zero in the delayed terms.
+equals the input, except that an input part of -32768 leaves as -32767. This
+holds for the identity-set outputs that the lanes pass before the first sync
+too. Samples before the first one accepted after reset count as zero in the
+delayed terms.
 
 3.2 Latency
 -----------
@@ -106,7 +99,7 @@ Stage  Work
        stages of the root and delayed alongside it
 12-13  Rounding of the envelope, ``v_m * e_m``
 14-15  Sum of ``2*u_m + w_m`` over branches, rounding, saturation
-16     Output register, -32768 sent as -32767 (release 1.4)
+16     Output register, -32768 sent as -32767
 =====  ============================================================
 
 3.3 Coefficient banks and swap
@@ -125,7 +118,8 @@ use the old set. ``coef_armed`` is high from the clk_div2 edge after the arm
 until the swap has taken effect or has been withdrawn. ``coef_bank`` gives the
 active bank. Both change together at a clk_div2 edge within eight clk_lane
 cycles of the strobe, so a write that follows a low ``coef_armed`` can never
-reach a set in use.
+reach a set in use. ``ACTIVEn`` follows ``coef_bank`` one clk_div2 cycle
+later, within ten clk_lane cycles of the strobe.
 
 The following cases have a defined outcome.
 
@@ -160,14 +154,12 @@ edges. With ``tap_phase = P``, the value that ``tap_iq`` takes at clk_div2 edge
 3.6 Full-scale counts
 ---------------------
 
-Added at release 1.2. The top counts, for each lane ``n``, the output samples
+The top counts, for each lane ``n``, the output samples
 that reach full scale, where the actuator saturates and the converter would
 clip. A value on ``tx_out<n>_iq`` is at full scale when its I or its Q part is
 -32767 (0x8001) or +32767 (0x7FFF). The count is ``CLIPn.COUNT`` in the
-interface description, 16 bits wide, and it holds at 0xFFFF. This rule came
-with release 1.4, whose lanes never send -32768 (section 3.1). Up to release
-1.3 a part is at full scale when it is -32768 (0x8000) or +32767, and -32767
-is not counted.
+interface description, 16 bits wide, and it holds at 0xFFFF. No lane sends
+-32768 (section 3.1).
 
 Let ``y(t)`` be the value on ``tx_out<n>_iq`` in the clk_lane cycle that
 follows edge ``t``, with the clk_div2 rising edges on even clk_lane edges, as
@@ -184,10 +176,8 @@ every earlier sample is cleared. A read performed at edge ``E`` returns the
 count before the update at ``E``.
 
 The counts are engine registers in the clk_div2 domain. They are zero while
-that domain is in reset, that is while ``rst_n`` is asserted and after its
-release until the first ``tx_in_sync`` has started the divider (section 4),
-and they start counting at the first clk_div2 edge after the domain leaves
-reset. Samples that leave before then, including the identity-set outputs that
+``rst_n`` is asserted and until edge ``t0 + 12`` (section 4), and the first
+count is made at the clk_div2 edge ``t0 + 14``. Samples that leave before then, including the identity-set outputs that
 the lanes pass before the first sync, are not counted. ``hresetn`` alone
 leaves the counts unchanged and counting goes on. An AHB access to a count
 follows the rules of the other engine registers: it ends with ERROR while the
@@ -208,7 +198,9 @@ asserted the counter is held at zero, so both divided clocks run at the
 clk_lane rate and their synchronous resets act. After the release, the first
 ``tx_in_sync`` registered at clk_lane edge ``t0`` starts the counter, and from
 then on clk_div4 rises at edges ``t0 + 4 + 4k`` and clk_div2 at
-``t0 + 4 + 2k``. The observation converter receives the same pulse and launches
+``t0 + 4 + 2k``. The divided domains leave reset at clk_lane edge ``t0 + 12``.
+A ``tx_in_sync`` in the first three clk_lane cycles after the release of
+``rst_n`` may be missed. The observation converter receives the same pulse and launches
 ``obs_iq`` on clk_div2 edges. A later sync at edge ``t1`` with
 ``(t1 - t0) mod 4`` not zero moves nothing and sets ``STATUS.SYNC_ERR``. Until
 the first sync the learning path stays in reset and the lanes pass samples with
@@ -230,14 +222,19 @@ While ``rst_n`` is asserted the transmit outputs are zero (from at most six
 clk_lane cycles after the assertion), both coefficient banks of every lane
 return to the identity set, the engine settings and status return to their
 reset values, the full-scale counts return to zero, and the scheduler stops.
-SRAM contents are not reset. After the release and the first ``tx_in_sync``, the divided domains leave reset, the
-scheduler writes the identity set into entry 0 of every lane's history, and
-the engine-ready flag rises.
+SRAM contents are not reset. The first sample that a lane accepts after the
+release of ``rst_n`` is registered at the fourth or fifth clk_lane edge after
+it. After the release and the first ``tx_in_sync``, the divided domains leave
+reset, the scheduler writes the identity set into entry 0 of every lane's
+history, and the engine-ready flag rises. Words B to 3 of entry 0 are written
+with zero.
 
 The AHB side sees ``rst_n`` through the engine-ready flag, which is
 synchronised into hclk. While it is low, every AHB access to the engine's
 registers and memories ends with an ERROR response, and a transfer that is
-waiting on the handshake when it falls also ends with ERROR. The hclk end of
+waiting on the handshake when it falls also ends with ERROR. HSTATUS reads
+zero in every read whose address phase ends at the fourth hclk edge after the
+assertion of ``rst_n`` or later. The hclk end of
 the handshake is reset by ``rst_n`` synchronised into hclk, with both assertion
 and release synchronous to hclk, so a reset that arrives in mid-transfer never
 leaves the running hclk logic in a partial state.
@@ -283,6 +280,8 @@ for the whole turn.
 1. Latch the settings registers. A setting written during a turn takes effect
    at the next turn.
 2. Drive ``fbsw_sel`` to the lane and wait ``SETTLE`` clk_div2 cycles.
+   ``fbsw_sel`` is 0 after reset and keeps the lane of the last learning turn
+   between turns.
 3. Capture ``N = 256 * (CAPTURE.LENGTH + 1)`` samples of the lane's tap and of
    ``obs_iq`` (section 6.2).
 4. Correlate the captures and store the sums in the lane's region of the Gram
@@ -313,7 +312,13 @@ arm outlives its turn and every swap is recorded.
 
 A host load (``LOAD`` register) runs as a turn of its own when the scheduler is
 idle. It reads the named history entry, loads it into the lane's shadow bank,
-arms, and then follows step 8. ``STATUS.LOAD_DONE`` is set at its end. The
+arms, and then follows step 8. ``STATUS.LOAD_DONE`` is set at its end. A host
+load latches ``TIMEOUT`` at its start and sets ``STATUS.LANE`` to its lane. It
+leaves the turn order, ``SOLVE_INFO``, ``ENERGY_Z`` and ``ENERGY_O``
+unchanged. When the scheduler is idle, it arms within 48 clk_div2 cycles of
+the clk_div2 edge that performs the write of ``LOAD``. A host load on a lane
+that is disabled at its start is performed, and it ends as above when its
+lane's ``lane_en`` falls after a later enable. The
 history SRAM thus holds every set that reaches a lane, and the lanes need no
 read-back port.
 
@@ -329,7 +334,9 @@ stored raw. The two streams are aligned by ``CAPTURE.OFFSET`` and
 and observation sample ``obs[j]`` is the value of ``obs_iq`` registered at
 clk_div2 edge ``S + 2*OFFSET + 2j``, for some clk_lane edge ``S``. A power
 amplifier path whose output is registered ``D`` clk_lane cycles after the lane
-output therefore needs ``2*OFFSET + 2 + P = D``.
+output therefore needs ``2*OFFSET + 2 + P = D``. The capture edge ``S`` is
+``2*SETTLE + 4`` clk_lane cycles after the clk_div2 edge at which
+``fbsw_sel`` changes.
 
 The capture energy ``Ez = sum (zi^2 + zq^2)`` over the N samples is formed
 during the capture.
@@ -475,7 +482,8 @@ Each SRAM has one owner at a time. The engine owns all ten while
 and the AHB slave owns them otherwise. An AHB access to a memory that the
 engine owns ends with ERROR and changes nothing. A turn or host load starts
 only in a clk_div2 cycle with no AHB memory access in progress, so an access
-that meets the start of a turn completes first and the turn follows.
+that meets the start of a turn completes first and the turn follows. A turn
+writes no SRAM word other than those that sections 6.2 to 6.5 name.
 
 7. Scan
 =======
