@@ -52,8 +52,11 @@ set ahb_pins     {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst 
 # SRAMs and the keep-out. Each channel between lanes gets one for the
 # sample input buffers there, and the bus slave, the register file, the
 # scheduler, the capture control and the clip counts get eight more: 68
-# clusters or 816 spares. The channels and the strip along the root channel
-# take clk_lane, as do the clip counts beside the lane outputs.
+# clusters. The clock root's clk_div4 reset stages stand in the root
+# channel, which takes no cluster, and a grid point near them may vote for
+# another clock, so one more cluster stands at them: 69 clusters or 828
+# spares. The channels and the strip along the root channel take clk_lane,
+# as do the clip counts beside the lane outputs.
 #   setting           value
 set spare_columns     9
 set spare_rows        9
@@ -65,4 +68,5 @@ set spare_units {
   u_scheduler.*  clk_div2  clk_div2  2
   u_capture.*    clk_div2  clk_div2  2
   u_clip_flag*   clk_lane  clk_lane  1
+  u_clock_root.* clk_div4  clk_div4  1
 }

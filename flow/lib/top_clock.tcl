@@ -339,23 +339,30 @@ proc unique_name {stem} {
 }
 
 # Adds delay stages through the command given (which takes a count) until
-# the measure (a command giving ps) is within half a stage of the target.
+# the measure (a command giving ps) is within one stage below the target.
 # One stage first tells what a stage gives, and each round after it counts
 # from the stages it has just added. A round adds at most three quarters of
 # what the gap seems to need, since a stage in a long run gives more than
 # the first one did. Returns the stages added.
+#
+# No round passes the target, and the first stage needs a gap of a whole
+# stage (the delay master gives 20 to 29 ps), because rounding to the
+# nearest stage left the top's registers 10 ps past the lanes' and the top's
+# clk_lane insertion 3.4 ps short of its limit.
+set tune_first_gap 25.0
+
 proc tune_arrival {what measure insert target {most 60}} {
   set before [uplevel #0 $measure]
   set now    $before
   set added  0
   set stage  0.0
-  if {$target - $before > 10.0} {
+  if {$target - $before >= $::tune_first_gap} {
     uplevel #0 [list {*}$insert 1]
     set added 1
     set now   [uplevel #0 $measure]
     set stage [expr {max(5.0, $now - $before)}]
     for {set round 0} {$round < 8} {incr round} {
-      set count [expr {min($most - $added, int(round(($target - $now) / $stage)))}]
+      set count [expr {min($most - $added, int(floor(($target - $now) / $stage)))}]
       if {$count > 2} {
         set count [expr {int(0.75 * $count)}]
       }
