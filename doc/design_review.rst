@@ -172,8 +172,9 @@ The findings are listed in the following table.
 ECO 1 adds the full-scale counts of release 1.2 (specification, section 3.6)
 to the released top. Its plan was read against the requirements and the
 released design's documents and constraints, and four faults were found. They
-are fixed in the plan of the ECO (implementation plan, section 10) and listed
-in the following table.
+are fixed in the plan of the ECO (runs/eco1_plan.rst) and listed in the
+following table. The runs named in its last column were made at commit
+2fefb29 (runs/release_4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,7 @@ in the following table.
 ==============
 
 Release 1.3 takes ECO 1 into the RTL and adds spare cells at both levels
-(implementation plan, section 11). Its plan was read against the
+(implementation plan, section 10). Its plan was read against the
 requirements, the plan of the release and the released design's documents,
 run records, layout scripts and constraints, and five faults were found.
 They are fixed in the plan and listed in the following table.
@@ -307,10 +308,12 @@ They are fixed in the plan and listed in the following table.
 =====================
 
 ECO 2 clamps -32768 to -32767 at the lane outputs in metal only on release
-1.3 (implementation plan, section 12). Its plan was read against the
-requirements, the plan of release 1.3, the spare layout and the design's
-documents, and five faults were found. They are fixed in the plan and
-listed in the following table.
+1.3 (runs/eco2_plan.rst). Its plan was read against the requirements, the
+plan of release 1.3, the spare layout and the design's documents, and five
+faults were found. They are fixed in the plan and listed in the following
+table. G1 to G4 concern the metal-only change, whose stages and tests run at
+commit c91313b (runs/release_6.rst, runs/release_7.rst). G5 holds for the
+RTL, which now carries the change.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +369,60 @@ listed in the following table.
        and the bench's case at -32767 become false.
      - moderate
      - The specification, interface description and integration notes state
-       the range of release 1.4, and the patched bench moves its case one
-       step inside negative full scale to -32766.
-     - the patched bench's identity and near-full-scale cases and the
-       updated documents
+       the symmetric range, and the bench moves its case one step inside
+       negative full scale to -32766.
+     - the bench's identity and near-full-scale cases and the documents
+
+6. The 1,228.8 MHz grade
+========================
+
+A faster grade that signs off the same layouts at 1,228.8 MHz against
+limits of its own was planned and its plan read against the requirements,
+the grade's limits and release 1.4's documents, run records, reports,
+constraints and sign-off configurations. Three faults were found and are
+listed in the following table. The grade is not built in this release:
+its locked limits are copied into ``signoff/``, but it has no sign-off
+configuration, constraints or run, so none of the three is covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The plan let the learning path change a cycle count that the
+       specification states, with a failing locked run listed as a miss.
+       One RTL is judged at both grades, and no locked run measures
+       correlation's n(n+3)/2 = 14 clk_div2 cycles a sample (2,048 samples
+       take 46.7 us, and the Gram run waits 400 us), so a longer count
+       passes unseen.
+     - serious
+     - No change may alter a stated count or fail a locked run. The
+       multiply-accumulate may take more stages, since each sum recurs once
+       every 14 cycles. A unit bench counts the correlator's cycles a
+       sample, and the plan states the solver's cycles a solve against
+       TIMEOUT.
+     - open: the grade is not built
+   * - H2
+     - Both levels time the scan ports in function mode on clk_lane at
+       450 ps. At the faster grade the top's worst path, ``scan_in[28]``
+       into the solver's accumulator at +17.2 ps, loses 90.4 ps of relation
+       and gains 10.9 ps of uncertainty, about -62 ps at 450 ps and -19 ps
+       at 407 ps.
+     - serious
+     - 407 ps at the faster grade, and the chain heads placed near the scan
+       pins, keeping the shift mode's hold buffers.
+     - open: the grade is not built
+   * - H3
+     - The lane's budgets give the top a fixed 150 ps on ``tx_in`` and
+       250 ps on ``tx_out``. Kept at the faster grade, they leave the lane
+       274.8 ps and 134.3 ps, and the lane's ``tx_out`` path (+34.7 ps)
+       reads about -8 ps, while the top uses about 170 of its 250 ps.
+     - serious
+     - The split is derived again at each grade from the top's measured
+       boundary paths.
+     - open: the grade is not built

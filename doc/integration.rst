@@ -12,14 +12,9 @@ instances of the hardened lane ``dpd_lane``, the learning path, an AHB-Lite
 slave and ten 256x64 SRAMs. Its function is defined in the engine
 specification, and its ports and registers in the interface description.
 
-The figures below come from the views of run handoff_2 (runs/handoff_2.rst),
-made at commit f9d784f from the final layouts of release 1.0, unless another
-run is named. The release 1.1 run at 9bdd06d rebuilt the same layouts from
-a clean checkout and wrote views that gave the same figures
-(runs/release_2.rst). Release 1.2 is release 1.1 with ECO 1, and section 9
-gives what changed in it and what did not. Release 1.3 rebuilds both levels
-from the RTL of release 1.2 with spare cells, and section 10 gives what
-changed in it.
+The figures below come from the views of run handoff_7 (runs/handoff_7.rst),
+made from the final layouts of release 1.5, unless another run is named.
+Section 9 lists what a chip sees changed from release 1.4.
 
 2. Outline
 ==========
@@ -112,10 +107,10 @@ it. The insertion at a clock slew of 0 ps is given below.
 =========  ======  ================  ================
 Clock      Corner  Shortest (ps)     Longest (ps)
 =========  ======  ================  ================
-clk_lane   SS      473.7             538.0
-clk_lane   FF      248.9             307.5
-hclk       SS      95.4              103.4
-hclk       FF      56.8              61.4
+clk_lane   SS      429.7             508.8
+clk_lane   FF      233.0             295.7
+hclk       SS      111.5             121.3
+hclk       FF      67.8              73.8
 =========  ======  ================  ================
 
 3.3 Divider phase
@@ -133,9 +128,8 @@ the clk_div2 edges, and ``fbsw_sel`` is launched on them too. A later pulse at
 edge ``t1`` with ``(t1 - t0) mod 4`` not zero moves nothing and sets
 ``STATUS.SYNC_ERR``. Until the first pulse the learning path stays in reset
 and the lanes pass their samples with the identity coefficients. Each output
-then equals its input, except that since release 1.4 an input part of -32768
-leaves as -32767 (engine specification, section 3.1). Up to release 1.3 the
-lanes pass the samples unchanged.
+then equals its input, except that an input part of -32768 leaves as -32767
+(engine specification, section 3.1).
 
 4. Resets
 =========
@@ -211,7 +205,7 @@ the block is at most 3% of the supply on each rail, measured from the M9
 straps, of which 2% is the top level's and 1% the lanes'. The chip's own drop
 up to the straps is not part of this share. The analysis counts 2.5 mW for
 each SRAM. The sign-off runs of both levels in the release run
-(runs/release_1.rst) gave 0.52% on VDD and 0.52% on VSS for the two levels
+(runs/release_9.rst) gave 0.54% on VDD and 0.54% on VSS for the two levels
 together.
 
 7. Registers
@@ -291,9 +285,9 @@ every port is registered.
 The Liberty views include the 5% derates of the block's constraints in their
 setup and hold arcs but not in their clock-to-output arcs. The chip must
 therefore time the views with the same derates on cell delays. Timed so, the
-top's view agrees with its netlist within 0.6 ps on every port path compared.
-Without them, the latest arrival at an output comes out up to 41.9 ps early
-and the earliest up to 39.0 ps late at SS (runs/handoff_2.rst, section 3).
+top's view agrees with its netlist within 0.7 ps on every port path compared.
+Without them, the latest arrival at an output comes out up to 40.0 ps early
+and the earliest up to 37.0 ps late at SS (runs/handoff_7.rst, section 3).
 
 Because the exceptions given with -to are left out of the timing model,
 ``hresetn`` has setup and hold arcs to clk_lane as well as to hclk, and
@@ -305,157 +299,39 @@ should treat these arcs the same way.
 The reference register of each port budget is chosen at each corner, so the
 SDC differs between corners in those names only.
 
-9. Release 1.2
-==============
+9. Changes from release 1.4
+===========================
 
-9.1 What changed
-----------------
-
-Release 1.2 adds a full-scale count for each lane's output, as ECO 1 on the
-routed top of release 1.1. The changes that a chip sees are listed below.
-
-==============  ===============================================================
-Item            Release 1.2
-==============  ===============================================================
-Registers       CLIP0 to CLIP3 at 0x0070 to 0x007C, read, and cleared by a
-                write of any value (interface description, section 4;
-                specification, section 3.6). The four offsets answered ERROR
-                up to release 1.1.
-ID              VERSION reads 0x02 (0x01 up to release 1.1). DEVICE and
-                BRANCHES are unchanged.
-Views           the top's GDS, netlist, SPEF and Liberty are rebuilt from the
-                ECO'd top, with the lane's views of release 1.1
-                (runs/handoff_4.rst)
-Scan            chains 24, 25 and 26 are 20, 32 and 16 cells longer, the
-                longest chain 874 bits against 846
-Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 9.9 ps later
-                (810.7 ps against 800.8 ps), because each ``tx_out`` net
-                drives a tap of its count; the other ``tx_out`` pins were not
-                timed one by one in the hand-off run
-==============  ===============================================================
-
-9.2 What did not change
------------------------
-
-The outline, the keep-out, the pins, their layers, shapes and order, the
-port budgets of section 5, the clocks and resets of sections 3 and 4, the
-power grid and its pins, and the lanes are those of release 1.1. The
-Liberty views have the same ports and arcs. The figures of sections 2 to 6
-stand, apart from the clock-to-output figure above and the clock insertion,
-which moves by a few ps because the count flops join existing leaves of the
-top's trees. The insertion of release 1.2's views at a clock slew of 0 ps
-(runs/handoff_4.rst) is given below.
-
-=========  ======  ================  ================
-Clock      Corner  Shortest (ps)     Longest (ps)
-=========  ======  ================  ================
-clk_lane   SS      473.9             543.5
-clk_lane   FF      249.0             307.4
-hclk       SS      97.0              105.0
-hclk       FF      57.7              62.3
-=========  ======  ================  ================
-
-10. Release 1.3
-===============
-
-10.1 What changed
------------------
-
-Release 1.3 builds the function of release 1.2 from its RTL and adds spare
-cells at both levels. Both layouts are new. The changes that a chip sees
-are listed below, with figures from runs/handoff_5.rst.
+Release 1.5 is built from its RTL at both levels, with ECO 2's clamp of
+release 1.4 in the RTL and two control faults of the top mended. Both
+layouts are new. The changes that a chip sees are listed below, with
+figures from runs/handoff_7.rst.
 
 ==============  ===============================================================
-Item            Release 1.3
+Item            Release 1.5
 ==============  ===============================================================
-Layouts         both levels placed and routed anew from the RTL of release
-                1.2; the GDS, netlists, SPEF, LEF obstructions and Liberty
-                views of both levels are new
-Spares          444 spare cells in each lane (37 clusters) and 816 at the top
-                (68 clusters): inverters, buffers, NAND2, NOR2, AOI22, OAI22,
-                XOR2, XNOR2 and SDFHx1 flops with a tie cell each, inputs
-                tied low, outputs open, every pin reachable on the routed
-                layout (implementation plan, section 11). The spare flops
-                are sinks of the clock trees and in no scan chain.
-Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 795.7 ps
-                (810.7 ps in release 1.2, 800.8 ps in release 1.1)
-Insertion       as given in section 10.2
-Netlist         the top's netlist holds 748 spare outputs with no load, the
-                lane's 407
-==============  ===============================================================
-
-10.2 What did not change
-------------------------
-
-The register map (CLIP0 to CLIP3, ``ID.VERSION`` 0x02), the function and
-latency, the outline, the keep-out, the pins, their layers, shapes and
-order, the port budgets of section 5, the clocks and resets of sections 3
-and 4, the power grid and its pins, and the scan chains' ports and counts
-are those of release 1.2. The Liberty views have the same ports and arcs.
-The insertion of release 1.3's views at a clock slew of 0 ps is given
-below.
-
-=========  ======  ================  ================
-Clock      Corner  Shortest (ps)     Longest (ps)
-=========  ======  ================  ================
-clk_lane   SS      470.5             534.7
-clk_lane   FF      251.6             307.0
-hclk       SS      108.9             118.2
-hclk       FF      66.3              72.7
-=========  ======  ================  ================
-
-11. Release 1.4
-===============
-
-11.1 What changed
------------------
-
-Release 1.4 is release 1.3 with ECO 2, made in metal only on its final
-layouts at both levels (implementation plan, section 12). Every cell of
-release 1.3 keeps its master and place, the fill included, and only wires
-and vias changed. The changes that a chip sees are listed below, with
-figures from runs/handoff_6.rst.
-
-==============  ===============================================================
-Item            Release 1.4
-==============  ===============================================================
-Lane outputs    a part of ``tx_out<n>_iq`` never carries -32768 (0x8000); a
-                part that would be -32768 leaves as -32767 (0x8001), so every
-                part lies in [-32767, +32767] (engine specification, sections
-                2 and 3.1). Zero outputs, latency and every other value are
-                those of release 1.3
-Full scale      CLIP0 to CLIP3 count outputs with a part at -32767 or +32767
-                (interface description, section 4)
-VERSION         ``ID.VERSION`` reads 0x03
-Lane views      the lane's LEF lists the same pins and obstructions (its
-                supply pins come first in the file), and its Liberty views
-                differ from release 1.3's by about 1 ps in the clock-to-output
-                arcs of ``tx_out_iq``, from the coupling of the new wires
-Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 801.4 ps
-                (795.7 ps in release 1.3)
-Netlist         the lane uses 32 of its spares and the top 2; the top's
-                netlist holds two inverters whose outputs have no load
+rst_n           a pulse of any length, one shorter than a clk_lane cycle
+                included, keeps the divided domains in reset until the first
+                ``tx_in_sync`` after it (engine specification, sections 4 and
+                5.1). In release 1.4 a pulse that ended before the next
+                clk_lane edge released them for one cycle.
+Host load       a load that starts on a disabled lane ends with a disarm when
+                its lane is enabled and disabled again (engine specification,
+                section 6.1). In release 1.4 it waited for ``TIMEOUT``.
+Layouts         both levels placed and routed anew; the GDS, netlists, SPEF,
+                LEF obstructions and Liberty views of both levels are new
+Insertion       26 to 41 ps shorter on clk_lane at SS (section 3.2; release 1.4:
+                470.5 to 534.7 ps at SS, 251.6 to 307.2 ps at FF)
+Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 792.7 ps
+                (801.4 ps in release 1.4)
+Spares          444 in each lane and 828 at the top (69 clusters), every pin
+                reachable on the routed layouts (implementation plan,
+                section 10)
 ==============  ===============================================================
 
-11.2 What did not change
-------------------------
-
-The pins, their layers, shapes and order, the outline and keep-out, the
-port budgets of section 5, the clocks and resets of sections 3 and 4, the
-clock trees, the power grid and its pins, the register map (apart from the
-VERSION value), and the scan chains' ports, counts and lengths are those of
-release 1.3. The Liberty views have the same ports and arcs. The insertion
-of release 1.4's top views at a clock slew of 0 ps is given below, within
-0.3 ps of release 1.3's.
-
-=========  ======  ================  ================
-Clock      Corner  Shortest (ps)     Longest (ps)
-=========  ======  ================  ================
-clk_lane   SS      470.5             534.7
-clk_lane   FF      251.6             307.2
-hclk       SS      108.9             118.2
-hclk       FF      66.3              72.7
-=========  ======  ================  ================
-
-An identity set passes input to output as before, except that an input part
-of -32768 leaves as -32767 (section 3.3).
+The register map, ``ID.VERSION`` (0x03), the function and latency apart from
+the two faults above, the outline, the keep-out, the pins, their layers,
+shapes and order, the port budgets of section 5, the clocks and resets of
+sections 3 and 4, the power grid and its pins, and the scan chains' ports and
+counts are those of release 1.4. The Liberty views have the same ports and
+arcs.

@@ -430,7 +430,11 @@ RVT BUFx2. An SLVT stage was tried (commit f685f88) and dropped again (commit
 1562d49), because its delay grew on routed wires and put clk_lane past its
 target. Each tuning adds one stage to learn what a stage gives, then adds
 three quarters of the stages that the gap seems to need in each round, until
-the arrival is within half a stage of its target.
+the arrival is within one stage below its target. No round passes the
+target, and the first stage needs a gap of 25 ps, since a stage gives 20 to
+29 ps. Rounding to the nearest stage had left the top's registers 10.5 ps
+past the lanes' and the top's clk_lane insertion at 591.6 ps
+(runs/release_8.rst).
 
 ====  ===========================================  ========================================  ===========================================
 Step  Arrival tuned                                Delay put                                 Target
@@ -863,221 +867,21 @@ Square-root stage           placed by itself                    synthesized only
 Repair margins              not stated                          section 5.6
 ==========================  ==================================  ============================================
 
-10. ECO 1, release 1.2
-======================
+10. Spare cells and synthesis of the top
+========================================
 
-This section describes ECO 1 as release 1.2 built it, at commit 2fefb29,
-whose files it names. Release 1.3 holds the same function in its RTL
-(section 11), and the ECO's stages left the flow with it, except for the
-pin-access test, which now checks the spare cells (``flow/lib/access.tcl``).
-
-10.1 Base and method
---------------------
-
-Release 1.2 adds the full-scale counts (specification, section 3.6) to the
-signed-off top of release 1.1 as an ECO on its routed database. The released
-RTL, constraints and layout scripts stay as they are, so that ``make`` still
-builds release 1.1's layout unchanged, and the ECO's stages in
-``flow/dpd_top_eco1`` start from that layout's final database. The lanes do
-not change.
-
-The released layout holds no spare cells, because none was planned before
-release 1.1. The ECO is therefore an all-layer ECO: its cells take the places
-of fillers and decaps, and its nets are routed on M2 to M7. This is a known
-limit of the base, and a later ECO of the same kind costs the same.
-
-The stages are listed below, each with the script that runs it.
-
-===========  ===================  ================================================
-Stage        Script               Work
-===========  ===================  ================================================
-synthesis    (make, eco1.mk)      the patched RTL, with the lanes timed through
-                                  their own view (section 10.2)
-import       ``import.tcl``       the new and changed registers' fan-in cones
-                                  into the released database, the dead gates of
-                                  the old cones swept, fillers and decaps out
-legalize     ``legalize.tcl``     new cells placed beside their drivers and
-                                  readers with every released cell locked
-clock        ``clock.tcl``        each new flop joined to the nearest leaf of its
-                                  own tree (section 10.3)
-scan         ``scan.tcl``         new flops stitched into the top's chains
-                                  (section 10.4)
-repair       ``repair.tcl``       slew and load limits, hold and setup on
-                                  estimated wires, new cells and changed nets only
-route        ``route.tcl``        changed nets routed with every other wire held
-                                  (section 10.5)
-eco          ``eco.tcl``          repair on extracted wires, new cells and changed
-                                  nets only, each change routed again as above
-finish       ``finish.tcl``       fill, final database, netlist, chains, SPEF
-===========  ===================  ================================================
-
-10.2 Patch
-----------
-
-Each lane's output gets a full-scale flag flop on clk_lane
-(``u_clip_flag<n>.full_held``), and the register file gets four 16-bit
-counts on clk_div2 (``u_ahb_regs.u_regs.g_clip[<n>].u_count.count``), 68 new
-flops in all. A count adds the flag of the first sample of each clk_div2
-cycle, held in the flop, and that of the second, taken from the lane output
-at once. Only four new sinks join the clk_lane tree, whose latest register
-was 11.7 ps under the insertion limit. The registers whose fan-in changes are
-``response_rdata[15:0]`` and ``response_error`` of the register file and
-``ahb_hrdata[9:8]`` of the AHB front end (the VERSION field).
-
-The synthesis of the patched top times the lanes through their SS view, and
-bounds the paths from clk_lane to clk_div2 at 700 ps
-(``flow/dpd_top_eco1/synth_bound.sdc``). The released synthesis takes the
-lanes as black boxes, and the counts built so missed setup by 710 ps after
-placement, as a ripple adder fed from the lane outputs through the port
-buffer chains. The bound leaves about 100 ps for the wires from the taps to
-the counts. The patched netlist is the one that the ECO's sign-off proves
-the final layout equal to.
-
-The import copies the cones of the 19 changed and 68 new registers, 892 gates,
-up to register outputs, ports and lane pins, which it finds in the released
-database by name. Each ``tx_out`` bit is tapped on the net between the port
-buffer chain's last two buffers east of the root channel (x above 184.46 um),
-so that no new wire enters the channel where the clock root and its trunks
-lie. The 188 gates that fed only the changed registers are removed.
-
-10.3 Clock step
----------------
-
-Each new flop joins the leaf of its own tree that is nearest: the flag flops
-the clk_lane leaves of the per-lane reset stages ``u_reset_lane<n>``, the
-counts fourteen clk_div2 leaves beside the register file, none over the
-largest leaf fanout of the released top (56 sinks; the fullest joined leaf
-has 53). The lane clock pins keep their arrivals, and the released sinks
-move by -1.3 to +4.4 ps at SS
-(``build/dpd_top_eco1/clock/clock_arrivals.rpt``, estimated wires on the
-joined leaves). The table below gives the late arrivals at SS before and
-after the step, in ps.
-
-=========  =====  ===========================  ===========================
-Clock      Sinks  Before, mean / max / skew    After, mean / max / skew
-=========  =====  ===========================  ===========================
-clk_lane   14/18  576.8 / 582.7 / 16.7          580.1 / 586.4 / 20.4
-clk_div2   3,831  549.1 / 562.3 / 23.2          549.2 / 562.3 / 23.2
-           /3,895
-clk_div4   2,798  572.7 / 579.7 / 30.0          572.7 / 579.7 / 30.0
-=========  =====  ===========================  ===========================
-
-These figures are those of the placement of runs/eco1_2.rst. The figures of
-the routed ECO, flat across both levels at SS and FF, are in the release
-run's record (runs/release_4.rst) and its reports (runs/reports/eco1).
-
-10.4 Scan
----------
-
-Every new flop is an SDFHx1. Each flag flop follows the reset stage of its
-lane in the top's first chain (scan port 24), which stays in the ungated
-clk_lane tree there, and each count's 16 flops form one segment inside a
-clk_div2 part of a chain (count 0 in chain 24, counts 1 and 2 in chain 25,
-count 3 in chain 26), so no chain gains a change of tree and no lockup latch
-is added. Where the chain passes on from the flop before the insertion
-through a buffer that also drives function logic, the chain is cut at the
-next scan input behind the buffer, so that the function loads keep their
-driver. Chains 24, 25 and 26 grow by 20, 32 and 16 cells, and the longest
-chain holds 32 more flops than before, 3.8% more shift time.
-
-10.5 Routing with held wires
-----------------------------
-
-The router moves neighbouring nets and clock trunks whenever it is let,
-whatever their wire type, so the changed nets are routed in a scratch design
-read from the DEF, in which every other net is a special net with its shapes
-as special wires. Their new wiring is then written into the ECO's database,
-which must write the spliced DEF back byte for byte, and every held net's
-entry is compared with its released one.
-
-Every fault that the router leaves among held wires lies on M2, at the pins
-of new cells: a pin's via and its short M2 piece need a free track, and the
-line-end rules want the tracks next to it free as well, while the scan flop
-carries M2 of its own across most of its tracks. The new cells are therefore
-seated where the held wires leave their pins room (``access.tcl``). A new
-cell is open when each of its pins has an M2 track over its M1 shape whose
-via finds no held M2 within 74 nm along that track and the tracks next to
-it, nor held M1 or vias beside it, when pins closer than 110 nm need not
-share a track, and when no held M2 comes within line-end reach (31 nm along
-the track, 20 nm across) of the cell's own M2. After legalization, every
-new cell that is not open moves to the nearest free place east of the root
-channel where it is, looking 10 rows and 150 sites around it first, then 40
-and 300, then 80 and 600; scan flops choose first, then cells by their count
-of pins. Each repair pass seats the cells that it adds, resizes or moves in
-the same way, and a pass before routing that is short again after seating
-repairs once more. After routing, a pass seats its cells only within the
-first reach, since their wires stand already.
-
-Where a new, moved or resized cell's pin is still shut in (no free M2 track
-over it), or the new wires cannot be finished among the held ones, the held
-signal nets next to the fault are let go and routed with the changed nets.
-Clock nets and supplies are never let go. A released cell's pin on a changed
-net is not looked at before routing, since its released wiring reached it
-where the held wires still leave room. A special wire carries no non-default
-rule, so new wires keep the default spacing from the clock trunks rather
-than the trunks' double spacing.
-
-The seating took the held signal nets let go from 444 (release 1.2 at
-0f700ef) to the figure of runs/eco1_2.rst, which gives each trial and its
-outcome. The two flag flops beside the reset stages of lanes 2 and 3 find
-no open place east of the root channel and stay beside their stages; the
-faults at their pins account for part of the nets that are still let go.
-
-10.6 Repair and goals
----------------------
-
-Repair acts on the new cells and the changed nets only: every released cell
-and net gets ``dont_touch``, and a pass fails if one of them changes. The
-margins are the released ones (section 5.6): setup 15 ps and hold 10 ps on
-estimated wires before routing, and the same on extracted wires after it,
-one mode and corner a pass in the released order.
-
-The ECO's own goals in ``signoff/dpd_top_eco1.toml`` bound the figures of the
-sign-off's frozen check, derived from the size of the patch as follows.
-
-=================  =====  ==============================================================
-Figure             Bound  Derivation
-=================  =====  ==============================================================
-cells_added        1,200  the patch's 960 cells (892 gates, 68 flops) and at most one
-                          repair cell for every four: seated where the held wires
-                          leave their pins room, a third of the cells move by a
-                          median of 3 um, and the longer new wires took about two
-                          repair cells for every ten (runs/eco1_2.rst); the bound
-                          was 1,056, one for every ten, with the first placement
-cells_removed      188    the dead gates of the changed registers' old cones
-cells_moved        0      released cells are locked
-cells_resized      0      released cells are kept from repair
-nets_rerouted      2,484  the 1,656 nets that the import changes, and at most half as
-                          many held neighbours let go at the faults of the new wiring
-=================  =====  ==============================================================
-
-11. Release 1.3
-===============
-
-Release 1.3 is the next base of the engine. It holds the full-scale counts
-of ECO 1 in its RTL, so that RTL, netlist and layout agree again without a
-patch, and it carries spare cells at both levels, so that a later fix of a
-few gates can be made in metal only with every cell of the base in its
-place. Function, ports, register map, latency, outline, pins and port
-budgets are those of release 1.2.
-
-11.1 RTL and synthesis
-----------------------
-
-``rtl/`` and ``tb/`` are release 1.1's files with ECO 1's RTL and testbench
-patches applied, and equal the locked files of release 1.2. The lane's RTL
-did not change. The AHB unit bench and the four-state bench carry ECO 1's
-changes in the same way.
-
-The top keeps what ECO 1 needed to close the counts (section 10.2). It is
+Both levels carry spare cells, so that a later fix of a few gates can be
+made in metal only with every other cell in its place. The top is
 synthesized with the lanes timed through the lane's SS view instead of a
 black box, the final lane's view in ``make signoff`` and the placed lane's
-in CI, which does not route the lane. The 700 ps bound on the paths from
-clk_lane to clk_div2 stands in ``flow/constraints/dpd_top.synth.sdc``, which
-synthesis alone reads. The slack of the count paths at synthesis and after
-placement is given in runs/first_synthesis_2.rst.
+in CI, which does not route the lane, so that the paths from the lane
+outputs to the full-scale counts are built for their clock. The 700 ps bound
+on the paths from clk_lane to clk_div2 stands in
+``flow/constraints/dpd_top.synth.sdc``, which synthesis alone reads. The
+slack of the count paths at synthesis and after placement is given in
+runs/first_synthesis_2.rst.
 
-11.2 What a fix needs
+10.1 What a fix needs
 ---------------------
 
 A fix of a few gates is built from the cells that the spares offer, so the
@@ -1123,7 +927,7 @@ Scan flop         SDFHx1_ASAP7_75t_R         2
 Tie               TIELOx1_ASAP7_75t_R        1
 ================  =========================  =====
 
-11.3 Quantity and spread
+10.2 Quantity and spread
 ------------------------
 
 Spares are about 2% of each level's placed cells. The placed lane of release
@@ -1137,10 +941,12 @@ Level  Grid                               More clusters                       Cl
 =====  =================================  ==================================  ========
 Lane   11 x 3 over the core, cells of     coefficient bank 1, swap control    37
        15.3 x 11.3 um                     1, output stage 2
-Top    9 x 9 over the cell area east of   one in each channel between lanes,  68
+Top    9 x 9 over the cell area east of   one in each channel between lanes,  69
        the root channel, cells of 14.5 x  AHB-Lite slave 2 (hclk), register
        17.2 um, 57 points clear of the    file 1, scheduler 2, capture
-       SRAMs and the keep-out             control 2, clip counts 1
+       SRAMs and the keep-out             control 2, clip counts 1, the
+                                          clock root's clk_div4 reset
+                                          stages 1
 =====  =================================  ==================================  ========
 
 No cluster stands in the keep-out, on an SRAM or a lane or within their
@@ -1150,16 +956,16 @@ cells of a cluster stand within 3.5 x 1.9 um of each other.
 The largest distance from any logic cell to the nearest spare of each gate
 kind, and from any register of a domain to the nearest spare flop of that
 domain, measured between cell centres along x and y on the final layouts of
-the release run (runs/release_5.rst, ``runs/reports/spares_*.txt``), is
+the release run (runs/release_9.rst, ``runs/reports/spares_*.txt``), is
 given below with the bound that the spare report holds each level to
 (``flow/lib/plan.tcl``).
 
 =====  ===================  ==============================================  ==========
 Level  Gate of each kind    Flop of the register's domain                   Bounds
 =====  ===================  ==============================================  ==========
-Lane   13.8 um              clk_lane 12.6 um, clk_div2 24.8 um              15 / 26 um
-Top    64.1 um              clk_lane 43.0, clk_div2 65.1, clk_div4 62.9,    68 / 74 um
-                            hclk 33.6 um
+Lane   14.4 um              clk_lane 12.5 um, clk_div2 18.5 um              15 / 26 um
+Top    52.4 um              clk_lane 32.5, clk_div2 66.4, clk_div4 54.9,    68 / 74 um
+                            hclk 43.0 um
 =====  ===================  ==============================================  ==========
 
 The bounds hold the larger figure of the builds measured, rounded up: in CI
@@ -1173,7 +979,7 @@ channel's east half, 2.5 um or more from the trunks, was tried: the two
 beside the capture SRAMs found no free place, and the reaches did not
 change, so it was not kept (runs/spares_1.rst).
 
-11.4 Connections, trees and scan
+10.3 Connections, trees and scan
 --------------------------------
 
 Every input of a spare gate, and D, SI and SE of a spare flop, is on the
@@ -1198,23 +1004,22 @@ AHB-Lite slave. The flops of each level by domain are given below.
 Level  clk_lane  clk_div2  clk_div4  hclk
 =====  ========  ========  ========  ====
 Lane   70        4         -         -
-Top    18        58        54        6
+Top    18        60        52        8
 =====  ========  ========  ========  ====
 
 The insertion, skew and crossing-spread reports count the spare flops among
-the registers of each domain, 432 in all with the four lane instances.
+the registers of each domain, 434 in all with the four lane instances.
 
 No spare flop is in a scan chain. The stitching leaves every ``spare_*``
 flop out by name, so no spare's clock net is taken for a tree of its own,
 and the chains keep their counts and lengths (section 7). The spare report
 checks this on the clock stage's chain file and on the final layout.
 
-11.5 Pin access
+10.4 Pin access
 ---------------
 
 A spare cannot move once the base is routed, so each of its pins must still
-be reachable by a fix. The test is that of ECO 1's stages (section 10.5,
-``flow/lib/access.tcl``): a pin is open when an M2 track over its M1 shape
+be reachable by a fix. The test (``flow/lib/access.tcl``) is that a pin is open when an M2 track over its M1 shape
 gives a via place with no other net's M2 within the line-end reach, pins
 closer than 110 nm get tracks of their own, and no other net's M2 comes
 within line-end reach of the cell's own M2. A tied input's own tie net does
@@ -1225,201 +1030,18 @@ stay through the routed repairs and are removed before the final layout is
 written. The route stage reports the shut pins, and the spare report fails
 on any shut pin of the final layout.
 
-11.6 Utilization
+10.5 Utilization
 ----------------
 
-The spares and the counts of release 1.2 add to the standard-cell area at
-the start of layout. The figures are given below against the
-specification's starting utilization.
+The spares and the full-scale counts add to the standard-cell area at the
+start of layout. The figures are given below against the
+specification's starting utilization. The floorplan and routed figures come
+from runs/release_9.rst, and those with spares from release 1.3's placement
+(runs/release_5.rst).
 
 =====  =======  ===============================  ============  ======
 Level  Target   Floorplan (scripts/utilization)  With spares   Routed
 =====  =======  ===============================  ============  ======
-Lane   58%      58.1%                            59.2%         62.5%
-Top    52%      52.8%                            53.3%         55.2%
+Lane   58%      58.2%                            59.2%         62.5%
+Top    52%      52.7%                            53.3%         55.1%
 =====  =======  ===============================  ============  ======
-
-12. Release 1.4: ECO 2
-======================
-
-ECO 2 makes full scale symmetric at the lane outputs. A part of a lane
-output that would be -32768 (0x8000) leaves as -32767 (0x8001), so every
-part of ``tx_out<n>_iq`` lies in [-32767, +32767]. The full-scale counts at
-the top look for 0x8001 and 0x7FFF, and VERSION becomes 0x03 (engine
-specification, sections 2 and 3.6, interface description, section 4). The
-change is made in metal only on the final layouts of release 1.3 at both
-levels. No cell of the base is added, removed, moved, resized or swapped,
-the fill included, and the spares of release 1.3 carry the new logic.
-
-12.1 Sources and start
-----------------------
-
-``rtl/`` and ``tb/`` stay equal to the locked files, so that ``make``
-rebuilds release 1.3 byte for byte. The RTL, testbench and unit-bench
-changes are patches in ``eco/``, which ``make eco2-sources`` applies to a
-copy in ``build/eco2/src``. The patched lane and top are synthesized from
-that copy as the base is (``mk/eco2_synth.mk``), the top against the ECO'd
-lane's SS view. These netlists are the ``files.synth`` that the ECO'd
-layouts are proved equal to.
-
-The ECO starts from the final DEF of each level. Its stages are new files
-(``flow/eco2/``, ``flow/dpd_lane_eco2/``, ``flow/dpd_top_eco2/``,
-``mk/eco2_*.mk``), and no file that builds the base changes. The change
-list of each level names nets and pins of the base netlist, whose names come
-from synthesis and repair, so a base that does not rebuild exactly would
-have them wired wrong. The checksums of both start DEFs and netlists and of
-the lane's views, taken from one rebuild of release 1.3, are committed
-beside the change lists (``start.sha256``). The apply stage checks them
-first, then writes the change list again from the start and compares it
-with the committed one, and it stops on either difference.
-
-12.2 Lane change
-----------------
-
-In the base, the input of every output-register bit is NOR2 of the sum
-register's inverted output and the inverted load enable. A NOR2 gives zero
-while the lane is disabled, filling or in reset, so the clamp can act on
-bit 0 of each part alone: the new input of bit 0 is ``r0 or detect``, where
-``detect`` is ``r15 and not r14 ... not r1`` on the sum register ``r`` of
-the part. With ``r = 0x8000`` bit 0 becomes one and the part leaves as
-0x8001. For every other value ``detect`` is zero or ``r0`` is already one.
-
-The sum register's flops give the inverted outputs ``q = not r``, so the
-detect is an AND of ``q14 .. q1`` and ``r15``. It is built on ``q`` as the
-following tree, and its result goes to the A input of bit 0's NOR2 in place
-of ``q0``. Each part takes 15 NAND- or NOR-type gates and one inverter.
-
-=====  ========  =========================================  =====
-Level  Gate      Inputs                                     Count
-=====  ========  =========================================  =====
-1      NAND2     q1 q2, q3 q4, ... q13 q14                  7
-2      NOR2      q15 and the first NAND2, then pairs of     4
-                 the other six
-3      NAND2     pairs of the level-2 outputs               2
-4      NOR2      the two level-3 outputs (``detect``)       1
-4      INV       q0 (``r0``)                                1
-5      NOR2      ``r0`` and ``detect``, to bit 0's NOR2     1
-=====  ========  =========================================  =====
-
-``flow/eco2/changes.py`` writes the tree, evaluates it for all 65,536
-values of a part against ``r0 or (r == 0x8000)``, and maps each gate onto
-the nearest free spare of a kind that serves it. A NAND2 is a NAND2x1, an
-OAI22x1 with A2 and B2 left on the tie-low net, or an AOI22x1 with B1 and
-B2 left on it. A NOR2 is a NOR2x1, or an AOI22x1 or OAI22x1 with its
-inputs paired. Two passes then move each gate to the nearest free spare of
-the place that its connected cells give. The lane takes 32 spares from nine
-clusters and rewires two pins, as listed below
-(``flow/dpd_lane_eco2/changes.tsv``).
-
-=======  ===============================================  =====
-Cluster  Spares taken                                     Count
-=======  ===============================================  =====
-009      AOI22 (NAND2)                                    1
-010      NAND2, NOR2, AOI22 (NAND2), OAI22 (NAND2)        4
-020      NAND2, NOR2, AOI22 (NOR2), OAI22 (NOR2)          4
-021      NAND2, NOR2, AOI22 (NAND2), OAI22 (NOR2)         4
-031      OAI22 (NOR2)                                     1
-032      NAND2, NOR2, AOI22 (NAND2), OAI22 (NAND2), INV   5
-034      NAND2, NOR2, AOI22 (NAND2), OAI22 (NAND2)        4
-035      NAND2, NOR2, AOI22 (NAND2), OAI22 (NAND2), INV   5
-036      NAND2, NOR2, AOI22 (NOR2), OAI22 (NAND2)         4
-=======  ===============================================  =====
-
-Seven clusters around the output stage give all four of their NAND- and
-NOR-type gates. The nearest remaining gates of those kinds then stand
-farther from the output stage than the base's 15 um bound allows, which is
-why the spare report judges the ECO'd levels against bounds of their own
-(section 12.5).
-
-12.3 Top change
----------------
-
-In each count's detect, bit 0 of a part and its complement meet in one
-AO33 or OA33 beside the part's sign. In an AO33 the group with the sign
-matches the negative full scale with bit 0 low. Taking bit 0 in place of
-its complement there makes the group match 0x8001. In an OA33 the group
-with the sign's complement rejects the negative full scale, and it takes
-the complement in place of bit 0. Both nets already exist, so each of the
-eight parts needs one rewired pin and no spare. Two inverters that fed the
-rewired AO33 pins are left without a load.
-
-VERSION bit 8 is read as zero in the base. The ID read term of bit 9, which
-feeds the AO221 at bit 9's register, is joined to bit 8's register input
-through a NOR2 (an OAI22 with its inputs paired) and an inverter, and the
-register's D pin is rewired to the inverter. The top takes two spares from
-two clusters and rewires nine pins (``flow/dpd_top_eco2/changes.tsv``).
-
-12.4 Routing
-------------
-
-The changed nets are the new nets, every net that gains or loses a pin,
-the tie nets of the clusters whose spares were used, and the old nets of
-the rewired pins. Their wiring is cut back and routed again while every
-other net keeps its wiring as special wires in a scratch design, and the
-new wiring is written into the ECO's database. A held net that must make
-way is let go, routed again and named in the run record. Before the new
-nets are routed, M2 blockages go back over the pins of the unused spares,
-and they are removed at the finish. M8, M9 and their cuts at the top
-carry only the power grid and stay untouched. The lane has no such layer.
-
-=====  ===================================================  =======
-Level  Changed nets                                         Count
-=====  ===================================================  =======
-Lane   32 new, 32 sum-register outputs, 9 tie nets          73
-Top    2 new, 2 tie nets, 18 nets of rewired pins            22
-=====  ===================================================  =======
-
-The lane's route lets go no held net, so its 73 changed nets are the nets
-rerouted. The top's 22 changed nets include two that are left with their
-driver alone, whose wiring is removed. The ``nets_rerouted`` goals of
-``signoff/dpd_lane_eco2.toml`` and ``signoff/dpd_top_eco2.toml`` hold the
-changed nets and one released neighbour for every five of them, 88 in the
-lane and 27 at the top. ECO 1's last route let go 38 held nets for 1,656
-changed ones, and its first schemes let go hundreds, all at faults beside
-new wires, so a fifth leaves room for a change of the router's order while
-still catching a route that moves the neighbourhood.
-
-12.5 Spares after the change
-----------------------------
-
-The lane keeps 412 unused spares and the top 814. The spare report judges
-the used spares against the change list (connected as listed, in place and
-of their master) and the unused ones as on the base, for ties, open
-outputs, trees, scan, place and pin access. The reach of the unused spares
-is judged against bounds of ECO 2's own settings
-(``flow/eco2/spare_bounds.tcl``), each the reach measured on the ECO'd
-layouts rounded up to a whole micron, plus 1 um. The base's bounds and its
-report on release 1.3 stay as they are. The largest distance from any cell
-to the nearest unused spare of each kind is given below.
-
-=====  =====================================  ==========================
-Level  Kinds used up near the change          Other kinds and flops
-=====  =====================================  ==========================
-Lane   NAND2 34.8, NOR2 34.5, AOI22 41.4,     gates 13.8 um, clk_lane
-       OAI22 40.5 um (bounds 36 to 43 um)     flops 12.6, clk_div2 24.8
-                                              um (bounds 15 and 26 um)
-Top    none used up; OAI22 63.5 um, every     clk_div2 flops 65.1 um
-       kind within 64.1 um (bound 66 um)      (bound 67 um)
-=====  =====================================  ==========================
-
-Around the lane's output stage the nearest NAND- and NOR-type spares now
-stand up to 35 to 41 um away, so a second fix of the same size there would
-take gates from clusters well west of the output stage, with wires of that
-length across its cells. The next base should hold two
-more clusters, or clusters with two NAND2 and two NOR2, beside the output
-stage. At the top, the count detects and the AHB-Lite slave keep their
-spares.
-
-12.6 Timing
------------
-
-The lane's detect adds five gate levels between the sum register and the
-output register's NOR2 on bit 0 of each part, one clk_lane cycle of
-904.2 ps that held only the NOR2 and a hold buffer in the base. The
-sign-off of the ECO'd lane reads setup +29.9 ps and hold +16.1 ps, against
-+29.9 and +16.4 ps on the base: the worst paths are elsewhere. At the top
-the changes are pins of the detects' last gates and two gates on bit 8 of
-the read data. The ECO'd top reads setup +17.2 ps and hold +14.0 ps,
-against +17.2 and +14.3 ps. The clock trees do not change: skew and
-insertion of every domain move by 0.4 ps or less (``runs/reports/eco2/``).
-No timing fix was needed, so no spare buffer or inverter stands in for one.

@@ -71,8 +71,9 @@ items 1, 2, 3 and 6 beside the floorplan check, and write their reports into
 ``build/reports/spares``.
 
 The excerpts in ``runs/reports/eco1`` come from the reports on the top of
-ECO 1 (release 1.2) at commit 2fefb29, whose make target left the flow with
-the ECO.
+ECO 1 (release 1.2) at commit 2fefb29, and those in ``runs/reports/eco2``
+from the reports on the ECO'd levels of release 1.4 at commit a13977f. The
+make targets of both ECOs have left the build.
 
 2. Inputs
 =========
@@ -293,37 +294,3 @@ The reports have the following limits.
   not read the dont_touch marks of the gates and ties, which the DEF does not
   carry, nor whether a repair buffer was built from a spare.
 * The spare flops' clocks are read at SS in function mode only.
-
-6. Reports on the ECO'd levels
-==============================
-
-``make reports-eco2`` runs the reports of section 2 on the ECO'd lane and
-top of release 1.4 (the cell breakdown and the base's spare report left
-out), and writes their excerpts to ``runs/reports/eco2/``. It adds three
-reports of its own, listed below with their bad cases in
-``make test-eco2-reports``.
-
-======================  ==============================================  ==========================================
-Report                  Judges                                          Bad cases
-======================  ==============================================  ==========================================
-spares (ECO'd level)    used spares connected, placed and of the        a used spare on another net, an unlisted
-                        master that the change list gives; unused       pin untied, an unlisted spare in use, an
-                        spares for ties, trees, scan, place and pin     unused inverter shut in, a short row
-                        access; reach against ``flow/eco2/
-                        spare_bounds.tcl``
-clock change            skew, latest arrival and register count of      copies with +5.0 ps skew, +3.2 ps
-                        every domain at SS and FF against release       insertion, a register fewer, lost hclk
-                        1.3, within 2.0 ps                              lines
-CLIP crossings          the full-scale paths of every lane instance     a listing without lane 2 at FF
-                        and of the top among the crossing pairs at
-                        SS and FF
-DRC windows             every 10 um window that holds ECO wiring or a   two windows left unchecked, a clip that
-                        used spare, and the draws of the command's      fits no window
-                        DRC that checked it
-======================  ==============================================  ==========================================
-
-The DRC window table places each of a draw's clips on the die's grid by the
-extent of its routed vias, and numbers the windows row by row from the
-south-west, which is not the command's own order. A window gets credit for
-its own area only, not for a neighbour's halo. The clock change compares
-per domain, not register by register.

@@ -329,8 +329,11 @@ dpd_top    98.2% (1704 of 1735)  96.6% (677 of 701)
 dpd_lane   97.3% (180 of 185)    95.7% (45 of 47)
 =========  ====================  ==================
 
-No code is excluded. The branches still not reached are listed below by
-reason.
+The release run of release 1.5 at commit bc9ad18 (runs/release_9.rst) gave
+98.2% of lines and 96.6% of branches at the top and 97.3% and 96.1% in the
+lane, and caught 28 of 30 and 18 of 20 mutants at the top and 29 of 30 and
+16 of 20 in the lane. No code is excluded. The branches still not reached
+on commit 9a96fc2 are listed below by reason.
 
 * Not reachable with ``BRANCHES = 2``: the basis terms of branch 2 in the
   correlator.
@@ -434,7 +437,7 @@ STATUS.LANE once the next turn runs   names the new turn, and the ended lane is 
 Host load of a lane switched off      ends at once, as a turn does (specification, section 6.1)
 Access in the first cycle after       ERROR, because the engine cannot be ready before the
 ``rst_n`` rises                       first sync
-Write to a read-only register         OKAY or ERROR, and no change
+Write to a read-only register         OKAY or ERROR, and no change (the interface description gives OKAY)
 Throughput at 0.9042 ns               one sample per cycle, 1.10595 GS/s
 ====================================  ==========================================================
 
@@ -449,18 +452,14 @@ for the clock gates, clock muxes and SRAMs.
 8. Full-scale counts
 ====================
 
-The full-scale counts (specification, section 3.6) came with release 1.2 as
-ECO 1, and their checks were written then as patches to the testbench, the
-AHB unit bench and the four-state bench, from the specification, separately
-from the RTL patch and without reading it. Since release 1.3 the patches are
-applied in ``tb/`` and ``tests/``, which equal the locked files of release
-1.2. Every run still checks the behaviour of release 1.1, and the twelve runs
-hold the checks of the counts as listed below.
+The checks of the full-scale counts (specification, section 3.6) in the
+testbench, the AHB unit bench and the four-state bench were written from the
+specification, separately from the RTL of the counts and without reading it.
+The twelve runs hold them as listed below.
 
 ==============  ==============================================================
 Run             Checks of the counts
 ==============  ==============================================================
-every run       ``ID.VERSION`` reads 0x02
 workload        counts of all four lanes against the bench model: lane 0 at
                 full scale for 1,500 outputs, lane 1 one output in seven with
                 near-full-scale words between, lane 2 every full-scale code in
@@ -494,22 +493,7 @@ flag, 0 0 2 2 2 for both), the hold at 0xFFFF from 0xFFFE by one and by two,
 counts held at zero while ``rst_div2_n`` is low, and counts kept through
 ``hresetn`` alone.
 
-At release 1.2, run on the patched copy (the sign-off command's design,
-bench, mutants and coverage checks on the ECO's own configuration, with the
-patches of commit 31e8f84), the twelve runs passed in 31.7 s of ``make bench``, coverage reached
-98.2% of lines and 96.6% of branches with nothing uncovered in the new units,
-and the mutants were caught 28 of 30 over all modules and 18 of 20 in control
-logic. The three mutants drawn in the new logic were caught, and the four
-survivors are those listed in section 3.3. The results of the release runs
-are in runs/release_3.rst and, for the seated ECO, runs/release_4.rst, where
-the same figures came out (28 of 30, 18 of 20, 98.2% and 96.6%).
-At release 1.3, with the checks in the locked bench, the release run of
-commit 1a14e4b (runs/release_5.rst) gave the same figures at the top (28 of
-30, 18 of 20, 98.2% and 96.6%) and the lane's of release 1.1 (29 of 30, 16
-of 20, 97.3% and 95.7%), and the AHB unit bench and the four-state bench
-passed in CI and in that run.
-
-Each group of new checks was seen to fail on a deliberate fault in a build
+Each group of these checks was seen to fail on a deliberate fault in a build
 that was not kept: the model dropping a sample, a missed Q code of -32768, no
 hold at 0xFFFF, counts cleared by ``hresetn``, an inverted bit 0 of a read and
 a sample lost from a read after a run on the top testbench, and a shifted
@@ -533,32 +517,26 @@ The following points of the counts are checked only in part.
   printed.
 * The hold at 0xFFFF is reached by lane 3 alone in the top testbench.
 
-9. Symmetric full scale, release 1.4
-====================================
+9. Symmetric full scale
+=======================
 
-ECO 2 (specification, sections 2, 3.1 and 3.6) clamps a lane output part
-of -32768 to -32767, counts 0x8001 and 0x7FFF as full scale, and reads
-``ID.VERSION`` as 0x03. Its checks are patches in ``eco/`` that make
-applies to a copy with the RTL patch: ``tb.patch`` for the testbench,
-``tests.patch`` for the unit benches. The testbench patch was written from
-the specification without reading the RTL patch. The base bench in ``tb/``
-keeps checking release 1.3, and both benches run in ``make signoff``, each
-against its own RTL.
-
-The bench's reference ends in the clamp, and each lane's checker also fails
-any judged output with a part at 0x8000 and counts the parts at 0x8001. The
-case one step inside negative full scale moves from -32767, now full scale,
-to -32766. The runs hold the new checks as listed below.
+A lane output part of -32768 leaves as -32767, the counts take 0x8001 and
+0x7FFF as full scale, and ``ID.VERSION`` reads 0x03 (specification,
+sections 2, 3.1 and 3.6). The testbench's checks of this were written from
+the specification without reading the RTL of the clamp. The bench's
+reference ends in the clamp, and each lane's checker also fails any judged
+output with a part at 0x8000 and counts the parts at 0x8001. The case one
+step inside negative full scale is -32766. The runs hold these checks as
+listed below.
 
 ==============  ==============================================================
-Run             Checks of ECO 2
+Run             Checks of the symmetric full scale
 ==============  ==============================================================
 every run       ``ID.VERSION`` reads 0x03, also while ``rst_n`` is held
 workload        through the identity set, in every lane and in I and Q:
                 -32768, -32767, -32766, +32767, +32766 and 0, every value of
-                0x8000 with one bit flipped, and 50 words with -32768 (a
-                stream that left as 0x8000 before the ECO), each output and
-                each CLIPn against its exact value
+                0x8000 with one bit flipped, and 50 words with -32768, each
+                output and each CLIPn against its exact value
 swap            in every lane, with the set c[0][0] = 1 + 0.5j, 22 words
                 computed by hand with their outputs: the lowest sum that
                 rounds exactly to -32768, -32768 exactly, -32767 reached by
@@ -575,35 +553,65 @@ reset_engine    lane 0 at full scale on every third input in the four turns,
                 at both tap phases, with samples at -32767 read back
 ==============  ==============================================================
 
-The lane unit bench reads vectors that the model writes with its symmetric
-option (``tests/cases/lane_vectors_eco2.hex``, 662 outputs that differ from
-the base file's), and checks every output for a part at 0x8000. A new unit
-bench (``tests/clip/tb_clip_flag.sv``) drives every 16-bit value of each
-part of the full-scale detect. The AHB unit bench and the four-state bench
-expect VERSION 0x03.
+The lane unit bench reads vectors that the model writes
+(``tests/cases/lane_vectors.hex``, with 662 outputs at -32767 that the
+saturation alone leaves at -32768), and checks every output for a part at
+0x8000. The clip-flag unit bench (``tests/clip/tb_clip_flag.sv``) drives
+every 16-bit value of each part of the full-scale detect. The AHB unit bench
+and the four-state bench expect VERSION 0x03.
 
-On the patched copy, the sign-off command's checks gave the figures below
-(working runs at commit 14dbcbd). The two mutants drawn in the new logic (a
-bit of the clamp's compare constant, and the I-part flag of a detect held
-at 1) were both caught by the swap run, and the survivors are those of
-section 3.3.
+Each of these checks was seen to fail on the RTL without the clamp: the
+testbench failed all twelve runs, the lane unit bench missed 1,763 of 9,073
+checks, the AHB unit bench failed its two ID checks, and the clip-flag bench
+failed 30 checks on the former detect. Three count checks (zero before the
+first sync, zero in a switched-off lane, the count after the enable) were
+not seen to fail on a design fault, since the former design behaves the same
+there.
 
-=====================  =====================  ==============================
-Check                  Top bench              Lane configuration
-=====================  =====================  ==============================
-bench                  pass, 17 of 17 items   pass
-mutants, all           28 of 30               29 of 30
-mutants, control       18 of 20               16 of 20
-coverage, lines        98.2%                  97.3%
-coverage, branches     96.6%                  96.1%
-=====================  =====================  ==============================
+10. Short engine resets and host loads
+======================================
 
-Each new check was seen to fail. The patched bench fails all twelve runs on
-the base RTL. The base lane bench misses 882 of 9,073 checks on the patched
-RTL and the patched one 1,763 on the base RTL, the base AHB bench fails its
-two ID checks on the patched RTL, and the clip-flag bench fails 30 checks on
-the base detect. The draws hit only two mutants in the new logic and none in
-the lane's draw, so the VERSION constant and most of the clamp's gates were
-never mutated. Three count checks (zero before the first sync, zero in a
-switched-off lane, the count after the enable) were not seen to fail on a
-design fault, since the base behaves the same there.
+Two unit-bench cases cover the reset and load rules below, and each was seen
+to fail on the RTL before the change that made the design meet the rule
+(commit 0fd7dd7) and to pass after it (commit c9b3f76).
+
+==================  =======================================  ==========================================
+Bench               Case                                     Failure before the change
+==================  =======================================  ==========================================
+tb_clock_root       a 100 ps ``rst_n`` pulse that ends       6 checks: a divided reset released at 2
+                    100 ps before a clk_div4 edge, and one   edges and rising once with no sync, and 1
+                    before a clk_div2 edge that is not a     edge for the clk_div2-only case; 72 of 78
+                    clk_div4 edge, with every rising edge    checks passed
+                    of ``rst_div2_n`` and ``rst_div4_n``
+                    counted; both must stay low for 40
+                    cycles and release at ``t0 + 12`` after
+                    the next sync
+tb_scheduler        a host load started on a disabled lane,  the load still busy 200 clk_div2 cycles
+                    the lane enabled 150 clk_div2 cycles     after the disable and ending with
+                    later and disabled 50 cycles after       TIMEOUT; with the strobe, the disabled
+                    that, without and with a frame strobe    lane swapped to the loaded entry; 15 of
+                    after the disable, on all four lanes;    17 cases passed
+                    the load must end within 200 cycles
+                    with a disarm, LOAD_DONE and no TIMEOUT
+==================  =======================================  ==========================================
+
+After the change, tb_clock_root passes 78 of 78 checks and tb_scheduler 17
+of 17 cases, each load ending 9 clk_div2 cycles after the disable. The top
+testbench, which is locked, has no run with a reset pulse shorter than a
+clk_lane cycle or a host load that starts on a disabled lane.
+
+The following weaknesses of the unit benches were found while these cases
+were written and are not mended.
+
+* In ``tb_clock_root``, ``check`` fails only on a false condition, so an
+  unknown condition would pass in a four-state simulator (the bench runs in
+  two-state Verilator). ``after_edge`` does nothing when its edge has
+  passed, so a step can run late without notice, the edge record holds the
+  first 4,096 edges only, and apart from the rising-edge counts the divided
+  resets are sampled 100 ps after each clk_lane edge alone.
+* In ``tb_scheduler``, no case disables a host load's lane that was enabled
+  at its start, and none keeps a load's lane disabled throughout (the load
+  then waits for a strobe or the time-out). The disarm count does not check
+  which lane the disarm went to, ``disarm_delay`` stays at 3 after the
+  time-out case, and the refusal of LOAD while busy rests on the register
+  block alone, which this bench does not hold.

@@ -430,3 +430,33 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 23,534 / 43,733 placed, unchanged by ECO 2
      - release_7.rst
+   * - release 1.5, first clean checkout
+     - c9b3f76
+     - GDS of both levels from the RTL with ECO 2's clamp and the control mends, whole sign-off of dpd_lane and dpd_top (PASS); flat hold in func at SS and the top's spare reach failed
+     - +44.3 lane, +24.4 top
+     - 0
+     - +9.4 lane, +11.9 top; flat -3.4 (func SS)
+     - 0
+     - 0 beyond stock
+     - 23,333 / 43,754 placed
+     - release_8.rst
+   * - hand-off views of release 1.5
+     - bc9ad18
+     - views of both levels read back and timed against the netlist (PASS), working build with the release run's final layouts
+     - +34.11 top (flow's extraction)
+     - 0
+     - +8.04 (FF)
+     - n/a
+     - n/a
+     - outline and pins as released
+     - handoff_7.rst
+   * - release 1.5, clean checkout
+     - bc9ad18
+     - GDS of both levels, whole sign-off of dpd_lane and dpd_top (PASS), every own report and simulation within the run
+     - +44.3 lane, +12.6 top
+     - 0
+     - +9.4 lane, +15.0 top
+     - 0
+     - 0 beyond stock
+     - 23,333 / 43,495 placed
+     - release_9.rst
