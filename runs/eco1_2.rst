@@ -72,7 +72,8 @@ D      and then 40 rows and 300 sites                            26       117 * 
 E      and then 80 rows and 600 sites                            25       94 + 34     +11.3 ps
 F      pins closer than 110 nm do not share a track              13       64 + 41     -1.3 ps
 G      cells of the repairs seated too; pins of released cells   5        20          -26.1 ps
-       not counted as shut in before routing; setup margin 45 ps
+       not counted as shut in before routing; setup margin
+       45 ps
 H      as G with setup margin 15 ps, and one more repair before  9        38          +11.4 ps
        routing when seating leaves the check short (kept)
 =====  ========================================================  =======  ==========  =========
