@@ -135,7 +135,8 @@ Closed:
   `make handoff-timing` (runs/handoff_7.rst).
 - CI (`make ci`): lock, design, bench, mutants and coverage at both levels,
   the flow through placement, equivalence, early sign-off, floorplan and
-  spare checks, and the unit tests.
+  spare checks, and the unit tests. Green on a clean checkout with an empty
+  HOME of 7393ae8 in 21 minutes.
 
 Open and known limits:
 
