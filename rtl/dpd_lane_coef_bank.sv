@@ -44,11 +44,15 @@ module dpd_lane_coef_bank
     data_port    <= coef_wdata;
   end
 
-  // Follows the toggle through every reset, like the arm capture
+  // Cleared with the toggle, as in the arm capture
   logic write_seen;
 
   always_ff @(posedge clk_lane) begin
-    write_seen <= write_toggle;
+    if (!rst_div2_n) begin
+      write_seen <= 1'b0;
+    end else begin
+      write_seen <= write_toggle;
+    end
   end
 
   // ==========================================================================
@@ -90,7 +94,7 @@ module dpd_lane_coef_bank
   logic                   write_event;
   logic [COEFS-1:0][47:0] shadow;
 
-  assign write_event = (write_toggle ^ write_seen) & ~swap_busy;
+  assign write_event = (write_toggle ^ write_seen) & ~swap_busy & rst_div2_n;
 
   always_ff @(posedge clk_lane) begin
     if (!rst_lane_n) begin

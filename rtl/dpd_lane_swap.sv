@@ -36,21 +36,26 @@ module dpd_lane_swap (
     end
   end
 
-  // No reset here: these follow the toggles through every reset, so the
-  // release order of the two resets cannot make an event.
+  // The followers take the toggles' reset, and no event counts while it is
+  // asserted, so the clearing of a toggle that stood at 1 is no request.
   logic arm_seen;
   logic disarm_seen;
 
   always_ff @(posedge clk_lane) begin
-    arm_seen    <= arm_toggle;
-    disarm_seen <= disarm_toggle;
+    if (!rst_div2_n) begin
+      arm_seen    <= 1'b0;
+      disarm_seen <= 1'b0;
+    end else begin
+      arm_seen    <= arm_toggle;
+      disarm_seen <= disarm_toggle;
+    end
   end
 
   logic arm_event;
   logic disarm_event;
 
-  assign arm_event    = arm_toggle ^ arm_seen;
-  assign disarm_event = disarm_toggle ^ disarm_seen;
+  assign arm_event    = (arm_toggle ^ arm_seen) & rst_div2_n;
+  assign disarm_event = (disarm_toggle ^ disarm_seen) & rst_div2_n;
 
   // ==========================================================================
   // Armed state and strobe travel
@@ -77,7 +82,7 @@ module dpd_lane_swap (
       swap_travel <= {swap_travel[TRAVEL-2:0], swap_start};
       bank_active <= bank_active ^ swap_now;
 
-      if (swap_start || disarm_event) begin
+      if (swap_start || disarm_event || !rst_div2_n) begin
         armed <= 1'b0;
       end else if (arm_event && !in_flight) begin
         armed <= 1'b1;
