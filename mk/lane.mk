@@ -49,3 +49,27 @@ test-lane-b3:
 	  $(LANE_BUILD)/b3/dpd_pkg.sv $(filter-out rtl/dpd_pkg.sv,$(LANE_RTL)) $(LANE_SIM) $(LANE_TB) \
 	  > $(LANE_BUILD)/b3/build.log 2>&1 || { tail -n 30 $(LANE_BUILD)/b3/build.log; exit 1; }
 	$(LANE_BUILD)/b3/obj/dpd_lane_tb +vectors=$(LANE_BUILD)/b3/lane_vectors.hex
+
+# ============================================================================
+# Short rst_n pulses against the swap state
+# ============================================================================
+# The lane with the clock and reset root and its two reset stages, wired as in
+# the top.
+LANE_RESET_BUILD   := $(LANE_BUILD)/reset
+LANE_RESET_SOURCES := $(LANE_RTL) rtl/dpd_clock_root.sv rtl/dpd_clock_mux.sv rtl/dpd_reset_sync.sv \
+                      rtl/dpd_sync.sv rtl/dpd_reset_stage.sv sim/AO22x2_ASAP7_75t_R.sv \
+                      sim/INVx1_ASAP7_75t_R.sv $(LANE_SIM)
+LANE_RESET_TB      := tests/lane/tb_lane_reset.sv
+
+.PHONY: test-lane-reset
+
+test-lane-reset: lint-lane
+	rm -rf $(LANE_RESET_BUILD)
+	mkdir -p $(LANE_RESET_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY --build-jobs $(LANE_JOBS) -CFLAGS -O0 \
+	  --top-module tb_lane_reset --Mdir $(LANE_RESET_BUILD) -o tb_lane_reset \
+	  $(LANE_LINT) $(LANE_RESET_SOURCES) $(LANE_RESET_TB) > $(LANE_BUILD)/reset.log 2>&1 \
+	  || { tail -n 30 $(LANE_BUILD)/reset.log; exit 1; }
+	timeout 120 $(LANE_RESET_BUILD)/tb_lane_reset
+
+CI_TESTS += test-lane-reset
