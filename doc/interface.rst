@@ -241,6 +241,9 @@ handshake                               else not performed
 coef_we and armed swap                  write ignored (never issued by the top)
 coef_arm and coef_disarm together       disarm wins
 coef_disarm and a swapping strobe       swap takes effect, coef_bank shows it
+rst_n and a lane's coef_we, coef_arm    the request is dropped. After a pulse of
+or coef_disarm                          any length nothing is armed, both banks
+                                        hold the identity set and bank 0 is active
 Later tx_in_sync off phase              ignored, STATUS.SYNC_ERR set
 AHB write to CLIPn (clear) and a        counted after the clear, so the count is 1
 full-scale sample in the first          (2 with both samples of the cycle at full

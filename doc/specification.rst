@@ -132,6 +132,10 @@ The following cases have a defined outcome.
   cycle, the swap takes effect, and ``coef_bank`` shows it.
 * The frame strobe, arm and bank logic run on the ungated clk_lane, so a swap
   completes whether or not the lane is enabled.
+* While the lane's ``rst_div2_n`` is low, the lane takes no write, arm or
+  disarm and holds nothing armed. After a pulse of ``rst_n`` of any length,
+  one shorter than a clk_lane cycle included, no swap takes place before the
+  next arm.
 
 3.4 Lane enable
 ---------------
@@ -220,7 +224,7 @@ functional registers use synchronous resets.
 
 While ``rst_n`` is asserted the transmit outputs are zero (from at most six
 clk_lane cycles after the assertion), both coefficient banks of every lane
-return to the identity set, the engine settings and status return to their
+return to the identity set with bank 0 active and nothing armed, the engine settings and status return to their
 reset values, the full-scale counts return to zero, and the scheduler stops.
 SRAM contents are not reset. The first sample that a lane accepts after the
 release of ``rst_n`` is registered at the fourth or fifth clk_lane edge after
