@@ -309,6 +309,9 @@ stuck (three mutants)                               scheduler writes all coeffic
                                                     finds the lane armed or a swap in flight
 ``coef_bank`` register without its          lane    no effect at the ports, because it follows the
 clk_div2 reset                                      bank, which ``rst_n`` resets, within one cycle
+``rst_lane_n`` reset of the swap logic      lane    not caught by the top testbench, because every
+removed                                             reset in its runs finds bank 0 active; caught
+                                                    by ``tb_lane_reset`` (section 10)
 ==========================================  ======  ===============================================
 
 The low-amplitude update of first_update was written against the Gram word
@@ -329,9 +332,9 @@ dpd_top    98.2% (1704 of 1735)  96.6% (677 of 701)
 dpd_lane   97.3% (180 of 185)    95.7% (45 of 47)
 =========  ====================  ==================
 
-The release run of release 1.5 at commit bc9ad18 (runs/release_9.rst) gave
-98.2% of lines and 96.6% of branches at the top and 97.3% and 96.1% in the
-lane, and caught 28 of 30 and 18 of 20 mutants at the top and 29 of 30 and
+The release run of release 1.6 at commit 73be71f (runs/release_10.rst) gave
+98.2% of lines and 96.7% of branches at the top and 97.4% and 96.4% in the
+lane, and caught 28 of 30 and 18 of 20 mutants at the top and 28 of 30 and
 16 of 20 in the lane. No code is excluded. The branches still not reached
 on commit 9a96fc2 are listed below by reason.
 
@@ -600,6 +603,42 @@ of 17 cases, each load ending 9 clk_div2 cycles after the disable. The top
 testbench, which is locked, has no run with a reset pulse shorter than a
 clk_lane cycle or a host load that starts on a disabled lane.
 
+A third bench, ``tb_lane_reset`` (``make test-lane-reset``), holds the
+clock and reset root, the two reset stages and one lane, wired as in the
+top, and follows the rule that a short ``rst_n`` pulse leaves nothing
+armed in a lane (specification, section 3.3). Each of its two cases writes
+a full set, arms and swaps once, and leaves the lane's arm and write
+requests at an odd count, with address 0 and data 0x12345678 held on the
+write port. The frame strobes then stop, and ``rst_n`` is pulsed inside one
+clk_lane cycle, ending before edge P. The bench checks ``coef_armed`` and
+``coef_bank`` at every clk_div2 edge until 200 cycles after the divided
+release and through five strobes without an arm, then a swap at the first
+strobe after an arm with no write, whose outputs must equal the inputs,
+and a swap of a written set back to bank 0. Every lane output is compared
+with the actuator arithmetic. The table gives the result before the change
+(commit f5a29f1) and after it (commit 73be71f).
+
+======  ========================  ============================  ==================  ==========
+Case    ``rst_n`` low (ps)        Edge P                        Before the change   After
+======  ========================  ============================  ==================  ==========
+A       2,866,709 to 2,867,274    3172, not a clk_div2 edge     7 of 43 failed      43 of 43
+B       4,543,684 to 4,544,004    5027, a clk_div2 edge         43 of 43            43 of 43
+======  ========================  ============================  ==================  ==========
+
+In case A before the change, ``coef_armed`` rose with the divided release
+although nothing was armed, the first strobe swapped to bank 1, and 469 of
+942 outputs used a set with 0x12345678 at address 0. With the change's
+write-path part removed, the identity check after the swap failed (2
+checks). The same cases at ``BRANCHES = 3``, run by hand with a copy of the
+package, gave 7 failures before the change and 86 of 86 checks after it.
+
+The lane's sign-off mutant draw on commit 73be71f left a survivor that the
+earlier draws did not hold: the ``rst_lane_n`` reset of the swap logic
+removed (``armed``, the strobe's travel and the active bank). The top
+testbench does not catch it, because every reset in its runs finds bank 0
+active. ``tb_lane_reset`` catches it with 6 failed checks, since the bank
+reads 1 after the reset.
+
 The following weaknesses of the unit benches were found while these cases
 were written and are not mended.
 
@@ -615,3 +654,12 @@ were written and are not mended.
   which lane the disarm went to, ``disarm_delay`` stays at 3 after the
   time-out case, and the refusal of LOAD while busy rests on the register
   block alone, which this bench does not hold.
+* In ``tb_lane_reset``, each case has one pulse placement and width, and
+  no pulse falls while a swap is armed or travelling, or before the first
+  sync. ``coef_disarm`` is never sent, so the disarm part of the change is
+  not checked; a disarm event made by the reset would only clear an arm
+  that the reset has already cleared, so it cannot be seen at the lane's
+  ports. ``coef_bank`` is not checked on the one or two clk_div2 edges
+  before the reset reaches it, ``tap_iq``, ``lane_en`` and writes while
+  armed are not used, and the bench runs in two-state Verilator with one
+  seed, so unreset registers never start unknown.
