@@ -12,9 +12,9 @@ instances of the hardened lane ``dpd_lane``, the learning path, an AHB-Lite
 slave and ten 256x64 SRAMs. Its function is defined in the engine
 specification, and its ports and registers in the interface description.
 
-The figures below come from the views of run handoff_7 (runs/handoff_7.rst),
-made from the final layouts of release 1.5, unless another run is named.
-Section 9 lists what a chip sees changed from release 1.4.
+The figures below come from the views of run handoff_8 (runs/handoff_8.rst),
+made from the final layouts of release 1.6, unless another run is named.
+Section 9 lists what a chip sees changed from release 1.5.
 
 2. Outline
 ==========
@@ -107,10 +107,10 @@ it. The insertion at a clock slew of 0 ps is given below.
 =========  ======  ================  ================
 Clock      Corner  Shortest (ps)     Longest (ps)
 =========  ======  ================  ================
-clk_lane   SS      429.7             508.8
-clk_lane   FF      233.0             295.7
-hclk       SS      111.5             121.3
-hclk       FF      67.8              73.8
+clk_lane   SS      440.5             513.2
+clk_lane   FF      236.2             296.6
+hclk       SS      111.6             120.1
+hclk       FF      68.4              74.8
 =========  ======  ================  ================
 
 3.3 Divider phase
@@ -205,7 +205,7 @@ the block is at most 3% of the supply on each rail, measured from the M9
 straps, of which 2% is the top level's and 1% the lanes'. The chip's own drop
 up to the straps is not part of this share. The analysis counts 2.5 mW for
 each SRAM. The sign-off runs of both levels in the release run
-(runs/release_9.rst) gave 0.54% on VDD and 0.54% on VSS for the two levels
+(runs/release_10.rst) gave 0.58% on VDD and 0.55% on VSS for the two levels
 together.
 
 7. Registers
@@ -285,9 +285,9 @@ every port is registered.
 The Liberty views include the 5% derates of the block's constraints in their
 setup and hold arcs but not in their clock-to-output arcs. The chip must
 therefore time the views with the same derates on cell delays. Timed so, the
-top's view agrees with its netlist within 0.7 ps on every port path compared.
-Without them, the latest arrival at an output comes out up to 40.0 ps early
-and the earliest up to 37.0 ps late at SS (runs/handoff_7.rst, section 3).
+top's view agrees with its netlist within 0.6 ps on every port path compared.
+Without them, the latest arrival at an output comes out up to 38.2 ps early
+and the earliest up to 35.8 ps late at SS (runs/handoff_8.rst, section 3).
 
 Because the exceptions given with -to are left out of the timing model,
 ``hresetn`` has setup and hold arcs to clk_lane as well as to hclk, and
@@ -299,39 +299,35 @@ should treat these arcs the same way.
 The reference register of each port budget is chosen at each corner, so the
 SDC differs between corners in those names only.
 
-9. Changes from release 1.4
+9. Changes from release 1.5
 ===========================
 
-Release 1.5 is built from its RTL at both levels, with ECO 2's clamp of
-release 1.4 in the RTL and two control faults of the top mended. Both
-layouts are new. The changes that a chip sees are listed below, with
-figures from runs/handoff_7.rst.
+Release 1.6 is built from its RTL at both levels, with one control fault of
+the lane mended. Both layouts are new. The changes that a chip sees are
+listed below, with figures from runs/handoff_8.rst.
 
 ==============  ===============================================================
-Item            Release 1.5
+Item            Release 1.6
 ==============  ===============================================================
 rst_n           a pulse of any length, one shorter than a clk_lane cycle
-                included, keeps the divided domains in reset until the first
-                ``tx_in_sync`` after it (engine specification, sections 4 and
-                5.1). In release 1.4 a pulse that ended before the next
-                clk_lane edge released them for one cycle.
-Host load       a load that starts on a disabled lane ends with a disarm when
-                its lane is enabled and disabled again (engine specification,
-                section 6.1). In release 1.4 it waited for ``TIMEOUT``.
+                included, leaves every lane with nothing armed and bank 0
+                active, so a host load after it arms and ends normally
+                (engine specification, sections 3.3 and 5.1). In release 1.5
+                a pulse that ended before a clk_lane edge that is not a
+                clk_div2 edge could leave a lane armed.
 Layouts         both levels placed and routed anew; the GDS, netlists, SPEF,
                 LEF obstructions and Liberty views of both levels are new
-Insertion       26 to 41 ps shorter on clk_lane at SS (section 3.2; release 1.4:
-                470.5 to 534.7 ps at SS, 251.6 to 307.2 ps at FF)
-Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 792.7 ps
-                (801.4 ps in release 1.4)
-Spares          444 in each lane and 828 at the top (69 clusters), every pin
-                reachable on the routed layouts (implementation plan,
-                section 10)
+Lane Liberty    316 arcs (314 in release 1.5): ``rst_div2_n`` now also has
+                setup and hold arcs to clk_lane
+Insertion       clk_lane at SS 440.5 to 513.2 ps (release 1.5: 429.7 to
+                508.8 ps), at FF 236.2 to 296.6 ps (233.0 to 295.7 ps)
+Clock-to-out    the latest clock to ``tx_out0_iq[0]`` at SS is 801.3 ps
+                (792.7 ps in release 1.5)
 ==============  ===============================================================
 
 The register map, ``ID.VERSION`` (0x03), the function and latency apart from
-the two faults above, the outline, the keep-out, the pins, their layers,
-shapes and order, the port budgets of section 5, the clocks and resets of
-sections 3 and 4, the power grid and its pins, and the scan chains' ports and
-counts are those of release 1.4. The Liberty views have the same ports and
-arcs.
+the fault above, the outline, the keep-out, the pins, their layers, shapes
+and order, the port budgets of section 5, the clocks and resets of sections
+3 and 4, the power grid and its pins, the spare cells (444 in each lane and
+828 at the top), and the scan chains' ports and counts are those of release
+1.5. The top's Liberty views have the same ports and arcs.

@@ -956,16 +956,16 @@ cells of a cluster stand within 3.5 x 1.9 um of each other.
 The largest distance from any logic cell to the nearest spare of each gate
 kind, and from any register of a domain to the nearest spare flop of that
 domain, measured between cell centres along x and y on the final layouts of
-the release run (runs/release_9.rst, ``runs/reports/spares_*.txt``), is
+the release run (runs/release_10.rst, ``runs/reports/spares_*.txt``), is
 given below with the bound that the spare report holds each level to
 (``flow/lib/plan.tcl``).
 
 =====  ===================  ==============================================  ==========
 Level  Gate of each kind    Flop of the register's domain                   Bounds
 =====  ===================  ==============================================  ==========
-Lane   14.4 um              clk_lane 12.5 um, clk_div2 18.5 um              15 / 26 um
-Top    52.4 um              clk_lane 32.5, clk_div2 66.4, clk_div4 54.9,    68 / 74 um
-                            hclk 43.0 um
+Lane   13.6 um              clk_lane 12.5 um, clk_div2 13.4 um              15 / 26 um
+Top    48.2 um              clk_lane 38.3, clk_div2 57.6, clk_div4 73.0,    68 / 74 um
+                            hclk 41.6 um
 =====  ===================  ==============================================  ==========
 
 The bounds hold the larger figure of the builds measured, rounded up: in CI
@@ -978,6 +978,13 @@ leaves no room for a cluster there. A column of four clusters in the
 channel's east half, 2.5 um or more from the trunks, was tried: the two
 beside the capture SRAMs found no free place, and the reaches did not
 change, so it was not kept (runs/spares_1.rst).
+
+The cluster for the clock root's clk_div4 reset stages is placed at their
+centre as global placement leaves them, and the clock stage later moves
+them into the root channel. In the release run the cluster stood at
+(191.1, 138.5) um and the stages at about (178, 79) um, so the clk_div4
+reach of 73.0 um, at ``u_clock_root.u_div4_reset.stage[1]``, is 1 um under
+its bound.
 
 10.3 Connections, trees and scan
 --------------------------------
@@ -1036,12 +1043,12 @@ on any shut pin of the final layout.
 The spares and the full-scale counts add to the standard-cell area at the
 start of layout. The figures are given below against the
 specification's starting utilization. The floorplan and routed figures come
-from runs/release_9.rst, and those with spares from release 1.3's placement
+from runs/release_10.rst, and those with spares from release 1.3's placement
 (runs/release_5.rst).
 
 =====  =======  ===============================  ============  ======
 Level  Target   Floorplan (scripts/utilization)  With spares   Routed
 =====  =======  ===============================  ============  ======
-Lane   58%      58.2%                            59.2%         62.5%
-Top    52%      52.7%                            53.3%         55.1%
+Lane   58%      58.0%                            59.2%         61.9%
+Top    52%      52.8%                            53.3%         55.3%
 =====  =======  ===============================  ============  ======

@@ -460,3 +460,23 @@ the kit's typical-only SRAM view and are estimates.
      - 0 beyond stock
      - 23,333 / 43,495 placed
      - release_9.rst
+   * - release 1.6, clean checkout
+     - 73be71f
+     - GDS of both levels from the RTL with the lane's reset mend, whole sign-off of dpd_lane and dpd_top (PASS), every own report and simulation within the run
+     - +40.0 lane, +22.3 top
+     - 0
+     - +13.4 lane, +12.7 top
+     - 0
+     - 0 beyond stock
+     - 23,186 / 44,600 placed
+     - release_10.rst
+   * - hand-off views of release 1.6
+     - 73be71f
+     - views of both levels read back and timed against the netlist (PASS), in the release run's build
+     - +42.56 top (flow's extraction)
+     - 0
+     - +8.10 (FF)
+     - n/a
+     - n/a
+     - outline and pins as released
+     - handoff_8.rst

@@ -2,18 +2,18 @@ name,figure,value
 dpd_lane,bench_tx_gsps,1.10595
 dpd_lane,bench_tx_latency_cycles,16
 dpd_lane,bench_tx_latency_spread,0
-dpd_lane,cell_area_um2,3582.96
+dpd_lane,cell_area_um2,3550.48
 dpd_lane,core_area_um2,5731.69
 dpd_lane,die_area_um2,5943.97
 dpd_lane,excepted_endpoints,0
 dpd_lane,exceptions,1
-dpd_lane,hold_slack_ns,0.009378
+dpd_lane,hold_slack_ns,0.013433
 dpd_lane,period_ns,0.9042
-dpd_lane,power_mw,15.1854
-dpd_lane,setup_slack_ns,0.044282
-dpd_lane,synth_cells,20803
+dpd_lane,power_mw,14.8863
+dpd_lane,setup_slack_ns,0.039957
+dpd_lane,synth_cells,20726
 dpd_lane,timed_endpoints,17120
-dpd_lane,wire_length_um,108093
+dpd_lane,wire_length_um,106132
 dpd_lane_eco2,bench_tx_gsps,1.10595
 dpd_lane_eco2,bench_tx_latency_cycles,16
 dpd_lane_eco2,bench_tx_latency_spread,0
@@ -32,19 +32,19 @@ dpd_lane_eco2,wire_length_um,109992
 dpd_top,bench_tx_gsps,1.10595
 dpd_top,bench_tx_latency_cycles,16
 dpd_top,bench_tx_latency_spread,0
-dpd_top,cell_area_um2,6348.95
+dpd_top,cell_area_um2,6409.09
 dpd_top,core_area_um2,48370.6
 dpd_top,die_area_um2,50409.5
 dpd_top,excepted_endpoints,1030
 dpd_top,exceptions,11
-dpd_top,hold_slack_ns,0.014958
+dpd_top,hold_slack_ns,0.012733
 dpd_top,max_delays_ns,2.712
 dpd_top,period_ns,0.9042
-dpd_top,power_mw,108.772
-dpd_top,setup_slack_ns,0.012574
-dpd_top,synth_cells,38247
+dpd_top,power_mw,107.685
+dpd_top,setup_slack_ns,0.022346
+dpd_top,synth_cells,38312
 dpd_top,timed_endpoints,36517
-dpd_top,wire_length_um,332541
+dpd_top,wire_length_um,332085
 dpd_top_eco2,bench_tx_gsps,1.10595
 dpd_top_eco2,bench_tx_latency_cycles,16
 dpd_top_eco2,bench_tx_latency_spread,0
