@@ -16,9 +16,9 @@ module tb_lane_reset;
   localparam int  AFTER_SWAP    = 64;
   localparam int  AFTER_RELEASE = 200;
 
-  // Case A puts its pulse before this edge, rst_n low from 2,866,709 to
-  // 2,867,274 ps, where the fault was first seen
-  localparam int  FIELD_EDGE    = 3172;
+  // Case A's pulse ends before this edge, rst_n low from 2,866,709 to
+  // 2,867,274 ps
+  localparam int  CASE_A_EDGE   = 3172;
 
   // ==========================================================================
   // Clock and reset root, reset stages and lane, wired as in the top
@@ -736,7 +736,7 @@ module tb_lane_reset;
     $display("tb_lane_reset: BRANCHES=%0d, clk_lane 904 ps, tx_in_sync at edges 64k+%0d, strobes at 97k+%0d",
              BRANCHES, SYNC_PHASE, FRAME_PHASE);
 
-    run_case(0, "A", 1'b0, FIELD_EDGE, 0.125, 0.565);
+    run_case(0, "A", 1'b0, CASE_A_EDGE, 0.125, 0.565);
     run_case(1, "B", 1'b1, 0, 0.180, 0.320);
 
     $display("tb_lane_reset: %0d passed, %0d failed", checks - failures, failures);

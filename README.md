@@ -26,8 +26,8 @@ beside the locked files (runs/release_10.rst), gave SIGNOFF PASS for
 report, scan shift and four-state simulation passed within that run. The
 hand-off views were written and read back in the same build
 (runs/handoff_8.rst). Later commits change only the lane's unit bench
-`tests/lane/tb_lane_reset.sv`, documents, run records, report excerpts,
-pictures and `runs/signoff.csv`.
+`tests/lane/tb_lane_reset.sv` and its make target, documents, run records,
+report excerpts, pictures and `runs/signoff.csv`.
 
 Release 1.5 (commit bc9ad18) stands in runs/release_9.rst and
 runs/handoff_7.rst, and releases 1.1 to 1.4 in runs/release_2.rst,
