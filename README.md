@@ -145,7 +145,7 @@ Closed:
 - CI (`make ci`): lock, design, bench, mutants and coverage at both levels,
   the flow through placement, equivalence, early sign-off, floorplan and
   spare checks, and the unit tests. Green on a clean checkout with an empty
-  HOME of 7393ae8 in 21 minutes.
+  HOME of 1a1167f in 28 minutes.
 
 Open and known limits:
 
